@@ -1,0 +1,144 @@
+Write-cache directory engine: micro-architecture
+===============================================
+
+The design splits into a shell, which is identical in both variants, and a core, which
+the ``VARIANT`` parameter sizes. The shell holds the clocks and resets, the host link
+endpoint, both SRAM bank controllers and the register bus. The core holds the request
+decoder, the lookup pipes and their walkers, the walk cache, the range steppers, the
+SRAM arbiters, the atomic update engine and the reorder and response buffer. In D the
+mirror link sits beside the core in its own region.
+
+Every signal between shell and core is in the core clock domain. The crossings sit
+inside the shell units, so the core has one clock.
+
+Source layout
+-------------
+
+=======================  ===========================================================
+Folder                   Contents
+=======================  ===========================================================
+rtl/                     ``wcd_pkg.sv``, shared types and functions
+rtl/top/                 ``wcd_top.sv``, the top level with the ``VARIANT`` parameter
+rtl/shell/               clocks and resets, SRAM controllers, register bus, crossings
+rtl/link/                host link endpoint: PHY, link layer, crossings
+rtl/core/                decoder, pipes, walk cache, steppers, arbiters, reorder buffer
+rtl/update/              atomic update engine
+rtl/prim/                the project's behavioural models of ECP5 primitives, for
+                         simulation only
+constraints/             the pin constraints shared by both variants
+=======================  ===========================================================
+
+Top-level ports
+---------------
+
+LVDS pairs are declared by their true pin only. The complement follows from the
+``LVDS`` I/O type.
+
+================  =====  ===  =====================================================
+Port              Width  Dir  Use
+================  =====  ===  =====================================================
+osc_25            1      in   25 MHz reference
+rst_n             1      in   board reset, active low
+ctrl_id           1      in   controller identifier strap (D), ignored in S
+spi_sclk          1      in   SPI clock
+spi_cs_n          1      in   SPI chip select
+spi_mosi          1      in   SPI data in
+spi_miso          1      out  SPI data out
+irq_n             1      out  interrupt, active low
+hrx_clk           1      in   host link forwarded clock in (LVDS)
+hrx_data          8      in   host link receive lanes (LVDS)
+htx_clk           1      out  host link forwarded clock out (LVDS)
+htx_data          8      out  host link transmit lanes (LVDS)
+mrx_clk           1      in   mirror forwarded clock in (LVDS)
+mrx_data          4      in   mirror receive lanes (LVDS)
+mtx_clk           1      out  mirror forwarded clock out (LVDS)
+mtx_data          4      out  mirror transmit lanes (LVDS)
+sa_clk, sb_clk    1      out  SRAM clock
+sa_addr, sb_addr  20     out  SRAM word address
+sa_dq, sb_dq      36     io   SRAM data
+sa_ce_n, sb_ce_n  1      out  chip enable
+sa_we_n, sb_we_n  1      out  write enable
+sa_adv, sb_adv    1      out  ADV/LD
+sa_oe_n, sb_oe_n  1      out  output enable
+================  =====  ===  =====================================================
+
+Shell and core
+--------------
+
+============================  =====  ===  ===============================================
+Signal                        Width  Dir  Meaning (direction seen from the core)
+============================  =====  ===  ===============================================
+clk_core                      1      in   90 MHz
+rst_core                      1      in   synchronous core reset, active high
+core_ready                    1      in   zeroing of both banks has finished
+controller_id                 1      in   synchronized strap
+mirror_timeout_us             16     in   quasi-static register value
+host_req_valid, _ready        1      in   request frame payload handshake
+host_req_words                4x32   in   payload word *i* in ``host_req_words[i]``
+host_req_len                  3      in   payload words, 1 to 4 (0 to 7 reported as
+                                          received, for BAD_REQUEST)
+host_rsp_valid, _ready        1      out  response payload handshake
+host_rsp_words                3x32   out  response word *i* in ``host_rsp_words[i]``
+host_rsp_len                  2      out  response words, 1 to 3
+sram_req_valid[b], _ready[b]  1      out  bank *b* request, type ``sram_req_t``
+sram_req[b]                          out
+sram_rsp_valid[b]             1      in   bank *b* response, type ``sram_rsp_t``, no
+sram_rsp[b]                          in   back-pressure
+reg_req_valid                 1      in   core register access from the register bus
+reg_req_write, _addr, _wdata         in   16-bit address, 32-bit data
+reg_rsp_valid, reg_rsp_rdata         out  one response per request, any latency
+error_pending                 1      out  error log not empty
+============================  =====  ===  ===============================================
+
+A frame longer than four payload words is passed with ``host_req_len`` = 5 and its
+first four words, so the decoder can answer BAD_REQUEST.
+
+SRAM access
+~~~~~~~~~~~
+
+One request reads or writes one entry, that is two 36-bit words. The bank controller
+encodes and decodes SECDED. Responses come back in request order, one for every
+request, writes and XORs included. A write's response means the write has reached the
+SRAM, so any later read returns the new value. The core may have at most 64 requests
+outstanding per bank, which the 6-bit ``id`` names. The controller keeps every
+request until it has completed, and after an SRAM-domain reset reissues the ones that
+had not completed, in order. ``sram_req_ready`` is low while the bank is in reset or
+zeroing.
+
+Core internals
+--------------
+
+The SRAM arbiter of each bank merges the walkers' reads and the update engine's
+requests, renames ids, routes responses, and owns the walk cache's write port. For
+every read response it writes a fill, and for every write response of the update
+engine it writes the new data through, and for an XOR response it invalidates the
+entry. The update engine's responses are passed back only after their write-through.
+
+Update engine ports
+~~~~~~~~~~~~~~~~~~~
+
+==============================  ===  ======================================================
+Signal                          Dir  Meaning
+==============================  ===  ======================================================
+upd_valid, upd_ready, upd_req   in   update request (``request_t``), after format checks
+upd_rsp_valid, _ready, upd_rsp  out  update response (``response_t``)
+eng_req_valid[b], _ready[b]     out  SRAM request to the arbiter of bank *b*
+eng_req[b]                      out
+eng_rsp_valid[b], eng_rsp[b]    in   response, after write-through for writes
+vt_wr_valid, vt_wr_vol,         out  volume table row written; every copy in the pipes is
+vt_wr_row                            updated within two cycles
+live_wr_valid, live_wr_node,    out  node count became zero (0) or nonzero (1), for the
+live_wr_value                        pipes' REFCOUNT check
+hold_valid[p], hold_vol[p],     in   pipe *p* sets (1) or clears (0) a restart hold on a
+hold_on[p]                           volume
+scrub_valid, _ready, scrub_bank in   corrected read seen by a walker
+scrub_addr                      in
+audit_req_valid, _write,        in   register access to 0x1200 to 0x12FF, 0x2000 to
+_addr, _wdata                        0x22FF and 0x4000 to 0x5FFF
+audit_rsp_valid, audit_rsp_data out
+error_valid, error_entry        out  error log entry
+controller_id                   in
+==============================  ===  ======================================================
+
+The engine makes a generation odd, waits for the two-cycle copy update, and only then
+issues the write that needs it.

@@ -1,0 +1,825 @@
+Write-cache directory engine: specification
+===========================================
+
+The engine keeps the write-cache directory of a storage array controller. For every
+(volume, segment) pair it holds a 64-bit segment descriptor, found by walking a
+per-volume radix table kept in two external SRAM banks. The controller's main processor
+(the host) sends lookups and updates over an LVDS link and gets tagged responses back.
+
+One SystemVerilog source builds two variants, chosen by the top-level parameter
+``VARIANT``.
+
+========  ============  =======  ===========================================
+Variant   Lookup pipes  Volumes  Extra
+========  ============  =======  ===========================================
+S         6             256      mirror pins held in a safe state
+D         5             128      mirror link to the partner controller, pools
+========  ============  =======  ===========================================
+
+Both variants target the LFE5U-85F, speed grade 8, in the CABGA554 package, with one
+pinout and one shell floorplan.
+
+This document fixes every format, code and rule that the RTL, the reference model and
+the tests share. ``doc/interface.rst`` describes the same behaviour port by port.
+
+
+Directory data model
+--------------------
+
+Segments and volumes
+~~~~~~~~~~~~~~~~~~~~
+
+A segment is 16 KiB, that is 32 sectors of 512 bytes. The segment index is the LBA
+shifted right by 5, and bit *i* of a descriptor's dirty mask covers sector *i* of the
+segment. Segment indices are 28 bits wide on the link.
+
+A volume has a depth *d* of 1 to 4 levels, fixed at CREATE. Levels are numbered from the
+leaf: the leaf level is 0 and the top level is *d* - 1. Level *k* is indexed by segment
+bits [7k+6:7k], so a volume of depth *d* spans 2^(7d) segments and a depth-4 volume
+spans 2^28 segments (4 TiB). A segment index at or above 2^(7d) is out of range.
+
+Nodes
+~~~~~
+
+A node is 128 entries. Node indices are 13 bits wide, and bit 0 of the index selects the
+bank, so each bank holds 4096 node slots. Node 0 is the null pointer and is never
+allocated, so bank 0 has 4095 usable nodes and bank 1 has 4096.
+
+A node's child nodes always sit in the other bank, so every walk alternates banks.
+
+Per node the engine keeps on chip:
+
+* the reference count (16 bits): the number of valid pointers and volume roots that
+  name the node;
+* the occupancy (8 bits, 0 to 128): the number of valid entries in the node.
+
+A node is *allocated* from the moment it is popped from a free list until it is pushed
+back. A node with a reference count of zero that is still allocated is waiting in the
+reclaim queue or is quarantined.
+
+SRAM layout
+~~~~~~~~~~~
+
+Each bank is one 1M x 36 pipelined SRAM. An entry is 64 data bits plus 8 check bits,
+stored as two 36-bit words at an even/odd address pair.
+
+=================  ==============================================
+Item               Value
+=================  ==============================================
+Entry address      ``{node[12:1], entry[6:0]}``, 19 bits per bank
+Word address       ``{node[12:1], entry[6:0], half}``, 20 bits
+Even word (half 0) codeword bits [35:0]
+Odd word (half 1)  codeword bits [71:36]
+Codeword           ``{check[7:0], data[63:0]}``
+=================  ==============================================
+
+The all-zero codeword is a valid, clean encoding of the invalid entry, so a zeroed bank
+holds only clean invalid entries.
+
+SECDED code
+~~~~~~~~~~~
+
+The code is an extended Hamming (72,64) code. Data bit *j* (0 to 63) is given the
+Hamming position *p(j)*, the *j*-th integer from 3 upwards that is not a power of two
+(3, 5, 6, 7, 9, 10, ..., 71). Check bit *i* for *i* = 0 to 6 is the XOR of every data
+bit *j* with bit *i* of *p(j)* set. Check bit 7 is the XOR of all 64 data bits and
+check bits 0 to 6, so the whole codeword has even parity.
+
+On a read, the syndrome *s* is the 7-bit XOR of the recomputed and the stored check
+bits 0 to 6, and *q* is the XOR of all 72 stored bits.
+
+=========================  ===================================================
+Syndrome                   Outcome
+=========================  ===================================================
+s = 0, q = 0               clean
+q = 1, s = 0               check bit 7 flipped, data correct (corrected)
+q = 1, s = 2^i             check bit *i* flipped, data correct (corrected)
+q = 1, s = p(j)            data bit *j* flipped and corrected
+q = 1, any other s         uncorrectable
+q = 0, s != 0              uncorrectable
+=========================  ===================================================
+
+Entries
+~~~~~~~
+
+========  =====  ==================================================================
+Bits      Width  Meaning
+========  =====  ==================================================================
+63        1      valid
+62        1      kind: 0 pointer, 1 descriptor
+61:60     2      level tag, the level of the node that holds the entry
+59:0      60     pointer: bits 59:13 zero, bits 12:0 child node index
+59:0      60     descriptor: bits 59:56 flags, 55:32 cache slot, 31:0 dirty mask
+========  =====  ==================================================================
+
+The invalid entry is all zero. Every entry that the engine writes is the invalid
+entry, a pointer of the right level with a child in the other bank, or a descriptor at
+level 0 with a nonzero mask.
+
+Volume table
+~~~~~~~~~~~~
+
+The volume table is on chip, one row per volume.
+
+==============  =====  ==========================================================
+Field           Width  Meaning
+==============  =====  ==========================================================
+valid           1      the volume exists
+depth           2      depth - 1
+root            13     top node index
+pool            1      pool the volume allocates from (D, always 0 in S)
+owner           1      controller that may update the volume (D, 0 in S)
+out_of_sync     1      the partner's copy is stale (D)
+read_only       1      reserved for the snapshot check, reads 0, never set
+generation      8      structure generation counter
+==============  =====  ==========================================================
+
+Free lists and pools
+~~~~~~~~~~~~~~~~~~~~
+
+Free nodes are kept in FIFO free lists in block RAM, popped at the head and pushed at
+the tail. S has one pool, so one free list per bank. D splits each bank into two pools
+by node index bit 12: pool 0 holds nodes 0 to 4095 and pool 1 holds nodes 4096 to
+8191, so D has four free lists. A volume's pool is set at CREATE and never changes.
+
+After a core reset each free list holds its pool's nodes of its bank in ascending index
+order, node 0 left out. Every allocation pops the head of the list for the node's bank
+and pool, and every free pushes onto the tail of that list.
+
+=======  =====  ====  ===================  =============
+Variant  Bank   Pool  Initial contents     Nodes
+=======  =====  ====  ===================  =============
+S        0      0     2, 4, ..., 8190      4095
+S        1      0     1, 3, ..., 8191      4096
+D        0      0     2, 4, ..., 4094      2047
+D        1      0     1, 3, ..., 4095      2048
+D        0      1     4096, ..., 8190      2048
+D        1      1     4097, ..., 8191      2048
+=======  =====  ====  ===================  =============
+
+Each pool also has its own reclaim queue (below). In D a controller creates volumes in
+the pool whose number equals its controller identifier (pin-strapped register
+``CONTROLLER_ID``), so each pool sees exactly one commit order, the owner's, on both
+controllers.
+
+Invariants
+~~~~~~~~~~
+
+The engine keeps these at every point where no update is in progress, and the audit
+checks them at the end of every test run:
+
+* every allocated node with a nonzero count is named by exactly that many valid
+  pointers and roots, counted over the valid volumes and over every allocated node,
+  quarantined nodes included;
+* the occupancy of every allocated node equals its number of valid entries;
+* every node on a free list is clean (all 128 entries are the invalid entry);
+* no node is on two lists, and every node is free, live (count above zero), queued
+  for reclaim or quarantined.
+
+
+Requests and results
+--------------------
+
+Result codes
+~~~~~~~~~~~~
+
+====  ============  =================================================================
+Code  Name          Meaning
+====  ============  =================================================================
+0     OK            done
+1     INVALID       volume not valid, or cleared entry on the walk
+2     MALFORMED     entry does not fit its node (see walk checks)
+3     REFCOUNT      pointer to a node whose reference count is zero
+4     ECC           uncorrectable entry on the walk or in a node to be copied
+5     RANGE         segment index beyond the volume's depth
+6     NO_SPACE      the free lists cannot supply the nodes the update needs
+7     NOT_OWNER     D: the volume is owned by the partner controller
+8     MIRROR_DOWN   D: committed locally, not mirrored
+9     BUSY          reclaim ran its step cap; no directory change, retry
+10    BAD_REQUEST   unknown opcode, wrong length, reserved bit set or field out of range
+11    CONFLICT      the volume's state forbids the request
+====  ============  =================================================================
+
+Walk checks
+~~~~~~~~~~~
+
+A walk of volume *v* for segment *s* starts at the volume table and reads one entry per
+level from the top down. The first check that fails gives the result.
+
+1. *v* not below the variant's volume count: BAD_REQUEST.
+2. *v* not valid: INVALID.
+3. *s* at or above 2^(7d): RANGE.
+4. At each level *k* from *d* - 1 down to 0, read entry ``node[s[7k+6:7k]]`` of the
+   current node:
+
+   a. uncorrectable: ECC;
+   b. all zero: INVALID;
+   c. valid bit clear with any other bit set, level tag not *k*, a pointer at level 0,
+      a descriptor above level 0, a pointer with a nonzero bit in 59:13, a null child,
+      a child in the same bank as the current node, or a descriptor with a zero mask:
+      MALFORMED;
+   d. a pointer whose child has a reference count of zero: REFCOUNT.
+
+5. The level-0 descriptor is the result, with OK.
+
+A corrected entry is used as corrected, counted, and written back by the update loop as
+an ordered scrub step. The SRAM controller never writes a corrected value back itself.
+
+Updates
+~~~~~~~
+
+Updates execute as if one at a time, in link arrival order. Every update request first
+passes these checks, in order, with no change on failure: opcode and length
+(BAD_REQUEST), volume numbers below the volume count (BAD_REQUEST), in D the owner of
+every named volume equal to ``CONTROLLER_ID`` (NOT_OWNER), then the checks of the
+operation.
+
+=========================  ===========================================================
+Update                     Effect
+=========================  ===========================================================
+CREATE v, depth            *v* must be invalid (else CONFLICT). Allocates an empty top
+                           node and installs the root, count 1
+SET v, s, mask, slot, flgs maps *s* if needed, ORs in the mask, writes slot and flags.
+                           A zero mask is BAD_REQUEST
+CLEAR v, s, mask           clears mask bits. An unmapped segment is INVALID
+CLONE src, dst             *dst* gets *src*'s root, depth and pool, and the top node's
+                           count rises by one. *src* must be valid (else INVALID) and
+                           *dst* invalid (else CONFLICT); in D both must have the same
+                           owner
+DROP v                     clears the root and releases the top node
+DRAIN                      runs reclaim of the controller's own pool in slices
+RESYNC v, s, count, flags  D only: sends the partner records that rebuild *v*
+=========================  ===========================================================
+
+CREATE takes its top node from bank ``v[0]``, in the pool given by ``CONTROLLER_ID``
+(always 0 in S). If that free list is empty, forced reclaim runs as below.
+
+SET and CLEAR walk the path with the walk checks. A walk fault returns its code with no
+change. For SET a walk that meets an all-zero entry at level *k* above 0 is not a fault.
+The path then ends at level *k*, and nodes are allocated for levels *k* - 1 to 0.
+
+Copy-on-write
+~~~~~~~~~~~~~
+
+Let N[d-1] ... N[0] be the nodes on the walked path. Node N[k] is *shared* when its own
+count is above one or N[k+1] is shared (N[d-1] is shared when its count is above one).
+An update that changes the path copies every shared node on the part of the path that
+it writes, top-down:
+
+* the copy N' is a newly allocated node in the same bank as N, holding N's entries,
+  corrected where they had a single-bit error;
+* every valid pointer in N names its child once more, so each child's count rises by
+  one;
+* the parent entry (or the root) is rewritten to name N', so N's count falls by one
+  and N' starts with a count of one and N's occupancy.
+
+Before any write, every node to be copied is read whole into the staging buffer and
+checked. An uncorrectable entry anywhere in it refuses the update with ECC and nothing
+changes.
+
+The copies are written while no walk can reach them, and only then published by one
+root or parent-pointer write at the topmost copied level. The volume's generation is
+made odd just before that write and even again once it has been written through, so
+the odd window is a few cycles long and does not grow with the length of the copy.
+
+SET in detail
+~~~~~~~~~~~~~
+
+1. Walk. Let *k0* be the lowest existing level on the path (0 when the descriptor entry
+   exists or is invalid in an existing leaf).
+2. Nodes needed: one copy for each shared node among N[d-1] ... N[k0], and one new node
+   for each level below the path end. Allocation is top-down along the levels. A copy
+   takes the bank of its original, a new node the bank opposite its parent.
+3. Reservation. If any needed free list holds fewer nodes than the update needs from
+   it, forced reclaim runs (below). If the lists still fall short, the update is
+   refused with BUSY when reclaim work remains in the pool, otherwise with NO_SPACE.
+   Either way the directory is not changed, although forced reclaim may have advanced.
+4. Copies, then new nodes, top-down. A new interior node gets a pointer entry (count of
+   the child 1, occupancy 1). A new leaf gets the descriptor.
+5. The descriptor: if the entry was valid, mask = old mask | mask, slot and flags
+   replaced. Otherwise a new descriptor with occupancy of the leaf rising by one.
+6. Response: OK with the resulting descriptor.
+
+CLEAR in detail
+~~~~~~~~~~~~~~~
+
+1. Walk. An invalid entry anywhere on the path gives INVALID.
+2. New mask = old mask & ~mask. If it equals the old mask, the update is OK with no
+   write and no copy.
+3. If the new mask is nonzero, the descriptor is rewritten, copying shared nodes on the
+   whole path as for SET.
+4. If the new mask is zero, the entry goes away. Let *r* be the lowest level at or above
+   0 whose node keeps a valid entry, found by moving up while the node at the current
+   level is not the top node and has occupancy 1. Entry ``N[r][s[7r+6:7r]]`` becomes
+   invalid, and the shared nodes among N[d-1] ... N[r] are copied first. Occupancy of
+   N[r] (or its copy) falls by one.
+5. If N[r] was copied, the nodes below *r* are untouched, because the original N[r]
+   still names them. Otherwise, for *k* from *r* - 1 down to 0: the count of N[k] falls
+   by one, and if it is still above zero the cascade stops; otherwise N[k]'s path entry
+   is written invalid, its occupancy becomes 0, and N[k] is pushed on its free list.
+   The cascade continues with N[k-1].
+6. Response: OK with the resulting descriptor (all zero when it went away).
+
+Nodes are freed top-down in this cascade, so for one CLEAR the free-list pushes go in
+level order from *r* - 1 downwards.
+
+CLONE, DROP and reclaim
+~~~~~~~~~~~~~~~~~~~~~~~
+
+CLONE copies the root, depth and pool of *src* to *dst*, raises the top node's count by
+one, and makes *dst* valid. Nothing is read or written in SRAM.
+
+DROP makes the volume invalid and lowers the top node's count by one. If the count
+reaches zero the node is appended to the pool's reclaim queue. DROP does constant work.
+
+Reclaim takes the node at the head of a pool's reclaim queue and works one *step* at a
+time:
+
+* On reaching the head, the node is read whole into staging and checked. If any entry
+  is uncorrectable, the node is quarantined: it leaves the queue, stays allocated,
+  keeps its children's counts, and is logged in the error log. This takes one step.
+* Otherwise each step clears the lowest-indexed valid entry of the node. A pointer's
+  child loses one count, and a child whose count reaches zero is appended to the queue.
+  The node's occupancy falls by one.
+* In the step that leaves the node with occupancy 0, or in one step for a node that was
+  already empty, the node is pushed on its free list and leaves the queue.
+
+Reclaim runs at fixed points only, so that the order of frees follows from the request
+stream alone:
+
+* two steps after every update to a volume of the pool that returns OK (the *trickle*);
+* before an allocation that the free lists cannot supply (*forced reclaim*), step by
+  step until the shortfall is gone, the queue is empty, or 512 steps have run in this
+  update. The nodes needed are recomputed after every step, because reclaim can lower
+  the counts of nodes on the update's path;
+* DRAIN runs up to 512 steps on the controller's own pool, and answers OK if the queue
+  is then empty and BUSY otherwise. The host repeats DRAIN until it gets OK.
+
+The 512-step cap bounds the time an update holds the commit loop (see Budgets). Reclaim
+never runs on idle cycles.
+
+Generation counter
+~~~~~~~~~~~~~~~~~~
+
+A commit that frees a node, publishes a copy, or rewrites or clears a non-null root
+(CLONE onto *dst*, DROP, CLEAR cascades that free nodes) makes the volume's generation
+odd for the duration of its SRAM writes of that kind and even again once they are
+written through. Installing a pointer over an all-zero entry, writing a descriptor and
+writing unreachable copies do not touch the generation.
+
+A lookup keeps its walk's result, faults included, only if the generation was even at
+the start of the walk and unchanged at its end, and otherwise restarts once. A restarted
+lookup places a hold on its volume. While the hold is set, structural commits of that
+volume wait, so the retried walk always keeps its result.
+
+
+Ordering
+--------
+
+Updates commit in arrival order. Each lookup takes effect at one point between its
+arrival and its response: it observes every update answered before it arrived, no
+update that arrived after it was answered, and may observe any prefix of the updates in
+between. For a range lookup this holds for each segment alone.
+
+The rules below make the hardware behave that way. Each one closes a failing case of
+the design review.
+
+1. The commit loop reads every entry, count and occupancy that it changes through
+   forwarding from its own writes still in flight.
+2. An update is answered only after all of its writes have been written through to the
+   walk cache, and in D after the partner's acknowledge.
+3. Walk-ahead validation. An update's walk runs ahead of its commit and records the
+   *written-through horizon*, the sequence number of the last commit whose writes were
+   all written through when the walk began. The loop stamps every node whose entries,
+   count or occupancy a commit changes, and every volume whose root it changes, with
+   that commit's sequence number. When the update reaches the head of the loop, any
+   stamp on its path (root, nodes and pointers installed over null entries included)
+   newer than its horizon sends it back to walk again. The second walk begins after
+   every earlier commit is written through and nothing can commit ahead of it, so an
+   update walks at most twice.
+4. Publish barrier. A pointer or root write that names node *c* is issued only after
+   every earlier write to *c*'s bank has completed and been written through, the
+   clears from *c*'s previous use included. A reused node therefore never shows its
+   previous contents.
+5. Fill data from SRAM reads and write-through data from the loop's writes enter the
+   walk cache on one write port, in each bank's completion order.
+6. A corrected single-bit error is written back by the loop as a scrub step, which
+   re-reads the entry through forwarding and writes the corrected value only if the
+   entry has not been rewritten since it was read.
+
+
+Host link
+---------
+
+Physical layer
+~~~~~~~~~~~~~~
+
+The host link has eight LVDS data pairs each way plus a forwarded clock pair each way.
+Each pair runs at 500 Mb/s, a 250 MHz edge clock with data on both edges, geared x2 to
+a 125 MHz word clock. One 32-bit link word crosses the link per word clock.
+
+Lane *l* (0 to 7) carries word bits 24+l, 16+l, 8+l and l, in that order in time. The
+forwarded clock toggles at 250 MHz, with data edges centred on it at the receiver.
+
+Link words
+~~~~~~~~~~
+
+Between frames the transmitter sends IDLE words. A frame is a header word, 0 to 15
+payload words and a CRC word.
+
+================  ===============================================================
+Word              Encoding
+================  ===============================================================
+IDLE              ``0x0000_0000``
+TS1               ``0xFF00_0000``, training pattern (each lane sends 1, 0, 0, 0)
+Header            bits 31:28 type, 27:24 payload length, 23:12 sequence, 11:0 zero
+CRC               CRC-32 of the header and payload words
+================  ===============================================================
+
+============  ====  ==============================================================
+Frame type    Code  Use
+============  ====  ==============================================================
+DATA          1     one request (host to engine) or one response (engine to host)
+CONTROL       2     acknowledge, negative acknowledge and credit, payload 1 word
+INIT          3     training handshake, payload 2 words
+============  ====  ==============================================================
+
+The CRC is CRC-32 with the polynomial 0x04C11DB7, initial value 0xFFFF_FFFF, no
+reflection and no final inversion, fed with each word most significant bit first.
+
+Every DATA frame carries a 12-bit sequence number, one more than the previous DATA
+frame in that direction modulo 4096. CONTROL and INIT frames carry sequence 0.
+
+CONTROL payload:
+
+======  =============================================================================
+Bits    Field
+======  =============================================================================
+31      NAK: the receiver discarded a frame; resend from ack + 1
+30:24   zero
+23:12   ack: sequence of the last DATA frame stored in order
+11:0    limit: the highest sequence the peer may send (credit)
+======  =============================================================================
+
+INIT payload word 0 holds bit 31 *fresh* (the sender's directory has been reset since
+its last link-up) and bits 15:0 the boot epoch, which counts core resets. Word 1 has
+the same layout as a CONTROL payload, without NAK.
+
+Training and link-up
+~~~~~~~~~~~~~~~~~~~~
+
+1. After a reset or link loss the receiver aligns bit and word boundaries on TS1. The
+   transmitter sends TS1 while its own receiver is not aligned.
+2. Once aligned, a side sends INIT frames separated by IDLE words, every 64 words.
+3. A side is up when its receiver is aligned, it has received a good INIT, and the
+   peer's INIT has been seen after its own was sent. It then rewinds its transmitter to
+   the peer's ack + 1 and resends every unacknowledged DATA frame.
+
+The engine sends no INIT while its core is in reset or while the SRAM banks are being
+zeroed, so no request is accepted until the directory can serve it.
+
+Acknowledge, replay and credit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver checks each frame's CRC, type, length and sequence. A DATA frame with the
+expected sequence is stored in the core and only then acknowledged, by advancing ack.
+A bad or out-of-order DATA frame is discarded, and the receiver sends a CONTROL frame
+with NAK set once until the expected frame arrives. A duplicate is dropped and
+acknowledged again.
+
+The transmitter keeps every DATA frame until it is acknowledged and sends no DATA frame
+with a sequence past the peer's limit. It goes back to ack + 1 on a NAK, and also when
+ack has not moved for 4 µs while frames are outstanding. A receiver sends a CONTROL
+frame at least every 1 µs while the link is up, and at once when ack or limit moves by
+16.
+
+The engine's limit allows at most 64 request frames beyond the last one taken by the
+decoder.
+
+Link loss
+~~~~~~~~~
+
+The receiver declares the link lost on 16 consecutive words that are neither IDLE, a
+valid header nor an expected payload or CRC word, on 8 consecutive bad frames, on no
+forwarded-clock edge for 1 µs, or on TS1 from the peer. The receive side is then reset
+and trains again. Transmit state, the replay buffer and the expected sequence number
+live outside that reset, so every frame is delivered exactly once.
+
+
+Request and response frames
+---------------------------
+
+A DATA frame from the host carries exactly one request. Word 0 is common to all
+requests.
+
+======  ==============================================================
+Bits    Word 0 field
+======  ==============================================================
+31:28   opcode
+27:20   tag, returned in the response
+19:12   volume (CLONE: source)
+11:0    opcode-specific, zero unless listed
+======  ==============================================================
+
+======  ==========  =====  ======================================================
+Code    Opcode      Words  Further fields
+======  ==========  =====  ======================================================
+1       LOOKUP      2      w1 = {0000, segment[27:0]}
+2       RANGE       2      w1 = {count - 1 [3:0], segment[27:0]}
+3       CREATE      1      w0[1:0] = depth - 1
+4       SET         4      w1 = {flags[3:0], segment}, w2 = mask, w3 = {8'h00, slot}
+5       CLEAR       3      w1 = {0000, segment}, w2 = mask
+6       CLONE       2      w1 = {24'h0, destination volume}
+7       DROP        1
+8       DRAIN       1      volume field zero
+9       RESYNC      2      w1 = {count - 1, segment}, w0[1:0] = mode, w0[11:4]
+                           = clone source for mode 2 (D only)
+======  ==========  =====  ======================================================
+
+A single-segment lookup is a header, two payload words and a CRC word, 128 bits on the
+wire.
+
+A frame whose length does not match its opcode, or with a nonzero reserved field,
+gets BAD_REQUEST. A range starting at segment *s* with *n* segments covers *s* to
+*s* + *n* - 1, and a range that runs past the volume's span answers RANGE.
+
+Responses are DATA frames from the engine with this word 0:
+
+======  ==============================================================
+Bits    Response word 0 field
+======  ==============================================================
+31:28   opcode of the request (0 when the opcode was unknown)
+27:20   tag
+19:16   result code
+15:0    RANGE: bit *i* set when segment *s* + *i* answered OK; else zero
+======  ==============================================================
+
+==========  =====  ===============================================================
+Request     Words  Payload after word 0
+==========  =====  ===============================================================
+LOOKUP      3      w1 = entry[63:32], w2 = entry[31:0] (zero unless OK)
+RANGE       2      w1 = OR of the masks of the segments that answered OK
+SET, CLEAR  3      w1, w2 = resulting descriptor (zero unless OK)
+others      1
+==========  =====  ===============================================================
+
+A range lookup's result code is that of the lowest-indexed segment whose code is
+neither OK nor INVALID, and OK when there is none.
+
+The host must not reuse a tag until its response has arrived. A request whose tag is
+outstanding is dropped, without a response, and counted in ``TAG_REUSE``. Responses
+can return in any order.
+
+
+Mirror link (D)
+---------------
+
+The mirror link uses the host link's physical and link layers at half width: four data
+pairs each way plus a forwarded clock, 16 bits per word clock. A 32-bit link word is
+sent as two 16-bit beats, upper half first, and word alignment finds the half-word
+phase during training. Lane *l* (0 to 3) of a beat carries beat bits 12+l, 8+l, 4+l
+and l.
+
+Every update that the host sends to an owned volume, and every DRAIN, whatever its
+result except BAD_REQUEST and NOT_OWNER, is sent to the partner as one record in one DATA frame, in
+commit order. The partner applies it through the update engine's record port with the
+same rules, into the same volume and pool, reaches the same result, and acknowledges it
+after it has been written through. A partner whose result differs logs a MIRROR_DIVERGE
+error. Records are never mirrored back.
+
+======  ==============================================================
+Bits    Record word 0
+======  ==============================================================
+31:28   record opcode: the host opcode, or 10 RESTART
+27:20   volume
+19:12   second volume (CLONE destination)
+11:10   depth - 1
+9       pool
+8       owner
+7:0     zero
+======  ==============================================================
+
+Word 1 is ``{flags, segment}``, words 2 and 3 the request's mask and ``{8'h00, slot}``,
+word 4 the owner's resulting descriptor bits 63:32 and word 5 bits 31:0. A record
+frame is 8 words, 256 bits.
+
+At most 256 records are unacknowledged. A host update is admitted only when a record
+slot is free. Its response is held until the partner's acknowledge.
+
+If no acknowledge comes within the acknowledge timeout (register ``MIRROR_TIMEOUT``,
+50 µs after reset), or the mirror link is lost, every held response is released with
+MIRROR_DOWN, its slot is freed, and its volume is marked out of sync. Updates then
+commit locally and are answered MIRROR_DOWN until the link is up again. After link-up
+new updates are mirrored again and answered normally.
+
+A partner whose INIT shows *fresh* set or a changed boot epoch has lost its directory.
+The owner then marks every owned volume out of sync and discards its unacknowledged
+records.
+
+The host brings an out-of-sync volume back with RESYNC requests and then clears the
+flag through register ``VOLUME_SYNC``.
+
+========  ===================================================================
+Mode      RESYNC v, s, count
+========  ===================================================================
+0         send the current descriptors of segments *s* to *s* + count - 1 as
+          SET records (CLEAR records for invalid entries)
+1         send RESTART v: the partner drops its copy of *v* and creates it
+          empty with the owner's depth, pool and owner
+2         send CLONE from the source in word 0 bits 11:4 to v, after RESTART,
+          to rebuild sharing with a volume that has already been brought back
+========  ===================================================================
+
+A RESTART applied on the partner is a DROP followed by a CREATE with the record's
+depth, pool and owner, and does not check the volume's previous state.
+
+Records for other volumes keep flowing during a resync. After the partner restarts,
+the node indices of rebuilt volumes can differ between the two controllers, and only
+the descriptors of each segment are the same.
+
+S builds the mirror pins with the same I/O types, drives every transmit pair, clock
+included, to a steady differential zero, and ignores the receive pairs.
+
+
+Registers
+---------
+
+SPI protocol
+~~~~~~~~~~~~
+
+The register bus is an SPI target in mode 0 (clock idle low, data sampled on the rising
+edge), most significant bit first, with SCLK up to 10 MHz. A transfer is framed by
+``spi_cs_n`` low.
+
+=========  ================================================================
+Transfer   Bits on MOSI
+=========  ================================================================
+Write      8'h02, address[15:0], data[31:0]
+Read       8'h0B, address[15:0], 8 turnaround bits, then 32 bits on MISO
+=========  ================================================================
+
+MISO is driven low outside a read's data bits. A transfer with any other command byte,
+or cut short, has no effect. While the register domain is in reset the target ignores
+every transfer and holds MISO low.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are 32-bit register numbers. Registers below 0x1000 live in the register
+domain. The rest live in the core and are reached through a handshake crossing. A read
+of a core register while the core is in reset returns 0xDEAD_0000 and a write is
+dropped, both counted in ``REG_CORE_BUSY``.
+
+============  ==============  ====  ==================================================
+Address       Name            Acc.  Contents
+============  ==============  ====  ==================================================
+0x0000        ID              R     31:16 0x5743, 15:8 variant (0x53 S, 0x44 D),
+                                    7:0 revision
+0x0001        STATUS          R     0 PLL locks, 1 core out of reset, 2 zeroing done,
+                                    3 host link up, 4 mirror link up, 5 SRAM A ready,
+                                    6 SRAM B ready
+0x0002        CONTROLLER_ID   R     0 controller identifier strap (D), 0 in S
+0x0003        SOFT_RESET      W     one bit per domain, self-clearing: 0 core,
+                                    1 SRAM A, 2 SRAM B, 3 host receive, 4 mirror
+                                    receive
+0x0004        MIRROR_TIMEOUT  RW    acknowledge timeout in µs, reset value 50
+0x0005        IRQ_MASK        RW    interrupt enables, same bits as IRQ_STATUS
+0x0006        IRQ_STATUS      RW1C  0 error log not empty, 1 link down, 2 mirror down
+0x0010-0x001F LINK counters   R     CRC errors, NAKs sent, replays, link losses,
+                                    frames in, frames out, per link
+0x1000-0x103F CORE counters   R     lookups, range lookups, updates by result code,
+                                    restarts, holds, corrected and uncorrectable
+                                    errors, scrub steps, reclaim steps, quarantined
+                                    nodes, TAG_REUSE, REG_CORE_BUSY
+0x1100        ERROR_LOG       R     pops one entry: 31:28 kind, 27 bank, 19:0 word
+                                    address; 0 when empty
+0x1200        FREE_COUNT      R     per free list, 0x1200 + 2 * pool + bank
+0x1210        RECLAIM_COUNT   R     nodes in each pool's reclaim queue, 0x1210 + pool
+0x1220        QUARANTINE      R     quarantined nodes
+0x1230        INJECT_ADDR     RW    27 bank, 19:0 word address
+0x1231        INJECT_MASK     RW    36-bit word XOR mask bits 31:0
+0x1232        INJECT_MASK_HI  RW    mask bits 35:32
+0x1233        INJECT_GO       W     any write: XOR the word through the commit loop
+0x1240        FREE_READ       RW    write {pool, bank, index}; read returns the node
+                                    at that position of the free list
+0x2000-0x20FF VOLUME          R     volume table row: 31 valid, 30:29 depth - 1,
+                                    28:16 root, 15 pool, 14 owner, 13 out of sync,
+                                    7:0 generation
+0x2100-0x21FF VOLUME_OWNER    RW    D: bit 0 owner of the volume (reset value 0)
+0x2200-0x22FF VOLUME_SYNC     W     D: any write clears the volume's out-of-sync flag
+0x4000-0x5FFF NODE            R     node 0x4000 + n: 31:24 occupancy, 23 allocated,
+                                    22 quarantined, 21 queued, 15:0 count
+============  ==============  ====  ==================================================
+
+Error injection is done through the commit loop so that it is ordered with updates.
+The walk-cache entry of the word is invalidated at the same time, so the next read sees
+the corrupted word in SRAM. The testbench injects only while no host traffic is in
+flight.
+
+Error log kinds: 1 corrected, 2 uncorrectable, 3 quarantine, 4 MIRROR_DIVERGE,
+5 link loss, 6 SRAM reissue.
+
+
+Resets
+------
+
+A reset input, a PLL losing lock and ``SOFT_RESET`` each reset one or more clock
+domains. Every crossing is reset from both sides together through a reset handshake,
+and its upstream port is held not ready, with no credits and no acknowledges, until
+both sides are out of reset.
+
+===============  ==================================================================
+Domain alone     Effect
+===============  ==================================================================
+core             Full directory reset. The volume table, counts, occupancy, free
+                 lists, reclaim queues, stamps and walk cache start again, both
+                 banks are zeroed (about 7.9 ms at 133.33 MHz), and both links are
+                 held in training, so they send no INIT, until zeroing ends. Requests
+                 and records in flight are lost, and the next INIT has *fresh* set
+reg              Register-domain registers return to their reset values and the SPI
+                 target is idle. The core keeps its state. The core sees the new
+                 MIRROR_TIMEOUT when the crossing comes out of reset
+sram A or B      The controller and its I/O registers restart. The core keeps every
+                 posted write and outstanding read of that bank and reissues them in
+                 their original order once the bank is ready. Nothing is lost and
+                 the bank is not zeroed
+host receive     The link is down and trains again (link loss). Transmit state,
+                 replay buffer and sequence numbers are kept
+host transmit    The peer sees the link drop and both sides retrain. Frames are
+                 replayed from the peer's ack
+mirror (D)       As the host link, for the mirror
+===============  ==================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The first access
+after a reset ends is served normally. The board reset input ``rst_n`` resets every
+domain and the SRAM banks are zeroed afterwards.
+
+
+Budgets
+-------
+
+=============================  ================================================
+Item                           Figure
+=============================  ================================================
+Lookup rate                    10 M single-segment lookups per second
+Update rate                    2 M per second per controller
+Cache-hit lookup latency       1.5 µs, last bit in to first bit out
+Service after relock           100 µs
+Longest loop occupancy         one update with a full 512-step forced reclaim and
+                               a depth-4 copy, about 17 µs (see below)
+Mirror backlog                 256 records
+=============================  ================================================
+
+The commit loop runs one step per core cycle at 90 MHz. A depth-4 path copy takes 512
+steps of count updates (5.7 µs), but these are not inside the generation window, so
+lookups are not held by them. The forced reclaim cap of 512 steps takes at least 5.7
+µs of loop time, and the SRAM traffic of one reclaim step, one entry cleared in one
+bank, is 2 word writes, so 512 steps need about 7.7 µs of one bank at 133.33 MHz.
+The worst update therefore holds the loop for about 17 µs, well inside the host's
+100 µs timeout.
+
+
+Open points
+-----------
+
+The following are fixed here but not built yet: the mirror link, RESYNC and the
+MIRROR_DOWN mode (D), and the link counters.
+
+
+Stream files
+------------
+
+Test streams in ``tests/cases/`` are text files that the reference model's command-line
+front end and the top-level testbench both run. Each line is one command, fields are
+separated by spaces, numbers are decimal or ``0x`` hexadecimal, and ``#`` starts a
+comment.
+
+================================  ======================================================
+Line                              Meaning
+================================  ======================================================
+``variant S`` or ``variant D``    first line of every stream
+``controller N``                  D: this controller's identifier (default 0)
+``LOOKUP tag v s``                single-segment lookup
+``RANGE tag v s n``               range lookup of *n* segments
+``CREATE tag v d``                create with depth *d*
+``SET tag v s mask slot flags``   set
+``CLEAR tag v s mask``            clear
+``CLONE tag src dst``             clone
+``DROP tag v``                    drop
+``DRAIN tag``                     drain
+``RESYNC tag v s n mode src``     resync (D)
+``RAW tag w0 w1 ...``             request frame with the given payload words
+``OWNER v c``                     D: write ``VOLUME_OWNER`` of *v* to *c*
+``INJECT bank word mask``         XOR a 36-bit mask into an SRAM word (quiescent)
+``WAIT``                          wait until every response has arrived
+``RESET domain``                  reset one domain (core, reg, sram_a, sram_b,
+                                  host_rx, host_tx)
+``EXPECT tag status [d]``         the previous request with *tag* must answer *status*
+                                  (a result name) and, if given, data *d*
+``AUDIT``                         run the count audit at this point (quiescent)
+================================  ======================================================
+
+The model runs the requests in file order, and a lookup sees every update before it in
+the file. The testbench sends requests back to back and may overlap them, inserting
+waits only at ``WAIT``, ``INJECT``, ``OWNER``, ``RESET`` and ``AUDIT``. It checks each
+lookup against the window of states that the model allows.
