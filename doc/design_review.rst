@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each row
+below is a fault that the review showed with a failing case, the fix that went into the
+specification, and the test or run that must show the fix working. Rows 1 to 15 come
+from the first review of the plan, rows 16 to 21 from a second reading of the plan and
+the requirements. Severity is *serious* when a response, the directory or a stated
+target would be wrong, and *minor* when only a rate margin is lost.
+
+A covering test named here exists in the repository. Where it says *planned*, the test
+has not been written yet and the finding is not covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Commit visible before its writes reach the walk cache. A lookup released right
+       after SET sees the old mask, two back-to-back SETs lose the first mask, and a
+       freed leaf leaves a stale pointer that answers REFCOUNT.
+     - serious
+     - The loop reads what it changes through forwarding, an update is answered only
+       after write-through, and the generation is odd around structural writes
+       (specification, Ordering, rules 1 and 2).
+     - COVER-01
+   * - 2
+     - A lookup restarted by a DROP that arrived after it answers INVALID, which strict
+       arrival order forbids and a model cannot predict.
+     - serious
+     - Lookups are linearizable and the model gives each lookup its window of states.
+     - COVER-02
+   * - 3
+     - After CLONE only the top node has count 2, so SET on one volume writes a leaf
+       that the other volume still reads.
+     - serious
+     - A node reached through a node with a count above one is shared, and the whole
+       shared part of the path is copied top-down.
+     - COVER-03
+   * - 4
+     - In D the two controllers apply crossing updates in different orders and allocate
+       different nodes, so the copies diverge.
+     - serious
+     - Two fixed pools per bank, every volume allocates from its own pool on both
+       controllers, CLONE needs one owner, and records carry the resulting descriptor.
+     - COVER-04
+   * - 5
+     - DROP of a large volume holds the in-order loop for milliseconds, past the host's
+       100 µs timeout.
+     - serious
+     - DROP does constant work and reclaim runs behind it in fixed steps.
+     - COVER-05
+   * - 6
+     - With the partner down, held responses fill the mirror slots and never come back,
+       and a restarted partner cannot be told from a live one.
+     - serious
+     - MIRROR_DOWN after the acknowledge timeout or link loss, a boot epoch and a fresh
+       flag in training, and RESYNC.
+     - COVER-06
+   * - 7
+     - Both controllers commit their own SETs first and the partner's records meet an
+       empty free list, so a committed update is refused on the partner.
+     - serious
+     - As row 4.
+     - COVER-07
+   * - 8
+     - An uncorrectable entry found halfway through a copy or a DROP leaves a half
+       applied update and wrong counts.
+     - serious
+     - The node is read whole and checked before the first write (ECC refusal), and
+       reclaim quarantines a node with a bad entry.
+     - COVER-08
+   * - 9
+     - The SRAM controller's write-back of a corrected value lands after a newer write
+       and undoes it.
+     - serious
+     - Corrected entries are written back by the loop as ordered scrub steps that check
+       the entry has not changed.
+     - COVER-09
+   * - 10
+     - A reset of one side of a crossing replays stale requests, drops posted writes or
+       leaves the link acknowledging frames nobody serves.
+     - serious
+     - Both-sided crossing resets, ack only after storage in the core, reissue of
+       posted SRAM work after an SRAM reset, and a core reset takes both links down.
+     - COVER-10
+   * - 11
+     - Loop time of DROP and long copies pushes cache-hit lookups past 1.5 µs.
+     - serious
+     - As row 5, and lookups never wait for updates.
+     - COVER-11
+   * - 12
+     - A long mirror outage builds an unbounded replay backlog that cannot be replayed
+       within 100 µs.
+     - serious
+     - At most 256 unacknowledged records, MIRROR_DOWN beyond.
+     - COVER-12
+   * - 13
+     - Lookups of a busy volume restart again and again and miss 1.5 µs.
+     - serious
+     - Only structural commits change the generation, and a restarted lookup holds
+       structural commits of its volume until it finishes.
+     - COVER-13
+   * - 14
+     - The walk cache's RAMs and port cycles did not both fit, and D's partner load was
+       missing from the budgets.
+     - serious for D
+     - One copy, fill data handed straight to the waiting context, and the partner's
+       load added to the budgets.
+     - COVER-14
+   * - 15
+     - One read in flight per walker supports only 4.5 M all-miss lookups per second.
+     - minor
+     - Each walker keeps a read in flight for every waiting context.
+     - COVER-15
+   * - 16
+     - Two SETs of one volume walk ahead together over a shared top node. The first
+       copies the path, and the second commits on its stale path, finds count 1 and
+       writes the leaf that now belongs only to the clone.
+     - serious
+     - Walk-ahead validation against node and root stamps, with one re-walk at the
+       head of the loop (specification, Ordering, rule 3).
+     - COVER-16
+   * - 17
+     - A node emptied by CLEAR is reused by another volume before its clear reaches the
+       walk cache, and a lookup of the new volume sees the old descriptor.
+     - serious
+     - Publish barrier: a pointer to a node is written only after every earlier write
+       to that node's bank is written through (rule 4).
+     - COVER-17
+   * - 18
+     - After a core reset the free nodes still hold old entries, so a new volume shows
+       descriptors it never set.
+     - serious
+     - Both banks are zeroed after every core reset, with the links held in training
+       until zeroing ends.
+     - COVER-18
+   * - 19
+     - After a partner restart RESYNC sends descriptors into volumes that the partner
+       no longer has, and clones lose their sharing.
+     - serious
+     - RESYNC starts with a RESTART record carrying depth, pool and owner, and rebuilds
+       sharing with CLONE records.
+     - COVER-19
+   * - 20
+     - A copy-on-write keeps the generation odd for the whole 512-step copy, so a
+       cache-hit lookup of that volume waits over 5 µs.
+     - serious
+     - Copies are written while unreachable and published by one write, and the
+       generation is odd only around that write.
+     - COVER-20
+   * - 21
+     - Forced reclaim clears 16,384 entries before it can answer NO_SPACE and stalls
+       every update past 100 µs. DRAIN is worse.
+     - serious
+     - Forced reclaim stops after 512 steps with BUSY and no change, and DRAIN runs in
+       512-step slices.
+     - COVER-21

@@ -1,0 +1,106 @@
+Write-cache directory engine: interface
+=======================================
+
+This document describes what the host, the partner controller and the board see at
+the engine's pins and registers. Formats, codes and update rules are defined once in
+the specification and are only referred to here.
+
+Pins
+----
+
+=================  ====  =========  ==================================================
+Port               Dir   Standard   Behaviour
+=================  ====  =========  ==================================================
+osc_25             in    LVCMOS33   25 MHz reference for every PLL
+rst_n              in    LVCMOS33   board reset, low for at least 1 µs. Resets every
+                                    domain, then both banks are zeroed
+ctrl_id            in    LVCMOS33   controller identifier strap, read as CONTROLLER_ID
+                                    (D). Must be stable while rst_n is high
+spi_*              mixed LVCMOS33   register access, SPI mode 0, SCLK up to 10 MHz
+irq_n              out   LVCMOS33   low while any enabled bit of IRQ_STATUS is set
+hrx_clk, hrx_data  in    LVDS       host link receive, 500 Mb/s per lane
+htx_clk, htx_data  out   LVDS       host link transmit, 500 Mb/s per lane
+mrx_*, mtx_*       mixed LVDS       mirror link (D). In S the transmit pairs hold a
+                                    steady differential zero and receive is ignored
+sa_*, sb_*         mixed LVCMOS33   SRAM banks A (0) and B (1), 133.33 MHz
+=================  ====  =========  ==================================================
+
+The pin numbers and banks are in the pin plan and the constraint file.
+
+Host link
+---------
+
+After power-up the engine sends TS1 on every lane while its receiver is not aligned,
+then INIT frames once its receiver is aligned and its directory is ready. The host sees
+the engine's INIT only after zeroing of both banks has finished, which takes about
+7.9 ms after rst_n rises or after a core reset. The INIT's *fresh* bit is set on the
+first link-up after a core reset, and the boot epoch has counted that reset.
+
+Once the link is up the host sends DATA frames, each holding one request, with
+sequence numbers up to the engine's limit. The engine acknowledges a frame only after
+its request has been taken into the core, so an acknowledged request is never lost
+except by a core reset. Every request that is taken gets exactly one response frame,
+except a request whose tag is still outstanding, which is dropped and counted in
+TAG_REUSE. Responses come in any order.
+
+A link loss on the engine's receive side (bad words, bad frames, a lost forwarded
+clock or TS1 from the host) resets only that receive side. The link trains again, both
+sides rewind to the other's ack, and no frame is delivered twice or lost. A request
+already taken by the core completes during the outage and its response waits in the
+replay buffer.
+
+Requests meeting on one resource
+--------------------------------
+
+==========================================  ==========================================
+Requests                                    Outcome
+==========================================  ==========================================
+Two updates, any volumes                    applied in link arrival order, and answered
+                                            in that order except when D's mirror holds
+                                            one
+Update and lookup of one segment            the lookup sees the state before or after
+                                            the update when their lifetimes overlap,
+                                            and after it when the update was answered
+                                            before the lookup was sent
+Two lookups                                 independent, responses in any order
+Range lookup and updates                    each segment alone follows the lookup rule
+CLONE src to dst and SET of src             arrival order. A SET after CLONE copies
+                                            the shared path, so dst keeps the old value
+DROP and lookups of the volume              a lookup that overlaps the DROP answers
+                                            either its old result or INVALID
+DRAIN and updates                           arrival order. DRAIN does not wait for
+                                            lookups
+Two requests with one tag                   the second is dropped while the first is
+                                            outstanding
+Update of volume *v* and VOLUME_OWNER       the write takes effect for updates that
+write of *v* (D)                            reach the commit loop after the register
+                                            write completes. Updates in flight at that
+                                            moment may see either owner
+INJECT_GO and traffic on the same word      the injection is ordered with updates in
+                                            the commit loop, but a lookup in flight may
+                                            see the word before or after it. The
+                                            testbench injects only when quiescent
+SOFT_RESET of a domain and traffic          as the specification's Resets section for
+                                            that domain
+Core register read during a core reset      returns 0xDEAD_0000, counted in
+                                            REG_CORE_BUSY
+==========================================  ==========================================
+
+Mirror link (D)
+---------------
+
+The mirror link carries one record per host update of an owned volume and per DRAIN,
+in commit order, and the partner acknowledges each after it has been written through.
+The owner's response to the host leaves only after that acknowledge. When the
+acknowledge timeout passes or the link is lost, every held response is released with
+MIRROR_DOWN and its volume is marked out of sync, which VOLUME shows. Records arriving
+from the partner are applied with the partner's owner, and are never answered to the
+host.
+
+Registers
+---------
+
+The register map, the SPI transfers and the reset values are in the specification.
+Reads of counters are not atomic across registers. ERROR_LOG is popped by each read.
+NODE, FREE_COUNT, RECLAIM_COUNT and VOLUME reflect the commit loop's state at the time
+of the read, so audits must be made with no update in flight.
