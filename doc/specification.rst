@@ -222,6 +222,9 @@ level from the top down. The first check that fails gives the result.
 
 5. The level-0 descriptor is the result, with OK.
 
+A *valid pointer*, for counting, copying and reclaim, is an entry with the valid bit set
+and the kind bit clear. It names the node in bits 12:0, and node 0 is never counted.
+
 A corrected entry is used as corrected, counted, and written back by the update loop as
 an ordered scrub step. The SRAM controller never writes a corrected value back itself.
 
@@ -229,18 +232,17 @@ Updates
 ~~~~~~~
 
 Updates execute as if one at a time, in link arrival order. Every update request first
-passes these checks, in order, with no change on failure: opcode and length
-(BAD_REQUEST), volume numbers below the volume count (BAD_REQUEST), in D the owner of
-every named volume equal to ``CONTROLLER_ID`` (NOT_OWNER), then the checks of the
-operation.
+passes these checks, in order, with no change on failure: opcode, length and fields
+(BAD_REQUEST, which includes a zero SET mask and a volume number at or above the
+volume count), in D the owner of every named volume equal to ``CONTROLLER_ID``
+(NOT_OWNER), then the checks of the operation.
 
 =========================  ===========================================================
 Update                     Effect
 =========================  ===========================================================
 CREATE v, depth            *v* must be invalid (else CONFLICT). Allocates an empty top
                            node and installs the root, count 1
-SET v, s, mask, slot, flgs maps *s* if needed, ORs in the mask, writes slot and flags.
-                           A zero mask is BAD_REQUEST
+SET v, s, mask, slot, flgs maps *s* if needed, ORs in the mask, writes slot and flags
 CLEAR v, s, mask           clears mask bits. An unmapped segment is INVALID
 CLONE src, dst             *dst* gets *src*'s root, depth and pool, and the top node's
                            count rises by one. *src* must be valid (else INVALID) and
@@ -273,9 +275,10 @@ it writes, top-down:
 * the parent entry (or the root) is rewritten to name N', so N's count falls by one
   and N' starts with a count of one and N's occupancy.
 
-Before any write, every node to be copied is read whole into the staging buffer and
-checked. An uncorrectable entry anywhere in it refuses the update with ECC and nothing
-changes.
+After the reservation, every node to be copied is read whole into the staging buffer
+and checked before any write. An uncorrectable entry anywhere in it refuses the update
+with ECC, and the directory does not change, although forced reclaim may have
+advanced.
 
 The copies are written while no walk can reach them, and only then published by one
 root or parent-pointer write at the topmost copied level. The volume's generation is
@@ -329,15 +332,20 @@ CLONE, DROP and reclaim
 CLONE copies the root, depth and pool of *src* to *dst*, raises the top node's count by
 one, and makes *dst* valid. Nothing is read or written in SRAM.
 
-DROP makes the volume invalid and lowers the top node's count by one. If the count
+DROP makes the volume invalid and lowers the top node's count by one. It clears the
+row's valid bit, root, depth and pool, and keeps the owner, the out-of-sync flag and
+the generation. CREATE likewise leaves the owner and the out-of-sync flag as they
+are. If the count
 reaches zero the node is appended to the pool's reclaim queue. DROP does constant work.
 
 Reclaim takes the node at the head of a pool's reclaim queue and works one *step* at a
 time:
 
-* On reaching the head, the node is read whole into staging and checked. If any entry
-  is uncorrectable, the node is quarantined: it leaves the queue, stays allocated,
-  keeps its children's counts, and is logged in the error log. This takes one step.
+* The first step that works on a node reads it whole into staging and checks it. If
+  any entry is uncorrectable, that step quarantines the node: it leaves the queue,
+  stays allocated, keeps its children's counts, and is logged in the error log. A
+  clean check costs no step of its own. A later step that meets an uncorrectable entry
+  (injected after the check) quarantines the node in the same way.
 * Otherwise each step clears the lowest-indexed valid entry of the node. A pointer's
   child loses one count, and a child whose count reaches zero is appended to the queue.
   The node's occupancy falls by one.
@@ -347,7 +355,9 @@ time:
 Reclaim runs at fixed points only, so that the order of frees follows from the request
 stream alone:
 
-* two steps after every update to a volume of the pool that returns OK (the *trickle*);
+* two steps after every CREATE, SET, CLEAR (an unchanged mask included), CLONE (in the
+  source's pool) and DROP that returns OK, in the pool of its volume (the *trickle*).
+  DRAIN and RESYNC do not trickle;
 * before an allocation that the free lists cannot supply (*forced reclaim*), step by
   step until the shortfall is gone, the queue is empty, or 512 steps have run in this
   update. The nodes needed are recomputed after every step, because reclaim can lower
@@ -366,6 +376,11 @@ A commit that frees a node, publishes a copy, or rewrites or clears a non-null r
 odd for the duration of its SRAM writes of that kind and even again once they are
 written through. Installing a pointer over an all-zero entry, writing a descriptor and
 writing unreachable copies do not touch the generation.
+
+The generation rises by exactly two for every commit that frees a node, publishes a
+copy, makes a CLONE destination valid, drops a volume or applies a RESTART, however
+many nodes it frees. The VOLUME register shows the value, which is even whenever no
+update is in flight.
 
 A lookup keeps its walk's result, faults included, only if the generation was even at
 the start of the walk and unchanged at its end, and otherwise restarts once. A restarted
@@ -564,7 +579,13 @@ others      1
 ==========  =====  ===============================================================
 
 A range lookup's result code is that of the lowest-indexed segment whose code is
-neither OK nor INVALID, and OK when there is none.
+neither OK nor INVALID, and OK when there is none. A range that runs past the volume's
+span answers RANGE with a zero map and mask, and a range of a volume that is not valid
+answers OK with a zero map. Each segment of a range may observe a different state.
+
+An unknown opcode (0, 10 to 15) is answered with opcode 0 in the response. RESYNC in S
+is answered BAD_REQUEST with its own opcode. RESYNC needs word 0 bits 3:2 zero, mode 0
+to 2, and bits 11:4 zero unless the mode is 2.
 
 The host must not reuse a tag until its response has arrived. A request whose tag is
 outstanding is dropped, without a response, and counted in ``TAG_REUSE``. Responses
@@ -600,8 +621,9 @@ Bits    Record word 0
 ======  ==============================================================
 
 Word 1 is ``{flags, segment}``, words 2 and 3 the request's mask and ``{8'h00, slot}``,
-word 4 the owner's resulting descriptor bits 63:32 and word 5 bits 31:0. A record
-frame is 8 words, 256 bits.
+word 4 the owner's resulting descriptor bits 63:32 and word 5 bits 31:0. With its
+header and CRC a record frame is 8 words, 256 bits. A RESYNC sends its records back to
+back, one frame each.
 
 At most 256 records are unacknowledged. A host update is admitted only when a record
 slot is free. Its response is held until the partner's acknowledge.
@@ -632,6 +654,19 @@ Mode      RESYNC v, s, count
 
 A RESTART applied on the partner is a DROP followed by a CREATE with the record's
 depth, pool and owner, and does not check the volume's previous state.
+
+A record carries the volume's depth and pool from before the update (CREATE carries
+the new ones) and the owner ``CONTROLLER_ID``. DRAIN carries volume 0 and the pool
+``CONTROLLER_ID``. The partner skips the ownership checks, takes the pool from the
+record for CREATE, DRAIN and RESTART, and sets the volume's owner from a CREATE or
+RESTART record. A divergence is detected by comparing the partner's resulting
+descriptor with record words 4 and 5.
+
+RESYNC needs a valid volume (else INVALID). Mode 0 answers RANGE when the range runs
+past the span, sends a SET record for each mapped segment and a CLEAR record with a
+full mask for each unmapped one, skips segments whose walk faults, and answers the
+lowest-indexed fault. Mode 2 sends DROP v and then CLONE src to v, because a CLONE
+record onto a valid volume would be refused with CONFLICT.
 
 Records for other volumes keep flowing during a resync. After the partner restarts,
 the node indices of rebuilt volumes can differ between the two controllers, and only
@@ -820,6 +855,14 @@ Line                              Meaning
 ================================  ======================================================
 
 The model runs the requests in file order, and a lookup sees every update before it in
-the file. The testbench sends requests back to back and may overlap them, inserting
+the file. ``controller`` must come before the first request, a field too wide for its
+frame field is a parse error, an EXPECT for a tag that was never sent is a parse error,
+and ``OWNER`` has no effect in S. Of the RESET domains only ``core`` changes the
+model's state.
+
+The end-of-run comparison of SRAM images takes an entry that the model holds with a
+single-bit error as matching either that raw word pair or its clean re-encoding,
+because a scrub may or may not have rewritten it. Every other word must match
+exactly. The testbench sends requests back to back and may overlap them, inserting
 waits only at ``WAIT``, ``INJECT``, ``OWNER``, ``RESET`` and ``AUDIT``. It checks each
 lookup against the window of states that the model allows.
