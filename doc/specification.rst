@@ -243,12 +243,15 @@ Update                     Effect
 CREATE v, depth            *v* must be invalid (else CONFLICT). Allocates an empty top
                            node and installs the root, count 1
 SET v, s, mask, slot, flgs maps *s* if needed, ORs in the mask, writes slot and flags
-CLEAR v, s, mask           clears mask bits. An unmapped segment is INVALID
+CLEAR v, s, mask           clears mask bits. An unmapped segment is INVALID, and a zero
+                           mask is OK with no change
 CLONE src, dst             *dst* gets *src*'s root, depth and pool, and the top node's
                            count rises by one. *src* must be valid (else INVALID) and
-                           *dst* invalid (else CONFLICT); in D both must have the same
-                           owner
-DROP v                     clears the root and releases the top node
+                           *dst* invalid (else CONFLICT), checked in that order; in D
+                           both must have the same owner. Only *dst*'s generation
+                           changes
+DROP v                     clears the root and releases the top node. *v* must be valid
+                           (else INVALID)
 DRAIN                      runs reclaim of the controller's own pool in slices
 RESYNC v, s, count, flags  D only: sends the partner records that rebuild *v*
 =========================  ===========================================================
@@ -392,9 +395,11 @@ Ordering
 --------
 
 Updates commit in arrival order. Each lookup takes effect at one point between its
-arrival and its response: it observes every update answered before it arrived, no
-update that arrived after it was answered, and may observe any prefix of the updates in
-between. For a range lookup this holds for each segment alone.
+arrival and its response: it observes every update answered before the lookup arrived,
+no update that arrived after the lookup was answered, and may observe any prefix of the
+updates in between. A lookup can therefore see updates that arrived after it, up to its
+own response, so a directed test that expects one result must wait for the responses
+it depends on. For a range lookup this holds for each segment alone.
 
 The rules below make the hardware behave that way. Each one closes a failing case of
 the design review.
@@ -766,8 +771,9 @@ both sides are out of reset.
 ===============  ==================================================================
 Domain alone     Effect
 ===============  ==================================================================
-core             Full directory reset. The volume table, counts, occupancy, free
-                 lists, reclaim queues, stamps and walk cache start again, both
+core             Full directory reset. The volume table (VOLUME_OWNER included),
+                 counts, occupancy, free lists, reclaim queues, stamps and walk
+                 cache start again, both
                  banks are zeroed (about 7.9 ms at 133.33 MHz), and both links are
                  held in training, so they send no INIT, until zeroing ends. Requests
                  and records in flight are lost, and the next INIT has *fresh* set
