@@ -75,8 +75,8 @@ controller_id                 1      in   synchronized strap
 mirror_timeout_us             16     in   quasi-static register value
 host_req_valid, _ready        1      in   request frame payload handshake
 host_req_words                4x32   in   payload word *i* in ``host_req_words[i]``
-host_req_len                  3      in   payload words, 1 to 4 (0 to 7 reported as
-                                          received, for BAD_REQUEST)
+host_req_len                  3      in   payload words, 0 to 4 as received, 5 for a
+                                          longer frame (for BAD_REQUEST)
 host_rsp_valid, _ready        1      out  response payload handshake
 host_rsp_words                3x32   out  response word *i* in ``host_rsp_words[i]``
 host_rsp_len                  2      out  response words, 1 to 3

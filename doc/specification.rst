@@ -488,12 +488,24 @@ the same layout as a CONTROL payload, without NAK.
 Training and link-up
 ~~~~~~~~~~~~~~~~~~~~
 
-1. After a reset or link loss the receiver aligns bit and word boundaries on TS1. The
-   transmitter sends TS1 while its own receiver is not aligned.
-2. Once aligned, a side sends INIT frames separated by IDLE words, every 64 words.
-3. A side is up when its receiver is aligned, it has received a good INIT, and the
-   peer's INIT has been seen after its own was sent. It then rewinds its transmitter to
-   the peer's ack + 1 and resends every unacknowledged DATA frame.
+1. After a reset or link loss the receiver aligns bit and word boundaries on TS1, and
+   declares alignment after 16 matching words. The lanes must arrive within half a word
+   of each other. A side sends TS1 while its receiver is not aligned, for 256 words
+   after it aligns, and while its core is held.
+2. Then a side sends an INIT frame every 64 words until it is up, and after that until
+   the peer shows that it is up (by a CONTROL or DATA frame).
+3. A side is up when its receiver is aligned, it has received a good INIT, and a further
+   INIT or any good CONTROL or DATA frame has arrived at least 16 words after its own
+   first INIT. It then rewinds its transmitter to the peer's ack + 1 and resends every
+   unacknowledged DATA frame.
+4. TS1 is ignored until the first good INIT, and after that means link loss. A receiver
+   that is aligned but sees no INIT within 4096 words trains again.
+
+Sequence numbers start at 0 after the board reset, so the first DATA frame in each
+direction carries sequence 1. They survive a core reset, and so does the replay
+buffer. The *fresh* flag of the engine's next INIT tells the host that the requests the
+engine had taken are lost. The engine ignores *fresh* and the epoch in the host's
+INIT.
 
 The engine sends no INIT while its core is in reset or while the SRAM banks are being
 zeroed, so no request is accepted until the directory can serve it.
@@ -501,17 +513,21 @@ zeroed, so no request is accepted until the directory can serve it.
 Acknowledge, replay and credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The receiver checks each frame's CRC, type, length and sequence. A DATA frame with the
-expected sequence is stored in the core and only then acknowledged, by advancing ack.
-A bad or out-of-order DATA frame is discarded, and the receiver sends a CONTROL frame
-with NAK set once until the expected frame arrives. A duplicate is dropped and
-acknowledged again.
+The receiver checks each frame's CRC, type, length and sequence. A CONTROL header
+must have length 1 and sequence 0, and an INIT header length 2 and sequence 0. A DATA
+frame with the expected sequence is stored in the core and only then acknowledged, by
+advancing ack. A frame with a bad CRC, or a DATA frame ahead of the expected sequence
+or without room in the request buffer, is discarded, and the receiver sends a CONTROL
+frame with NAK set once until the expected frame arrives. A DATA frame 1 to 2047
+behind the expected sequence is a duplicate, which is dropped and answered at once
+with a CONTROL frame.
 
 The transmitter keeps every DATA frame until it is acknowledged and sends no DATA frame
 with a sequence past the peer's limit. It goes back to ack + 1 on a NAK, and also when
 ack has not moved for 4 µs while frames are outstanding. A receiver sends a CONTROL
-frame at least every 1 µs while the link is up, and at once when ack or limit moves by
-16.
+frame every 112 words (0.9 µs) while the link is up, so that a frame in progress
+cannot stretch the gap past 1 µs, and at once when ack or limit moves by 16. Frames
+are sent back to back, and IDLE words only fill gaps.
 
 The engine's limit allows at most 64 request frames beyond the last one taken by the
 decoder.
@@ -519,11 +535,14 @@ decoder.
 Link loss
 ~~~~~~~~~
 
-The receiver declares the link lost on 16 consecutive words that are neither IDLE, a
-valid header nor an expected payload or CRC word, on 8 consecutive bad frames, on no
+The receiver declares the link lost on 16 consecutive bad words (outside a frame, a
+word that is not IDLE, not a valid header and not a TS1 before the first INIT), on 8 consecutive bad frames, on no
 forwarded-clock edge for 1 µs, or on TS1 from the peer. The receive side is then reset
 and trains again. Transmit state, the replay buffer and the expected sequence number
 live outside that reset, so every frame is delivered exactly once.
+
+A request that the link has shown to the decoder but the decoder has not taken is
+dropped by a core reset. It was never acknowledged, so the host sends it again.
 
 
 Request and response frames

@@ -1,4 +1,8 @@
 // Shared formats of the directory engine
+
+// Field accessors read part of their argument, and not every size is used by every unit.
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNUSEDPARAM */
 package wcd_pkg;
 
   // sizes
@@ -161,3 +165,5 @@ package wcd_pkg;
   endfunction
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on UNUSEDSIGNAL */

@@ -1,0 +1,344 @@
+// Link endpoint above the gearing: receive and transmit link layers, their
+// crossings to the core clock, the replay buffer and the reset handshakes.
+// The receive side can be reset on its own (link loss, soft reset, core reset),
+// while the sequence state and the replay buffer survive everything but the
+// board reset. The core side acknowledges a request frame only when the decoder
+// takes it, so frames flushed by a receive reset are simply sent again by the peer.
+module wcd_link_endpoint #(
+  parameter int LANES         = 8,
+  parameter int CORE_CYCLES_US = 90
+) (
+  input  logic                  rx_clk,
+  input  logic [LANES-1:0][3:0] rx_lane_bits,
+  output logic                  rx_stop,
+  output logic                  rx_divider_reset,
+
+  input  logic                  tx_clk,
+  output logic [LANES-1:0][3:0] tx_lane_bits,
+  output logic                  tx_stop,
+  output logic                  tx_divider_reset,
+  input  logic                  tx_pll_locked,
+
+  input  logic                  rst_async,
+  input  logic                  clk_core,
+  input  logic                  rst_core,
+  input  logic                  core_ready,
+  input  logic                  soft_rx_reset,
+  input  logic [15:0]           boot_epoch,
+
+  output logic                  host_req_valid,
+  input  logic                  host_req_ready,
+  output logic [3:0][31:0]      host_req_words,
+  output logic [2:0]            host_req_len,
+  input  logic                  host_rsp_valid,
+  output logic                  host_rsp_ready,
+  input  logic [2:0][31:0]      host_rsp_words,
+  input  logic [1:0]            host_rsp_len,
+
+  output logic                  link_up,
+  output logic [5:0][15:0]      stat
+);
+
+  import wcd_link_pkg::*;
+
+  localparam int REPLAY_DEPTH = 512;
+
+  // Resets. All are released in step with their own clock, so the crossing flops
+  // may use them asynchronously (and stay known while a clock is missing) while
+  // the rest of the logic uses them synchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  logic core_rst_all, rx_rst_all, rx_phy_rst, rx_link_rst, tx_rst_all, tx_rst;
+  /* verilator lint_on SYNCASYNCNET */
+  logic rx_phy_request, rx_link_request, tx_ready_core;
+
+  wcd_link_reset_sync core_reset   (.clk(clk_core), .rst_in(rst_async), .rst_out(core_rst_all));
+  wcd_link_reset_sync rx_reset_all (.clk(rx_clk), .rst_in(rst_async), .rst_out(rx_rst_all));
+  wcd_link_reset_sync rx_phy_reset (.clk(rx_clk), .rst_in(rst_async || rx_phy_request), .rst_out(rx_phy_rst));
+  wcd_link_reset_sync rx_link_reset (.clk(rx_clk), .rst_in(rst_async || rx_link_request), .rst_out(rx_link_rst));
+  wcd_link_reset_sync tx_reset_all (.clk(tx_clk), .rst_in(rst_async), .rst_out(tx_rst_all));
+  wcd_link_reset_sync tx_reset     (.clk(tx_clk), .rst_in(rst_async || !tx_ready_core), .rst_out(tx_rst));
+
+  // transmit gearing start-up, rerun whenever PLL_HTX relocks
+  logic tx_locked_core;
+
+  wcd_link_sync tx_lock_sync (.clk(clk_core), .rst(core_rst_all), .in(tx_pll_locked), .out(tx_locked_core));
+
+  wcd_link_gddr_sync tx_gearing (
+    .clk(clk_core), .rst(core_rst_all), .hold(!tx_locked_core),
+    .stop(tx_stop), .divider_reset(tx_divider_reset), .ready(tx_ready_core)
+  );
+
+  // receive gearing start-up
+  logic rx_gearing_ready;
+
+  wcd_link_gddr_sync rx_gearing (
+    .clk(clk_core), .rst(core_rst_all), .hold(rx_phy_request),
+    .stop(rx_stop), .divider_reset(rx_divider_reset), .ready(rx_gearing_ready)
+  );
+
+  // forwarded clock watch: bit 2 of a free-running count toggles every 32 ns
+  logic [2:0] rx_beat;
+  logic       rx_beat_core, rx_beat_last, rx_clock_lost;
+  logic [$clog2(CORE_CYCLES_US):0] rx_idle_cycles;
+
+  always_ff @(posedge rx_clk or posedge rx_rst_all)
+    if (rx_rst_all) rx_beat <= '0;
+    else            rx_beat <= rx_beat + 3'd1;
+
+  wcd_link_sync rx_beat_sync (.clk(clk_core), .rst(core_rst_all), .in(rx_beat[2]), .out(rx_beat_core));
+
+  always_ff @(posedge clk_core)
+    if (core_rst_all || rx_stop || rx_beat_core != rx_beat_last) begin
+      rx_beat_last   <= rx_beat_core;
+      rx_idle_cycles <= '0;
+    end else if (!rx_clock_lost) begin
+      rx_idle_cycles <= rx_idle_cycles + 1'b1;
+    end
+
+  assign rx_clock_lost = rx_idle_cycles == ($bits(rx_idle_cycles))'(CORE_CYCLES_US);
+
+  // receive reset handshake, core side
+  typedef enum logic [2:0] {RX_RUN, RX_ENTER, RX_GEARING, RX_DRAIN, RX_HOLD, RX_RELEASE} rx_state_e;
+
+  rx_state_e rx_state;
+  logic      rx_link_in_reset, rx_lost, rx_lost_core;
+  logic [3:0] settle;
+
+  wcd_link_sync #(.RESET_VALUE(1'b1)) rx_reset_seen (
+    .clk(clk_core), .rst(core_rst_all), .in(rx_link_rst), .out(rx_link_in_reset)
+  );
+  // Gated with the reset so nothing unknown crosses while the forwarded clock has never run
+  wcd_link_sync rx_lost_sync (
+    .clk(clk_core), .rst(core_rst_all), .in(rx_lost && !rx_link_rst), .out(rx_lost_core)
+  );
+
+  always_ff @(posedge clk_core)
+    if (core_rst_all) begin
+      rx_state        <= RX_ENTER;
+      rx_phy_request  <= 1'b1;
+      rx_link_request <= 1'b1;
+      settle          <= '0;
+    end else begin
+      case (rx_state)
+        RX_RUN: begin
+          settle <= '0;
+          if (soft_rx_reset || rx_lost_core || rx_clock_lost) begin
+            rx_phy_request  <= 1'b1;
+            rx_link_request <= 1'b1;
+            rx_state        <= RX_ENTER;
+          end else if (rst_core) begin
+            rx_link_request <= 1'b1;
+            rx_state        <= RX_ENTER;
+          end
+        end
+
+        // both sides of the request crossing are held for a while before anything is released
+        RX_ENTER: begin
+          if (settle != 4'd15) settle <= settle + 4'd1;
+          if (rx_link_in_reset && settle == 4'd15) begin
+            rx_phy_request <= 1'b0;
+            rx_state       <= RX_GEARING;
+          end
+        end
+
+        RX_GEARING:
+          if (rx_gearing_ready) rx_state <= RX_DRAIN;
+
+        RX_DRAIN: begin
+          settle <= '0;
+          if (!host_req_valid || rst_core) rx_state <= RX_HOLD;
+        end
+
+        RX_HOLD: begin
+          settle <= rst_core ? '0 : settle + 4'd1;
+          if (settle == 4'd15) begin
+            rx_link_request <= 1'b0;
+            rx_state        <= RX_RELEASE;
+          end
+        end
+
+        default: begin
+          if (!rx_link_in_reset) begin
+            rx_state <= RX_RUN;
+          end else if (rx_clock_lost) begin
+            rx_phy_request  <= 1'b1;
+            rx_link_request <= 1'b1;
+            settle          <= '0;
+            rx_state        <= RX_ENTER;
+          end
+        end
+      endcase
+    end
+
+  // decoder side of the request crossing
+  logic [11:0] taken, taken_rx, taken_tx;
+
+  always_ff @(posedge clk_core)
+    if (core_rst_all)                        taken <= '0;
+    else if (host_req_valid && host_req_ready) taken <= taken + 12'd1;
+
+  wcd_link_gray_sync #(.WIDTH(12)) taken_to_rx (
+    .src_clk(clk_core), .src_rst(core_rst_all), .src_count(taken),
+    .dst_clk(rx_clk), .dst_rst(rx_rst_all), .dst_count(taken_rx)
+  );
+  wcd_link_gray_sync #(.WIDTH(12)) taken_to_tx (
+    .src_clk(clk_core), .src_rst(core_rst_all), .src_count(taken),
+    .dst_clk(tx_clk), .dst_rst(tx_rst_all), .dst_count(taken_tx)
+  );
+
+  // receive path
+  logic        rx_aligned, rx_word_valid, crc_error;
+  logic [31:0] rx_word;
+  logic        fifo_write, fifo_commit, fifo_discard;
+  logic [35:0] fifo_data;
+  logic [9:0]  fifo_free;
+  rx_report_t  rx_report, tx_report;
+
+  wcd_link_rx_align #(.LANES(LANES)) aligner (
+    .clk(rx_clk), .rst(rx_phy_rst), .lane_bits(rx_lane_bits),
+    .aligned(rx_aligned), .word_valid(rx_word_valid), .word(rx_word)
+  );
+
+  wcd_link_rx receiver (
+    .clk(rx_clk), .rst(rx_link_rst), .aligned(rx_aligned), .word_valid(rx_word_valid),
+    .word(rx_word), .taken(taken_rx),
+    .fifo_write(fifo_write), .fifo_data(fifo_data), .fifo_commit(fifo_commit),
+    .fifo_discard(fifo_discard), .fifo_free(fifo_free),
+    .report(rx_report), .lost(rx_lost), .crc_error(crc_error)
+  );
+
+  wcd_link_req_fifo requests (
+    .wr_clk(rx_clk), .wr_rst(rx_link_rst), .write(fifo_write), .write_data(fifo_data),
+    .commit(fifo_commit), .discard(fifo_discard), .free_words(fifo_free),
+    .rd_clk(clk_core), .rd_rst(core_rst_all || rst_core), .rd_flush(rx_state != RX_RUN),
+    .req_valid(host_req_valid), .req_ready(host_req_ready),
+    .req_words(host_req_words), .req_len(host_req_len)
+  );
+
+  // receive report to the transmitter, reset together with the receive side
+  logic rx_active_tx;
+
+  wcd_link_sync rx_active_sync (.clk(tx_clk), .rst(tx_rst_all), .in(!rx_link_rst), .out(rx_active_tx));
+
+  logic report_rst;
+
+  always_ff @(posedge tx_clk or posedge tx_rst_all)
+    if (tx_rst_all) report_rst <= 1'b1;
+    else            report_rst <= !rx_active_tx;
+
+  wcd_link_mailbox #(.WIDTH($bits(rx_report_t))) report_crossing (
+    .src_clk(rx_clk), .src_rst(rx_link_rst), .src_data(rx_report),
+    .dst_clk(tx_clk), .dst_rst(report_rst), .dst_data(tx_report)
+  );
+
+  // replay buffer, written on the core side at the response's sequence number
+  logic [11:0] written, written_tx, released, released_core;
+  logic        tx_active_core, response_taken;
+  logic [8:0]  replay_address;
+  logic [97:0] replay_data;
+
+  wcd_link_sync tx_active_sync (.clk(clk_core), .rst(core_rst_all), .in(!tx_rst), .out(tx_active_core));
+
+  assign host_rsp_ready = !core_rst_all && !rst_core && tx_active_core &&
+                          12'(written - released_core) < 12'(REPLAY_DEPTH);
+  assign response_taken = host_rsp_valid && host_rsp_ready;
+
+  always_ff @(posedge clk_core)
+    if (core_rst_all)        written <= '0;
+    else if (response_taken) written <= written + 12'd1;
+
+  wcd_link_ram #(.WIDTH(98), .DEPTH(REPLAY_DEPTH)) replay (
+    .write_clk(clk_core), .write_enable(response_taken), .write_address(9'(written + 12'd1)),
+    .write_data({host_rsp_len, host_rsp_words}),
+    .read_clk(tx_clk), .read_address(replay_address), .read_data(replay_data)
+  );
+
+  wcd_link_gray_sync #(.WIDTH(12)) written_to_tx (
+    .src_clk(clk_core), .src_rst(core_rst_all), .src_count(written),
+    .dst_clk(tx_clk), .dst_rst(tx_rst_all), .dst_count(written_tx)
+  );
+  wcd_link_gray_sync #(.WIDTH(12)) released_to_core (
+    .src_clk(tx_clk), .src_rst(tx_rst_all), .src_count(released),
+    .dst_clk(clk_core), .dst_rst(core_rst_all), .dst_count(released_core)
+  );
+
+  // quasi-static controls for the transmitter
+  logic        fresh, hold_tx, fresh_tx, up, link_up_last;
+  logic [15:0] epoch_tx;
+
+  always_ff @(posedge clk_core)
+    if (core_rst_all || rst_core)  fresh <= 1'b1;
+    else if (link_up && !link_up_last) fresh <= 1'b0;
+
+  wcd_link_sync #(.RESET_VALUE(1'b1)) hold_sync (
+    .clk(tx_clk), .rst(tx_rst_all), .in(core_rst_all || rst_core || !core_ready), .out(hold_tx)
+  );
+  wcd_link_sync #(.RESET_VALUE(1'b1)) fresh_sync (.clk(tx_clk), .rst(tx_rst_all), .in(fresh), .out(fresh_tx));
+
+  // The epoch only changes under a core reset, and no INIT is sent then
+  wcd_link_sync #(.WIDTH(16)) epoch_sync (.clk(tx_clk), .rst(tx_rst_all), .in(boot_epoch), .out(epoch_tx));
+
+  // transmit path
+  logic [31:0] tx_word;
+  logic        tx_word_ready, nak_sent, replayed;
+
+  wcd_link_tx transmitter (
+    .clk(tx_clk), .rst(tx_rst), .rst_all(tx_rst_all), .word_ready(tx_word_ready), .word(tx_word),
+    .report(tx_report), .rx_active(rx_active_tx), .hold(hold_tx), .fresh(fresh_tx),
+    .boot_epoch(epoch_tx), .taken(taken_tx), .written(written_tx),
+    .replay_address(replay_address), .replay_data(replay_data), .released(released),
+    .up(up), .nak_sent(nak_sent), .replayed(replayed)
+  );
+
+  wcd_link_tx_gear #(.LANES(LANES)) gear (
+    .clk(tx_clk), .rst(tx_rst), .word(tx_word), .word_ready(tx_word_ready), .lane_bits(tx_lane_bits)
+  );
+
+  wcd_link_sync up_sync (.clk(clk_core), .rst(core_rst_all), .in(up && !tx_rst), .out(link_up));
+
+  // counters
+  logic [15:0] crc_errors, crc_errors_core, naks, naks_core, replays, replays_core;
+  logic [15:0] losses, frames_in, frames_out;
+
+  always_ff @(posedge rx_clk)
+    if (rx_rst_all)     crc_errors <= '0;
+    else if (crc_error) crc_errors <= crc_errors + 16'd1;
+
+  always_ff @(posedge tx_clk)
+    if (tx_rst_all) begin
+      naks    <= '0;
+      replays <= '0;
+    end else begin
+      if (nak_sent) naks    <= naks + 16'd1;
+      if (replayed) replays <= replays + 16'd1;
+    end
+
+  wcd_link_gray_sync #(.WIDTH(16)) crc_errors_crossing (
+    .src_clk(rx_clk), .src_rst(rx_rst_all), .src_count(crc_errors),
+    .dst_clk(clk_core), .dst_rst(core_rst_all), .dst_count(crc_errors_core)
+  );
+  wcd_link_gray_sync #(.WIDTH(16)) naks_crossing (
+    .src_clk(tx_clk), .src_rst(tx_rst_all), .src_count(naks),
+    .dst_clk(clk_core), .dst_rst(core_rst_all), .dst_count(naks_core)
+  );
+  wcd_link_gray_sync #(.WIDTH(16)) replays_crossing (
+    .src_clk(tx_clk), .src_rst(tx_rst_all), .src_count(replays),
+    .dst_clk(clk_core), .dst_rst(core_rst_all), .dst_count(replays_core)
+  );
+
+  always_ff @(posedge clk_core)
+    if (core_rst_all) begin
+      link_up_last <= 1'b0;
+      losses       <= '0;
+      frames_in    <= '0;
+      frames_out   <= '0;
+    end else begin
+      link_up_last <= link_up;
+      if (link_up_last && !link_up)              losses     <= losses + 16'd1;
+      if (host_req_valid && host_req_ready)      frames_in  <= frames_in + 16'd1;
+      if (response_taken)                        frames_out <= frames_out + 16'd1;
+    end
+
+  assign stat = {frames_out, frames_in, losses, replays_core, naks_core, crc_errors_core};
+
+endmodule

@@ -1,0 +1,303 @@
+// Transmit link layer: training, link-up, framing, acknowledges, credit and go-back-N replay.
+// Response frames sit in the replay buffer, written from the core side, until
+// the peer acknowledges them. The transmitter reads the frame after the last one
+// sent, and a NAK, a stalled acknowledge or a new link-up moves that point back
+// to the peer's ack. The receiver's state arrives as a report snapshot.
+module wcd_link_tx #(
+  // 0.9 us, so a frame already on the wire cannot stretch the gap past 1 us
+  parameter int CONTROL_INTERVAL = 112,
+  parameter int REPLAY_TIMEOUT   = 500
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     rst_all,
+  input  logic                     word_ready,
+  output logic [31:0]              word,
+
+  input  wcd_link_pkg::rx_report_t report,
+  input  logic                     rx_active,
+  input  logic                     hold,
+  input  logic                     fresh,
+  input  logic [15:0]              boot_epoch,
+  input  logic [11:0]              taken,
+  input  logic [11:0]              written,
+
+  output logic [8:0]               replay_address,
+  input  logic [97:0]              replay_data,
+  output logic [11:0]              released,
+
+  output logic                     up,
+  output logic                     nak_sent,
+  output logic                     replayed
+);
+
+  import wcd_pkg::*;
+  import wcd_link_pkg::*;
+
+  localparam int TS1_HOLD_WORDS = 256;
+  localparam int INIT_INTERVAL  = 64;
+  localparam int ARM_WORDS      = 16;
+  localparam int CONTROL_BITS   = $clog2(CONTROL_INTERVAL) + 1;
+  localparam int REPLAY_BITS    = $clog2(REPLAY_TIMEOUT) + 1;
+
+  // Acknowledges are accepted only between the last one and the highest sequence
+  // sent, so a stale or corrupt value never frees a frame. The check is registered
+  // together with the snapshot. Acked and released survive a transmit reset.
+  wcd_link_pkg::rx_report_t report_q;
+  logic [11:0] acked, acked_next, sent_max, next_seq;
+  logic        ack_ok;
+
+  always_ff @(posedge clk) begin
+    report_q <= report;
+    ack_ok   <= rx_active && 12'(report.peer_ack - acked) <= 12'(sent_max - acked);
+  end
+
+  assign acked_next = (ack_ok && report_q.peer_valid) ? report_q.peer_ack : acked;
+
+  always_ff @(posedge clk)
+    if (rst_all) begin
+      acked    <= '0;
+      released <= '0;
+    end else begin
+      acked <= acked_next;
+      if (released != acked) released <= released + 12'd1;
+    end
+
+  // receiver events, registered in step with report_q
+  logic init_event, alive_event, peer_nak_event, nak_event, dup_event;
+
+  always_ff @(posedge clk) begin
+    init_event     <= report.init_count != report_q.init_count;
+    alive_event    <= report.alive_count != report_q.alive_count;
+    peer_nak_event <= report.peer_nak_count != report_q.peer_nak_count;
+    nak_event      <= report.nak_count != report_q.nak_count;
+    dup_event      <= report.dup_count != report_q.dup_count;
+  end
+
+  // training and link-up
+  logic       training, init_sent, armed, init_after, alive_after, peer_up_seen, going_up;
+  logic       starting_init, starting_data, starting_control;
+  logic [8:0] aligned_words;
+  logic [4:0] arm_words;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      training      <= 1'b1;
+      aligned_words <= '0;
+      up            <= 1'b0;
+      init_sent     <= 1'b0;
+      arm_words     <= '0;
+      armed         <= 1'b0;
+      init_after    <= 1'b0;
+      alive_after   <= 1'b0;
+      peer_up_seen  <= 1'b0;
+      going_up      <= 1'b0;
+    end else begin
+      // one-cycle pulse; the link is up from the next cycle and the transmitter rewinds in this one
+      going_up <= !up && !going_up && !training && report_q.seen_init && armed &&
+                  (init_after || alive_after || init_event || alive_event);
+
+      // TS1 continues for a while after alignment so the peer can lock too
+      training <= !report_q.aligned || hold || aligned_words != 9'(TS1_HOLD_WORDS);
+      if (!report_q.aligned)
+        aligned_words <= '0;
+      else if (word_ready && aligned_words != 9'(TS1_HOLD_WORDS))
+        aligned_words <= aligned_words + 9'd1;
+
+      if (training) begin
+        up          <= 1'b0;
+        init_sent   <= 1'b0;
+        arm_words   <= '0;
+        armed       <= 1'b0;
+        init_after  <= 1'b0;
+        alive_after <= 1'b0;
+      end else begin
+        // An INIT counts as the answer to ours only once ours has had time to arrive
+        if (init_sent && !armed && word_ready) begin
+          arm_words <= arm_words + 5'd1;
+          if (arm_words == 5'(ARM_WORDS - 1)) armed <= 1'b1;
+        end
+        if (starting_init)        init_sent   <= 1'b1;
+        if (armed && init_event)  init_after  <= 1'b1;
+        if (armed && alive_event) alive_after <= 1'b1;
+        if (going_up) begin
+          up           <= 1'b1;
+          peer_up_seen <= 1'b0;
+        end
+        if (up && alive_event) peer_up_seen <= 1'b1;
+      end
+    end
+
+  // replay timer, with the expiry registered
+  logic [REPLAY_BITS-1:0] replay_timer;
+  logic                   timer_expired, rewind;
+
+  assign rewind = going_up || (up && (peer_nak_event || timer_expired));
+
+  always_ff @(posedge clk)
+    if (rst || !up || sent_max == acked || acked_next != acked || timer_expired) begin
+      replay_timer  <= '0;
+      timer_expired <= 1'b0;
+    end else begin
+      replay_timer  <= replay_timer + 1'b1;
+      timer_expired <= replay_timer == REPLAY_BITS'(REPLAY_TIMEOUT - 1);
+    end
+
+  // control and INIT triggers, registered
+  logic [CONTROL_BITS-1:0] control_timer;
+  logic [6:0]              init_words;
+  logic [11:0]             ack_sent;
+  logic                    nak_pending, dup_pending, control_due, init_due;
+
+  always_ff @(posedge clk) begin
+    control_due <= up && (nak_pending || dup_pending || 12'(taken - ack_sent) >= 12'd16 ||
+                          control_timer == CONTROL_BITS'(CONTROL_INTERVAL));
+    // INIT every 64 words until up, and after up until the peer shows it is up too
+    init_due    <= !training && init_words == 7'(INIT_INTERVAL - 1) && (!up || !peer_up_seen);
+  end
+
+  // replay fetch: RAM read, data register, then the DATA header and its CRC
+  logic [11:0]      read_seq, fetch_seq, staged_seq;
+  logic             read_available, fetch_available, staged_available;
+  logic [97:0]      fetch_data;
+  logic [1:0]       staged_length;
+  logic [2:0][31:0] staged_body;
+  logic [31:0]      staged_header, staged_header_crc, fetch_header;
+  logic             data_ready;
+
+  assign replay_address = next_seq[8:0];
+  assign fetch_header   = frame_header(FRAME_DATA, {2'b00, fetch_data[97:96]}, fetch_seq);
+
+  always_ff @(posedge clk) begin
+    read_seq          <= next_seq;
+    read_available    <= 12'(written - next_seq) < 12'd2048;
+    fetch_seq         <= read_seq;
+    fetch_available   <= read_available;
+    fetch_data        <= replay_data;
+    staged_seq        <= fetch_seq;
+    staged_available  <= fetch_available && 12'(report_q.peer_limit - fetch_seq) < 12'd2048;
+    staged_length     <= fetch_data[97:96];
+    staged_body       <= fetch_data[95:0];
+    staged_header     <= fetch_header;
+    staged_header_crc <= crc32_word(CRC_SEED, fetch_header);
+  end
+
+  // registered; the cycle after a rewind or a DATA start it is low, so a stale stage is never sent
+  always_ff @(posedge clk)
+    data_ready <= up && staged_available && staged_seq == next_seq && !rewind && !starting_data;
+
+  // frame assembly
+  typedef enum logic [1:0] {FRAME_IDLE, FRAME_BODY, FRAME_CRC} frame_e;
+
+  frame_e           frame_state;
+  logic [2:0][31:0] body;
+  logic [1:0]       body_left;
+  logic [31:0]      crc;
+
+  localparam logic [31:0] CONTROL_HEADER = frame_header(FRAME_CONTROL, 4'd1, '0);
+  localparam logic [31:0] INIT_HEADER    = frame_header(FRAME_INIT, 4'd2, '0);
+
+  assign starting_control = word_ready && frame_state == FRAME_IDLE && !training && control_due;
+  assign starting_init    = word_ready && frame_state == FRAME_IDLE && !training && !control_due &&
+                            init_due;
+  assign starting_data    = word_ready && frame_state == FRAME_IDLE && !training && !control_due &&
+                            !init_due && data_ready && !rewind;
+
+  always_ff @(posedge clk) begin
+    nak_sent <= 1'b0;
+    replayed <= 1'b0;
+
+    if (rst) begin
+      frame_state   <= FRAME_IDLE;
+      word          <= WORD_TS1;
+      body          <= '0;
+      body_left     <= '0;
+      crc           <= CRC_SEED;
+      next_seq      <= acked + 12'd1;
+      init_words    <= 7'(INIT_INTERVAL - 1);
+      control_timer <= '0;
+      ack_sent      <= taken;
+      nak_pending   <= 1'b0;
+      dup_pending   <= 1'b0;
+    end else begin
+      if (nak_event) nak_pending <= 1'b1;
+      if (dup_event) dup_pending <= 1'b1;
+      if (!up)
+        control_timer <= CONTROL_BITS'(CONTROL_INTERVAL);
+      else if (control_timer != CONTROL_BITS'(CONTROL_INTERVAL))
+        control_timer <= control_timer + 1'b1;
+      if (word_ready && init_words != 7'(INIT_INTERVAL - 1)) init_words <= init_words + 7'd1;
+
+      if (rewind) begin
+        next_seq <= acked_next + 12'd1;
+        if (sent_max != acked_next) replayed <= 1'b1;
+      end
+
+      if (word_ready) begin
+        case (frame_state)
+          FRAME_IDLE: begin
+            if (training) begin
+              word <= WORD_TS1;
+            end else if (starting_control) begin
+              word          <= CONTROL_HEADER;
+              crc           <= crc32_word(CRC_SEED, CONTROL_HEADER);
+              body[0]       <= {nak_pending, 7'd0, taken, taken + 12'd64};
+              body_left     <= 2'd1;
+              frame_state   <= FRAME_BODY;
+              ack_sent      <= taken;
+              control_timer <= '0;
+              nak_sent      <= nak_pending;
+              if (!nak_event) nak_pending <= 1'b0;
+              if (!dup_event) dup_pending <= 1'b0;
+            end else if (starting_init) begin
+              word        <= INIT_HEADER;
+              crc         <= crc32_word(CRC_SEED, INIT_HEADER);
+              body[0]     <= {fresh, 15'd0, boot_epoch};
+              body[1]     <= {8'd0, taken, taken + 12'd64};
+              body_left   <= 2'd2;
+              frame_state <= FRAME_BODY;
+              init_words  <= '0;
+            end else if (starting_data) begin
+              word        <= staged_header;
+              crc         <= staged_header_crc;
+              body        <= staged_body;
+              body_left   <= staged_length;
+              if (staged_length == 2'd0) frame_state <= FRAME_CRC;
+              else                       frame_state <= FRAME_BODY;
+              next_seq    <= next_seq + 12'd1;
+            end else begin
+              word <= WORD_IDLE;
+            end
+          end
+
+          // the body shifts down, so the next word is always body[0]
+          FRAME_BODY: begin
+            word      <= body[0];
+            crc       <= crc32_word(crc, body[0]);
+            body      <= {32'h0, body[2:1]};
+            body_left <= body_left - 2'd1;
+            if (body_left == 2'd1) frame_state <= FRAME_CRC;
+          end
+
+          default: begin
+            word        <= crc;
+            frame_state <= FRAME_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Sends run in order from the rewind point, so a frame is new exactly when it follows sent_max
+  logic [11:0] sent_next;
+
+  always_ff @(posedge clk)
+    if (rst_all) begin
+      sent_max  <= '0;
+      sent_next <= 12'd1;
+    end else if (!rst && starting_data && next_seq == sent_next) begin
+      sent_max  <= next_seq;
+      sent_next <= next_seq + 12'd1;
+    end
+
+endmodule

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Plant one fault at a time in a copy of the link RTL and check that a testbench catches it."""
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+BUILD = (pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build" / "link" / "mutants").resolve()
+
+# name, file, original text, planted text, bench that must fail
+MUTANTS = [
+    ("crc-polynomial", "wcd_link_pkg.sv", "32'h04C1_1DB7", "32'h04C1_1DB6", "tb_link"),
+    ("nak-repeated", "wcd_link_rx.sv", "nak_count <= nak_count + 4'd1;\n              nak_armed <= 1'b0;",
+     "nak_count <= nak_count + 4'd1;", "tb_link_rx"),
+    ("commit-early", "wcd_link_req_fifo.sv", "if (commit) commit_pos <= write_pos;",
+     "if (write) commit_pos <= write_pos + 10'd1;", "tb_link_rx"),
+    ("no-replay", "wcd_link_tx.sv", "assign rewind = going_up || (up && (peer_nak_event || timer_expired));",
+     "assign rewind = going_up;", "tb_link"),
+    ("no-flush", "wcd_link_endpoint.sv", ".rd_flush(rx_state != RX_RUN)", ".rd_flush(1'b0)", "tb_link"),
+    ("unknown-up", "wcd_link_endpoint.sv", ".in(up && !tx_rst)", ".in(up)", "tb_link_xcheck"),
+    ("init-while-zeroing", "wcd_link_endpoint.sv", ".in(core_rst_all || rst_core || !core_ready)",
+     ".in(core_rst_all || rst_core)", "tb_link"),
+]
+
+BENCH_FILES = {
+    "tb_link_rx": ["tb_link_rx.sv"],
+    "tb_link": ["tb_link_traffic.sv", "tb_link.sv"],
+    "tb_link_xcheck": ["tb_link_xcheck.sv"],
+}
+
+PHY = {"wcd_host_link.sv", "wcd_link_rx_phy.sv", "wcd_link_tx_phy.sv"}
+
+
+def sources(rtl):
+    files = [ROOT / "rtl" / "wcd_pkg.sv", rtl / "wcd_link_pkg.sv"]
+    files += sorted(p for p in rtl.glob("*.sv") if p.name != "wcd_link_pkg.sv" and p.name not in PHY)
+    return [str(f) for f in files]
+
+
+def run_bench(bench, rtl, work):
+    tb = [str(ROOT / "tb" / "unit" / "link" / f) for f in BENCH_FILES[bench]]
+    binary = work / bench
+    if bench == "tb_link_xcheck":
+        build = ["iverilog", "-g2012", "-o", str(binary), "-s", bench] + sources(rtl) + tb
+        run = ["vvp", "-n", str(binary)]
+    else:
+        build = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-j", "3",
+                 "--Mdir", str(work / "obj"), "--top-module", bench, "-o", str(binary)] + sources(rtl) + tb
+        run = [str(binary), "+verilator+quiet"]
+    if subprocess.run(build, capture_output=True).returncode != 0:
+        return "build failed"
+    result = subprocess.run(run, capture_output=True, text=True, timeout=600)
+    failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+    if result.returncode != 0 or failures:
+        return "caught: " + (failures[0] if failures else "nonzero exit")
+    return None
+
+
+def main():
+    missed = 0
+    for name, file, original, planted, bench in MUTANTS:
+        work = BUILD / name
+        shutil.rmtree(work, ignore_errors=True)
+        rtl = work / "rtl"
+        shutil.copytree(ROOT / "rtl" / "link", rtl)
+        text = (rtl / file).read_text()
+        if original not in text:
+            print(f"{name}: original text not found in {file}")
+            missed += 1
+            continue
+        (rtl / file).write_text(text.replace(original, planted, 1))
+        verdict = run_bench(bench, rtl, work)
+        if verdict is None or verdict == "build failed":
+            missed += 1
+            print(f"{name}: NOT caught by {bench} ({verdict or 'bench passed'})")
+        else:
+            print(f"{name}: {bench} {verdict}")
+    print(f"{len(MUTANTS) - missed} of {len(MUTANTS)} planted faults caught")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
