@@ -740,7 +740,8 @@ Address       Name            Acc.  Contents
 0x0002        CONTROLLER_ID   R     0 controller identifier strap (D), 0 in S
 0x0003        SOFT_RESET      W     one bit per domain, self-clearing: 0 core,
                                     1 SRAM A, 2 SRAM B, 3 host receive, 4 mirror
-                                    receive
+                                    receive, 5 host transmit, 6 mirror transmit,
+                                    7 register domain (after the transfer ends)
 0x0004        MIRROR_TIMEOUT  RW    acknowledge timeout in µs, reset value 50
 0x0005        IRQ_MASK        RW    interrupt enables, same bits as IRQ_STATUS
 0x0006        IRQ_STATUS      RW1C  0 error log not empty, 1 link down, 2 mirror down
@@ -783,7 +784,9 @@ Resets
 ------
 
 A reset input, a PLL losing lock and ``SOFT_RESET`` each reset one or more clock
-domains. Every crossing is reset from both sides together through a reset handshake,
+domains. A core register reads 0xDEAD_0000 from the start of a core reset until the
+core has finished initializing its tables and the banks are zeroed. Every crossing is
+reset from both sides together through a reset handshake,
 and its upstream port is held not ready, with no credits and no acknowledges, until
 both sides are out of reset.
 

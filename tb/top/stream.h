@@ -1,0 +1,45 @@
+// Stream files as the testbench runs them
+#ifndef STREAM_H
+#define STREAM_H
+
+#include "wcd_model.h"
+
+#include <cstdint>
+#include <string>
+#include <vector>
+
+namespace tb {
+
+enum class LineKind { REQUEST, OWNER, INJECT, WAIT, RESET, EXPECT, AUDIT };
+
+struct StreamLine {
+  LineKind kind = LineKind::WAIT;
+  unsigned number = 0;
+  unsigned tag = 0;                 // REQUEST and EXPECT
+  std::vector<uint32_t> words;      // REQUEST payload
+  bool raw = false;
+  unsigned volume = 0;              // OWNER
+  unsigned owner = 0;
+  unsigned bank = 0;                // INJECT
+  uint32_t word_address = 0;
+  uint64_t mask = 0;
+  std::string domain;               // RESET
+  wcd::Status status = wcd::Status::OK;   // EXPECT
+  bool has_data = false;
+  uint64_t data = 0;
+  std::string text;
+};
+
+struct Stream {
+  wcd::Variant variant = wcd::Variant::S;
+  unsigned controller = 0;
+  std::vector<StreamLine> lines;
+  unsigned requests = 0;
+};
+
+// Returns an empty string on success, else "line N: what"
+std::string parse_stream(const std::string& path, Stream& stream);
+
+}  // namespace tb
+
+#endif

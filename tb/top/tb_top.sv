@@ -1,0 +1,196 @@
+// Top-level testbench of wcd_top
+
+// Behavioural code: blocking assignments in clocked processes are intended.
+/* verilator lint_off BLKSEQ */
+
+module tb_top #(
+  parameter string VARIANT    = "S",
+  parameter int    ZERO_WORDS = 1 << 20   // set low for short runs, with the SRAM models zero above it
+);
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import "DPI-C" function void tb_init(input string variant, input int zero_words);
+  import "DPI-C" function int tb_host_tx_word(input longint now, output int stop_ps, output real half_ps);
+  import "DPI-C" function void tb_host_rx_beat(input longint now, input int lanes);
+  import "DPI-C" function int tb_control(input longint now, input int irq_n, output shortint addr, output int data);
+  import "DPI-C" function void tb_spi_done(input longint now, input int rdata, input int stray);
+  import "DPI-C" function void tb_error(input string text);
+
+  // Pins
+  logic        osc_25;
+  logic        rst_n;
+  logic        ctrl_id;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  wire         spi_miso;
+  wire         irq_n;
+  logic        hrx_clk;
+  logic [7:0]  hrx_data;
+  wire         htx_clk;
+  wire  [7:0]  htx_data;
+  logic        mrx_clk;
+  logic [3:0]  mrx_data;
+  wire         mtx_clk;
+  wire  [3:0]  mtx_data;
+  wire         sa_clk, sb_clk;
+  wire  [19:0] sa_addr, sb_addr;
+  wire  [35:0] sa_dq, sb_dq;
+  wire         sa_ce_n, sb_ce_n;
+  wire         sa_we_n, sb_we_n;
+  wire         sa_adv, sb_adv;
+  wire         sa_oe_n, sb_oe_n;
+
+  wcd_top #(
+    .VARIANT    (VARIANT),
+    .ZERO_WORDS (ZERO_WORDS)
+  ) dut (.*);
+
+  tb_sram #(.BANK(0)) sram_a (
+    .clk(sa_clk), .addr(sa_addr), .dq(sa_dq), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .oe_n(sa_oe_n)
+  );
+
+  tb_sram #(.BANK(1)) sram_b (
+    .clk(sb_clk), .addr(sb_addr), .dq(sb_dq), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .oe_n(sb_oe_n)
+  );
+
+  bit ready;
+
+  initial begin
+    osc_25   = 1'b0;
+    rst_n    = 1'b0;
+    ctrl_id  = 1'b0;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    hrx_clk  = 1'b0;
+    hrx_data = '0;
+    // no mirror partner is modelled, so its receive pairs idle at zero
+    mrx_clk  = 1'b0;
+    mrx_data = '0;
+    ready    = 1'b0;
+    tb_init(VARIANT, ZERO_WORDS);
+    ready = 1'b1;
+  end
+
+  // 25 MHz board oscillator
+  always #20000 osc_25 = ~osc_25;
+
+  // Host transmit: a drifting 250 MHz forwarded clock with each bit centred
+  // between two of its edges. The delays are computed at run time.
+  /* verilator lint_off ZERODLY */
+  initial begin : host_transmit
+    realtime     next_edge;
+    real         half;
+    int          stop;
+    logic [31:0] word;
+
+    wait (ready);
+    next_edge = $realtime + 1000.0;
+    forever begin
+      word = tb_host_tx_word($time, stop, half);
+      if (stop > 0) begin
+        #(stop);
+        next_edge = $realtime + half;
+      end else begin
+        for (int beat = 0; beat < 4; beat++) begin
+          #(next_edge - half / 2.0 - $realtime);
+          hrx_data = word[8 * (3 - beat) +: 8];
+          #(next_edge - $realtime);
+          hrx_clk   = ~hrx_clk;
+          next_edge = next_edge + half;
+        end
+      end
+    end
+  end
+  /* verilator lint_on ZERODLY */
+
+  // Host receive on both edges of the engine's forwarded clock. Data must be
+  // centred, so no data change may sit closer than this to a clock edge.
+  localparam realtime HTX_MARGIN = 500.0;
+
+  realtime htx_edge_time;
+  realtime htx_data_time;
+  int      htx_skew_reports;
+
+  initial begin
+    htx_edge_time    = -1.0;
+    htx_data_time    = -1.0;
+    htx_skew_reports = 0;
+  end
+
+  function automatic void htx_skew(string text);
+    htx_skew_reports++;
+    if (htx_skew_reports <= 3) tb_error($sformatf("host link: %s at %0t ps", text, $time));
+  endfunction
+
+  always @(htx_clk) begin
+    if (ready && $time > 0) begin
+      if (htx_data_time > 0.0 && $realtime - htx_data_time < HTX_MARGIN)
+        htx_skew("htx_data changed less than 0.5 ns before an htx_clk edge");
+      htx_edge_time = $realtime;
+      tb_host_rx_beat($time, int'(htx_data));
+    end
+  end
+
+  always @(htx_data) begin
+    if (ready && htx_edge_time > 0.0 && $realtime - htx_edge_time < HTX_MARGIN)
+      htx_skew("htx_data changed less than 0.5 ns after an htx_clk edge");
+    htx_data_time = $realtime;
+  end
+
+  // S holds its mirror transmit pairs at a steady zero
+  if (VARIANT == "S") begin : mirror_idle
+    always @(mtx_clk or mtx_data)
+      if (ready && rst_n && (mtx_clk || mtx_data != '0)) tb_error("S drives its mirror transmit pins");
+  end
+
+  // SPI master, mode 0 at 10 MHz
+  localparam realtime SPI_HALF = 50000.0;
+
+  task automatic spi_transfer(input int bits, input logic [63:0] out, output logic [63:0] in);
+    in       = '0;
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < bits; i++) begin
+      spi_mosi = out[63 - i];
+      #(SPI_HALF);
+      spi_sclk = 1'b1;
+      in       = {in[62:0], spi_miso};
+      #(SPI_HALF);
+      spi_sclk = 1'b0;
+    end
+    spi_mosi = 1'b0;
+    #(SPI_HALF);
+    spi_cs_n = 1'b1;
+    #(2 * SPI_HALF);
+  endtask
+
+  // Control loop, driven by the C++ side
+  initial begin : control
+    int          action;
+    shortint     address;
+    int          data;
+    logic [63:0] received;
+
+    wait (ready);
+    forever begin
+      action = tb_control($time, int'(irq_n), address, data);
+      case (action)
+        0: #8000;
+        1: begin
+          spi_transfer(56, {8'h02, address, data, 8'h00}, received);
+          tb_spi_done($time, 0, int'(received[55:24] | 32'(received[23:0])));
+        end
+        2: begin
+          spi_transfer(64, {8'h0B, address, 40'h0}, received);
+          tb_spi_done($time, received[31:0], received[63:32]);
+        end
+        3: rst_n = address[0];
+        4: ctrl_id = address[0];
+        default: $finish;
+      endcase
+    end
+  end
+
+endmodule
