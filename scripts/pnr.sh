@@ -20,9 +20,12 @@ rm -f "$out/inputs.done"
 status=0
 nextpnr-ecp5 $flags --json "$json" --lpf "$lpf" \
     --textcfg "$out/wcd_top.config" --report "$out/report.json" \
-    --placed-svg "$out/placed.svg" --log "$out/nextpnr.log" || status=$?
+    --write "$out/routed.json" --log "$out/nextpnr.log" || status=$?
 echo "$status" > "$out/exit_status"
 
+if [[ -f "$out/routed.json" ]]; then
+    python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" "$out/placement.txt" || status=$?
+fi
 if [[ -f "$out/wcd_top.config" ]]; then
     ecppack --compress "$out/wcd_top.config" "$out/wcd_top.bit" || status=$?
 fi
