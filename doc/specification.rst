@@ -507,8 +507,16 @@ buffer. The *fresh* flag of the engine's next INIT tells the host that the reque
 engine had taken are lost. The engine ignores *fresh* and the epoch in the host's
 INIT.
 
-The engine sends no INIT while its core is in reset or while the SRAM banks are being
-zeroed, so no request is accepted until the directory can serve it.
+If at link-up the host's ack lies outside the range from the engine's last accepted
+ack to the highest sequence it has sent, the two ends' numbering has parted (the host
+kept its numbers across the engine's board reset, for example). The engine then
+renumbers its unacknowledged frames so that the oldest goes out as the host's ack + 1.
+A DATA frame counts as stored in the core when the request decoder takes it, and the
+limit is that ack plus 64.
+
+The engine sends no INIT while its core is in reset, while the SRAM banks are being
+zeroed, or before its request decoder has been ready once since the last core reset,
+so no request is accepted until the directory can serve it.
 
 Acknowledge, replay and credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -808,8 +816,10 @@ sram A or B      The controller and its I/O registers restart. The core keeps ev
                  the bank is not zeroed
 host receive     The link is down and trains again (link loss). Transmit state,
                  replay buffer and sequence numbers are kept
-host transmit    The peer sees the link drop and both sides retrain. Frames are
-                 replayed from the peer's ack
+host transmit    Handled like a loss of PLL_HTX lock. The transmit gearing restarts,
+                 the peer sees the link drop, and both sides retrain. The ack
+                 position, replay buffer and sequence numbers are kept, and frames
+                 are replayed from the peer's ack
 mirror (D)       As the host link, for the mirror
 ===============  ==================================================================
 

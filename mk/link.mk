@@ -30,16 +30,19 @@ lint-link: $(LINK_BUILD)/package.vlt
 	@echo "lint-link: clean"
 
 # Unit testbenches: the receive layer alone, two endpoints back to back at the
-# lane level (8 lanes, and 4 lanes as the mirror link will use), and two whole
-# host links wired pad to pad through the gearing models
-LINK_BENCHES := tb_link_rx tb_link tb_link_lanes4 tb_host_link
+# lane level (8 lanes, 4 lanes as the mirror link will use, and a board reset held
+# from time zero), and two whole host links wired pad to pad through the gearing models
+LINK_BENCHES := tb_link_rx tb_link tb_link_lanes4 tb_link_powerup tb_host_link
 LINK_BENCH_SOURCES_tb_link_rx := $(LINK_ENDPOINT_RTL) tb/unit/link/tb_link_rx.sv
 LINK_BENCH_SOURCES_tb_link := $(LINK_ENDPOINT_RTL) $(LINK_TB)
 LINK_BENCH_SOURCES_tb_link_lanes4 := $(LINK_ENDPOINT_RTL) $(LINK_TB)
+LINK_BENCH_SOURCES_tb_link_powerup := $(LINK_ENDPOINT_RTL) $(LINK_TB)
 LINK_BENCH_SOURCES_tb_host_link := $(LINK_PRIMS) $(LINK_RTL) tb/unit/link/tb_link_traffic.sv \
     tb/unit/link/tb_host_link.sv
 LINK_BENCH_TOP_tb_link_lanes4 := tb_link
 LINK_BENCH_FLAGS_tb_link_lanes4 := -GLANES=4
+LINK_BENCH_TOP_tb_link_powerup := tb_link
+LINK_BENCH_FLAGS_tb_link_powerup := -GPOWER_UP_RESET=1
 
 define link_bench
 $(LINK_BUILD)/tb/$(1): $(LINK_BENCH_SOURCES_$(1)) mk/link.mk
@@ -97,7 +100,7 @@ ooc-link: $(LINK_OOC)/endpoint.json $(LINK_OOC)/clocks.py
 	@grep -E 'Max frequency for clock' $(LINK_OOC)/pnr.log | tail -3 | tee $(LINK_OOC)/fmax.txt
 	@test $$(grep -c PASS $(LINK_OOC)/fmax.txt) -eq 3
 
-# Planted faults, each of which one of the testbenches must catch (outside CI, about a minute)
+# Planted faults, each of which one of the testbenches must catch (outside CI, about ten minutes)
 .PHONY: mutants-link
 mutants-link:
 	python3 tb/unit/link/mutants.py $(LINK_BUILD)/mutants

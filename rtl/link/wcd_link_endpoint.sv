@@ -1,8 +1,8 @@
 // Link endpoint above the gearing: receive and transmit link layers, their
 // crossings to the core clock, the replay buffer and the reset handshakes.
-// The receive side can be reset on its own (link loss, soft reset, core reset),
-// while the sequence state and the replay buffer survive everything but the
-// board reset. The core side acknowledges a request frame only when the decoder
+// Either side can be reset on its own (receive: link loss, soft reset, core reset;
+// transmit: PLL relock, soft reset), while the sequence state and the replay
+// buffer survive everything but the board reset. The core side acknowledges a request frame only when the decoder
 // takes it, so frames flushed by a receive reset are simply sent again by the peer.
 module wcd_link_endpoint #(
   parameter int LANES         = 8,
@@ -24,6 +24,7 @@ module wcd_link_endpoint #(
   input  logic                  rst_core,
   input  logic                  core_ready,
   input  logic                  soft_rx_reset,
+  input  logic                  soft_tx_reset,
   input  logic [15:0]           boot_epoch,
 
   output logic                  host_req_valid,
@@ -58,13 +59,14 @@ module wcd_link_endpoint #(
   wcd_link_reset_sync tx_reset_all (.clk(tx_clk), .rst_in(rst_async), .rst_out(tx_rst_all));
   wcd_link_reset_sync tx_reset     (.clk(tx_clk), .rst_in(rst_async || !tx_ready_core), .rst_out(tx_rst));
 
-  // transmit gearing start-up, rerun whenever PLL_HTX relocks
+  // Transmit gearing start-up, rerun whenever PLL_HTX relocks. A soft transmit reset
+  // takes the same path, so framing is held in reset until the gearing runs again.
   logic tx_locked_core;
 
   wcd_link_sync tx_lock_sync (.clk(clk_core), .rst(core_rst_all), .in(tx_pll_locked), .out(tx_locked_core));
 
   wcd_link_gddr_sync tx_gearing (
-    .clk(clk_core), .rst(core_rst_all), .hold(!tx_locked_core),
+    .clk(clk_core), .rst(core_rst_all), .hold(!tx_locked_core || soft_tx_reset),
     .stop(tx_stop), .divider_reset(tx_divider_reset), .ready(tx_ready_core)
   );
 
@@ -77,7 +79,9 @@ module wcd_link_endpoint #(
   );
 
   // forwarded clock watch: bit 2 of a free-running count toggles every 32 ns
-  logic [2:0] rx_beat;
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] rx_beat = '0;
+  /* verilator lint_on PROCASSINIT */
   logic       rx_beat_core, rx_beat_last, rx_clock_lost;
   logic [$clog2(CORE_CYCLES_US):0] rx_idle_cycles;
 
@@ -220,7 +224,9 @@ module wcd_link_endpoint #(
 
   wcd_link_sync rx_active_sync (.clk(tx_clk), .rst(tx_rst_all), .in(!rx_link_rst), .out(rx_active_tx));
 
-  logic report_rst;
+  /* verilator lint_off PROCASSINIT */
+  logic report_rst = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge tx_clk or posedge tx_rst_all)
     if (tx_rst_all) report_rst <= 1'b1;
@@ -263,15 +269,23 @@ module wcd_link_endpoint #(
   );
 
   // quasi-static controls for the transmitter
-  logic        fresh, hold_tx, fresh_tx, up, link_up_last;
+  logic        fresh, hold_tx, fresh_tx, up, link_up_last, decoder_seen;
   logic [15:0] epoch_tx;
 
   always_ff @(posedge clk_core)
     if (core_rst_all || rst_core)  fresh <= 1'b1;
     else if (link_up && !link_up_last) fresh <= 1'b0;
 
+  // The decoder can still be clearing its own tables when zeroing ends (it always is
+  // with the short zeroing of simulation), so no INIT goes out before it has shown
+  // ready once. Otherwise the host times out on requests that sit in the FIFO.
+  always_ff @(posedge clk_core)
+    if (core_rst_all || rst_core) decoder_seen <= 1'b0;
+    else if (host_req_ready)      decoder_seen <= 1'b1;
+
   wcd_link_sync #(.RESET_VALUE(1'b1)) hold_sync (
-    .clk(tx_clk), .rst(tx_rst_all), .in(core_rst_all || rst_core || !core_ready), .out(hold_tx)
+    .clk(tx_clk), .rst(tx_rst_all), .in(core_rst_all || rst_core || !core_ready || !decoder_seen),
+    .out(hold_tx)
   );
   wcd_link_sync #(.RESET_VALUE(1'b1)) fresh_sync (.clk(tx_clk), .rst(tx_rst_all), .in(fresh), .out(fresh_tx));
 

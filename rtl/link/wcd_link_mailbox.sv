@@ -1,5 +1,8 @@
 // Snapshot crossing: a toggle handshake with the data held until the far side has taken it.
 // Both resets must come from flops or reset synchronizers.
+
+// Power-up values equal the reset values, as the FPGA loads them at configuration
+/* verilator lint_off PROCASSINIT */
 module wcd_link_mailbox #(
   parameter int WIDTH = 8
 ) (
@@ -8,12 +11,12 @@ module wcd_link_mailbox #(
   input  logic [WIDTH-1:0] src_data,
   input  logic             dst_clk,
   input  logic             dst_rst,
-  output logic [WIDTH-1:0] dst_data
+  output logic [WIDTH-1:0] dst_data = '0
 );
 
-  logic             request, request_meta, request_seen;
-  logic             acknowledge, acknowledge_meta, acknowledge_seen;
-  logic [WIDTH-1:0] held;
+  logic             request = 1'b0, request_meta = 1'b0, request_seen = 1'b0;
+  logic             acknowledge = 1'b0, acknowledge_meta = 1'b0, acknowledge_seen = 1'b0;
+  logic [WIDTH-1:0] held = '0;
 
   // source: a fresh snapshot each time the previous one has been taken
   always_ff @(posedge src_clk or posedge src_rst)
@@ -48,3 +51,4 @@ module wcd_link_mailbox #(
     end
 
 endmodule
+/* verilator lint_on PROCASSINIT */

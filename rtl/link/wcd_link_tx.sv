@@ -40,27 +40,45 @@ module wcd_link_tx #(
   localparam int CONTROL_BITS   = $clog2(CONTROL_INTERVAL) + 1;
   localparam int REPLAY_BITS    = $clog2(REPLAY_TIMEOUT) + 1;
 
+  // Sequence numbers inside the endpoint follow the replay buffer, and the wire
+  // carries them plus seq_offset. The offset only changes at link-up, when the peer's
+  // ack lies outside the range from our last accepted ack to the highest sequence sent.
+  // The peer then kept its numbering over a board reset of ours (or lost its own),
+  // and every frame not yet acknowledged is renumbered to follow the peer's ack.
+  // acked_wire is acked plus the offset, kept as a register to shorten the ack check.
+  wcd_link_pkg::rx_report_t report_q;
+  logic [11:0] seq_offset, acked_wire, peer_ack_q;
+  logic [11:0] acked, acked_next, sent_max, next_seq;
+  logic        ack_ok, ack_taken, going_up, renumber;
+  logic [2:0]  renumbered;
+
   // Acknowledges are accepted only between the last one and the highest sequence
   // sent, so a stale or corrupt value never frees a frame. The check is registered
-  // together with the snapshot. Acked and released survive a transmit reset.
-  wcd_link_pkg::rx_report_t report_q;
-  logic [11:0] acked, acked_next, sent_max, next_seq;
-  logic        ack_ok;
-
+  // together with the snapshot. Everything here survives a transmit reset.
   always_ff @(posedge clk) begin
-    report_q <= report;
-    ack_ok   <= rx_active && 12'(report.peer_ack - acked) <= 12'(sent_max - acked);
+    report_q   <= report;
+    peer_ack_q <= report.peer_ack - seq_offset;
+    ack_ok     <= rx_active && 12'(report.peer_ack - acked_wire) <= 12'(sent_max - acked);
   end
 
-  assign acked_next = (ack_ok && report_q.peer_valid) ? report_q.peer_ack : acked;
+  // The check in the cycle after a renumbering was made with the old offset
+  assign ack_taken  = ack_ok && report_q.peer_valid && !renumbered[0];
+  assign acked_next = ack_taken ? peer_ack_q : acked;
+  assign renumber   = going_up && !ack_ok;
 
   always_ff @(posedge clk)
     if (rst_all) begin
-      acked    <= '0;
-      released <= '0;
+      acked      <= '0;
+      acked_wire <= '0;
+      released   <= '0;
+      seq_offset <= '0;
+      renumbered <= '0;
     end else begin
-      acked <= acked_next;
+      acked      <= acked_next;
+      renumbered <= {renumbered[1:0], renumber};
       if (released != acked) released <= released + 12'd1;
+      if (ack_taken || renumber) acked_wire <= report_q.peer_ack;
+      if (renumber) seq_offset <= report_q.peer_ack - acked;
     end
 
   // receiver events, registered in step with report_q
@@ -75,7 +93,7 @@ module wcd_link_tx #(
   end
 
   // training and link-up
-  logic       training, init_sent, armed, init_after, alive_after, peer_up_seen, going_up;
+  logic       training, init_sent, armed, init_after, alive_after, peer_up_seen;
   logic       starting_init, starting_data, starting_control;
   logic [8:0] aligned_words;
   logic [4:0] arm_words;
@@ -156,8 +174,9 @@ module wcd_link_tx #(
     init_due    <= !training && init_words == 7'(INIT_INTERVAL - 1) && (!up || !peer_up_seen);
   end
 
-  // replay fetch: RAM read, data register, then the DATA header and its CRC
-  logic [11:0]      read_seq, fetch_seq, staged_seq;
+  // Replay fetch: RAM read, data register, then the DATA header and its CRC. The wire
+  // sequence runs alongside, and no frame starts until it has passed a renumbering.
+  logic [11:0]      read_seq, fetch_seq, staged_seq, read_wire, fetch_wire;
   logic             read_available, fetch_available, staged_available;
   logic [97:0]      fetch_data;
   logic [1:0]       staged_length;
@@ -166,16 +185,18 @@ module wcd_link_tx #(
   logic             data_ready;
 
   assign replay_address = next_seq[8:0];
-  assign fetch_header   = frame_header(FRAME_DATA, {2'b00, fetch_data[97:96]}, fetch_seq);
+  assign fetch_header   = frame_header(FRAME_DATA, {2'b00, fetch_data[97:96]}, fetch_wire);
 
   always_ff @(posedge clk) begin
     read_seq          <= next_seq;
+    read_wire         <= next_seq + seq_offset;
+    fetch_wire        <= read_wire;
     read_available    <= 12'(written - next_seq) < 12'd2048;
     fetch_seq         <= read_seq;
     fetch_available   <= read_available;
     fetch_data        <= replay_data;
     staged_seq        <= fetch_seq;
-    staged_available  <= fetch_available && 12'(report_q.peer_limit - fetch_seq) < 12'd2048;
+    staged_available  <= fetch_available && 12'(report_q.peer_limit - fetch_wire) < 12'd2048;
     staged_length     <= fetch_data[97:96];
     staged_body       <= fetch_data[95:0];
     staged_header     <= fetch_header;
@@ -184,7 +205,8 @@ module wcd_link_tx #(
 
   // registered; the cycle after a rewind or a DATA start it is low, so a stale stage is never sent
   always_ff @(posedge clk)
-    data_ready <= up && staged_available && staged_seq == next_seq && !rewind && !starting_data;
+    data_ready <= up && staged_available && staged_seq == next_seq && !rewind && !starting_data &&
+                  !renumber && renumbered == '0;
 
   // frame assembly
   typedef enum logic [1:0] {FRAME_IDLE, FRAME_BODY, FRAME_CRC} frame_e;

@@ -30,6 +30,20 @@ def read_list(path):
     return runs
 
 
+def read_known(path):
+    known = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            text = line.split('#')[0].strip()
+            if not text:
+                continue
+            stream, _, reason = text.partition(' ')
+            if not reason.strip():
+                raise SystemExit(f'run_streams: {path}:{number} gives no reason')
+            known[stream] = reason.strip()
+    return known
+
+
 def run_one(sim, stream, options, log_path, wall_timeout):
     command = [sim, f'+stream={stream}'] + options
     started = time.time()
@@ -68,7 +82,15 @@ def main():
     parser.add_argument('--jobs', type=int, default=3)
     parser.add_argument('--wall-timeout', type=int, default=900)
     parser.add_argument('--extra', default='', help='plusargs added to every run, for diagnosis')
+    parser.add_argument('--known', help='file of "stream reason" lines: failures that are listed misses')
     args = parser.parse_args()
+
+    known = {}
+    if args.known:
+        if not os.path.isfile(args.known):
+            print(f'run_streams: known-failure list {args.known} is missing', file=sys.stderr)
+            return 1
+        known = read_known(args.known)
 
     if not os.access(args.sim, os.X_OK):
         print(f'run_streams: simulator {args.sim} is missing', file=sys.stderr)
@@ -108,21 +130,31 @@ def main():
                 continue
             log = os.path.join(args.logs, f'{index:02d}-{os.path.basename(stream)}.log')
             options = options + shlex.split(args.extra)
-            jobs[pool.submit(run_one, args.sim, stream, options, log, args.wall_timeout)] = (label, log)
+            jobs[pool.submit(run_one, args.sim, stream, options, log, args.wall_timeout)] = (label, log, stream)
 
-        passed = failed = 0
+        passed = failed = listed = 0
         for label, why in problems:
             print(f'FAIL {label}: {why}', flush=True)
             failed += 1
         for job in concurrent.futures.as_completed(jobs):
-            label, log = jobs[job]
+            label, log, stream = jobs[job]
             ok, note = job.result()
+            if stream in known and not ok:
+                print(f'KNOWN FAIL {label}: {note} (log {log}); listed miss: {known[stream]}', flush=True)
+                listed += 1
+                continue
+            if stream in known:
+                print(f'FAIL {label}: passed but is listed as a known failure, so the list is stale', flush=True)
+                failed += 1
+                continue
             print(f'{"PASS" if ok else "FAIL"} {label}: {note}' + ('' if ok else f' (log {log})'), flush=True)
             passed += ok
             failed += not ok
 
+    if listed:
+        print(f'{listed} listed misses still fail (see {args.known})')
     print(f'{passed} passed, {failed} failed')
-    return 0 if failed == 0 and passed > 0 else 1
+    return 0 if failed == 0 and passed + listed > 0 else 1
 
 
 if __name__ == '__main__':

@@ -19,14 +19,23 @@ MUTANTS = [
      "assign rewind = going_up;", "tb_link"),
     ("no-flush", "wcd_link_endpoint.sv", ".rd_flush(rx_state != RX_RUN)", ".rd_flush(1'b0)", "tb_link"),
     ("unknown-up", "wcd_link_endpoint.sv", ".in(up && !tx_rst)", ".in(up)", "tb_link_xcheck"),
-    ("init-while-zeroing", "wcd_link_endpoint.sv", ".in(core_rst_all || rst_core || !core_ready)",
-     ".in(core_rst_all || rst_core)", "tb_link"),
+    ("init-while-zeroing", "wcd_link_endpoint.sv", ".in(core_rst_all || rst_core || !core_ready || !decoder_seen)",
+     ".in(core_rst_all || rst_core || !decoder_seen)", "tb_link"),
+    ("init-before-decoder", "wcd_link_endpoint.sv", ".in(core_rst_all || rst_core || !core_ready || !decoder_seen)",
+     ".in(core_rst_all || rst_core || !core_ready)", "tb_link"),
+    ("reset-needs-edge", "wcd_link_reset_sync.sv", "logic [1:0] stages = 2'b11;", "logic [1:0] stages;",
+     "tb_link_powerup"),
+    ("no-renumber", "wcd_link_tx.sv", "if (renumber) seq_offset <= report_q.peer_ack - acked;", "", "tb_link"),
+    ("soft-tx-ignored", "wcd_link_endpoint.sv", ".hold(!tx_locked_core || soft_tx_reset)", ".hold(!tx_locked_core)",
+     "tb_link"),
 ]
 
-BENCH_FILES = {
-    "tb_link_rx": ["tb_link_rx.sv"],
-    "tb_link": ["tb_link_traffic.sv", "tb_link.sv"],
-    "tb_link_xcheck": ["tb_link_xcheck.sv"],
+# bench: top module, testbench files, extra Verilator flags
+BENCHES = {
+    "tb_link_rx": ("tb_link_rx", ["tb_link_rx.sv"], []),
+    "tb_link": ("tb_link", ["tb_link_traffic.sv", "tb_link.sv"], []),
+    "tb_link_powerup": ("tb_link", ["tb_link_traffic.sv", "tb_link.sv"], ["-GPOWER_UP_RESET=1"]),
+    "tb_link_xcheck": ("tb_link_xcheck", ["tb_link_xcheck.sv"], []),
 }
 
 PHY = {"wcd_host_link.sv", "wcd_link_rx_phy.sv", "wcd_link_tx_phy.sv"}
@@ -39,14 +48,15 @@ def sources(rtl):
 
 
 def run_bench(bench, rtl, work):
-    tb = [str(ROOT / "tb" / "unit" / "link" / f) for f in BENCH_FILES[bench]]
+    top, files, flags = BENCHES[bench]
+    tb = [str(ROOT / "tb" / "unit" / "link" / f) for f in files]
     binary = work / bench
     if bench == "tb_link_xcheck":
-        build = ["iverilog", "-g2012", "-o", str(binary), "-s", bench] + sources(rtl) + tb
+        build = ["iverilog", "-g2012", "-o", str(binary), "-s", top] + sources(rtl) + tb
         run = ["vvp", "-n", str(binary)]
     else:
         build = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-j", "3",
-                 "--Mdir", str(work / "obj"), "--top-module", bench, "-o", str(binary)] + sources(rtl) + tb
+                 "--Mdir", str(work / "obj"), "--top-module", top, "-o", str(binary)] + flags + sources(rtl) + tb
         run = [str(binary), "+verilator+quiet"]
     if subprocess.run(build, capture_output=True).returncode != 0:
         return "build failed"

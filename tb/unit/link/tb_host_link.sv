@@ -13,7 +13,8 @@ module tb_host_link;
   always #5556 a_core_clk = ~a_core_clk;
   always #5555 b_core_clk = ~b_core_clk;
 
-  logic rst_async = 1'b0, rst_core = 1'b1, core_ready = 1'b0, a_soft = 1'b0, traffic_on = 1'b0;
+  logic rst_async = 1'b0, rst_core = 1'b1, core_ready = 1'b0, traffic_on = 1'b0;
+  logic a_soft = 1'b0, a_soft_tx = 1'b0;
 
   logic             ab_clk, ba_clk;
   logic [LANES-1:0] ab_data, ba_data;
@@ -30,7 +31,8 @@ module tb_host_link;
   wcd_host_link #(.LANES(LANES)) a (
     .rx_clk_pad(ba_clk), .rx_data_pad(ba_data), .tx_clk_pad(ab_clk), .tx_data_pad(ab_data),
     .clk_tx_edge(a_edge), .tx_pll_locked(1'b1), .rst_async(rst_async), .clk_core(a_core_clk),
-    .rst_core(rst_core), .core_ready(core_ready), .soft_rx_reset(a_soft), .boot_epoch(16'd3),
+    .rst_core(rst_core), .core_ready(core_ready), .soft_rx_reset(a_soft), .soft_tx_reset(a_soft_tx),
+    .boot_epoch(16'd3),
     .host_req_valid(a_req_valid), .host_req_ready(a_req_ready), .host_req_words(a_req_words),
     .host_req_len(a_req_len), .host_rsp_valid(a_rsp_valid), .host_rsp_ready(a_rsp_ready),
     .host_rsp_words(a_rsp_words), .host_rsp_len(a_rsp_len), .link_up(a_up), .stat(a_stat)
@@ -39,14 +41,15 @@ module tb_host_link;
   wcd_host_link #(.LANES(LANES)) b (
     .rx_clk_pad(ab_clk), .rx_data_pad(ab_data), .tx_clk_pad(ba_clk), .tx_data_pad(ba_data),
     .clk_tx_edge(b_edge), .tx_pll_locked(1'b1), .rst_async(rst_async), .clk_core(b_core_clk),
-    .rst_core(rst_core), .core_ready(core_ready), .soft_rx_reset(1'b0), .boot_epoch(16'd4),
+    .rst_core(rst_core), .core_ready(core_ready), .soft_rx_reset(1'b0), .soft_tx_reset(1'b0),
+    .boot_epoch(16'd4),
     .host_req_valid(b_req_valid), .host_req_ready(b_req_ready), .host_req_words(b_req_words),
     .host_req_len(b_req_len), .host_rsp_valid(b_rsp_valid), .host_rsp_ready(b_rsp_ready),
     .host_rsp_words(b_rsp_words), .host_rsp_len(b_rsp_len), .link_up(b_up), .stat(b_stat)
   );
 
   tb_link_traffic #(.SEED(5), .OUT_DIRECTION(0), .IN_DIRECTION(1)) a_traffic (
-    .clk(a_core_clk), .rst(rst_async), .enable(traffic_on),
+    .clk(a_core_clk), .rst(rst_async), .enable(traffic_on), .accept(1'b1), .budget(1 << 30),
     .host_req_valid(a_req_valid), .host_req_ready(a_req_ready), .host_req_words(a_req_words),
     .host_req_len(a_req_len), .host_rsp_valid(a_rsp_valid), .host_rsp_ready(a_rsp_ready),
     .host_rsp_words(a_rsp_words), .host_rsp_len(a_rsp_len),
@@ -54,7 +57,7 @@ module tb_host_link;
   );
 
   tb_link_traffic #(.SEED(9), .OUT_DIRECTION(1), .IN_DIRECTION(0)) b_traffic (
-    .clk(b_core_clk), .rst(rst_async), .enable(traffic_on),
+    .clk(b_core_clk), .rst(rst_async), .enable(traffic_on), .accept(1'b1), .budget(1 << 30),
     .host_req_valid(b_req_valid), .host_req_ready(b_req_ready), .host_req_words(b_req_words),
     .host_req_len(b_req_len), .host_rsp_valid(b_rsp_valid), .host_rsp_ready(b_rsp_ready),
     .host_rsp_words(b_rsp_words), .host_rsp_len(b_rsp_len),
@@ -104,6 +107,15 @@ module tb_host_link;
     check("pads: soft reset takes the link down", !a_up);
     wait_up(60us, ok);
     check("pads: relock after soft reset", ok);
+
+    // the transmit gearing start-up runs again on a soft transmit reset
+    #20us;
+    @(posedge a_core_clk) a_soft_tx = 1'b1;
+    @(posedge a_core_clk) a_soft_tx = 1'b0;
+    #1us;
+    check("pads: soft transmit reset takes the link down", !a_up);
+    wait_up(60us, ok);
+    check("pads: relock after soft transmit reset", ok);
     #20us traffic_on = 1'b0;
     #40us;
     check("pads: every frame delivered exactly once", a_sent == b_received && b_sent == a_received &&

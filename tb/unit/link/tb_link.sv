@@ -1,25 +1,31 @@
 // Two link endpoints back to back through a lane-level channel with skew, bit errors and clock loss
 module tb_link #(
-  parameter int LANES = 8
+  parameter int LANES          = 8,
+  // board reset held from time zero, word clocks started only after it, as on the board
+  parameter bit POWER_UP_RESET = 1'b0
 );
   timeunit 1ps;
   timeprecision 1ps;
 
   // clocks: the two sides drift by 250 ppm
   logic a_tx_clk = 1'b0, b_tx_clk = 1'b0, a_core_clk = 1'b0, b_core_clk = 1'b0;
+  logic tx_clocks_on = !POWER_UP_RESET;
 
-  always #4000 a_tx_clk = ~a_tx_clk;
-  always #4001 b_tx_clk = ~b_tx_clk;
+  always #4000 if (tx_clocks_on) a_tx_clk = ~a_tx_clk;
+  always #4001 if (tx_clocks_on) b_tx_clk = ~b_tx_clk;
   always #5556 a_core_clk = ~a_core_clk;
   always #5555 b_core_clk = ~b_core_clk;
 
-  logic rst_async = 1'b0;
+  // board resets of each side and of the traffic models
+  logic a_board_reset = POWER_UP_RESET, b_board_reset = POWER_UP_RESET, bench_reset = POWER_UP_RESET;
 
   // per-side controls
   logic a_rst_core = 1'b1, b_rst_core = 1'b1;
   logic a_core_ready = 1'b0, b_core_ready = 1'b0;
-  logic a_soft = 1'b0, b_soft = 1'b0;
+  logic a_soft = 1'b0, b_soft = 1'b0, a_soft_tx = 1'b0;
   logic a_locked = 1'b1, b_locked = 1'b1;
+  logic a_accept = 1'b0, b_accept = 1'b1;
+  int   a_budget = 1 << 30, b_budget = 1 << 30;
   logic traffic_on = 1'b0;
 
   // channels
@@ -31,8 +37,21 @@ module tb_link #(
   logic                   ab_clock_on = 1'b1, ab_clock_gate = 1'b1;
   logic                   a_rx_clk, b_rx_clk;
 
+  // One DATA header from A can be inverted on the lanes, so B sees bad words and
+  // neither stores nor NAKs the frame. It reaches the lanes 1 + BEATS cycles after the
+  // transmitter starts it and stays there for BEATS cycles.
+  localparam int BEATS = 8 / LANES;
+
+  logic       corrupt_armed = 1'b0;
+  logic [3:0] data_started = '0;
+  logic       invert;
+
+  assign invert = |data_started[2*BEATS-1:BEATS];
+
   always @(posedge a_tx_clk) begin
-    for (int l = 0; l < LANES; l++) ab_history[l] <= {ab_history[l][11:0], a_tx_bits[l]};
+    data_started <= {data_started[2:0], corrupt_armed && a.transmitter.starting_data};
+    if (corrupt_armed && a.transmitter.starting_data) corrupt_armed <= 1'b0;
+    for (int l = 0; l < LANES; l++) ab_history[l] <= {ab_history[l][11:0], a_tx_bits[l] ^ {4{invert}}};
     ab_flip <= '0;
     if (ab_error_rate != 0 && $urandom_range(999) < ab_error_rate)
       ab_flip[$urandom_range(LANES - 1)][$urandom_range(3)] <= 1'b1;
@@ -67,8 +86,8 @@ module tb_link #(
   wcd_link_endpoint #(.LANES(LANES)) a (
     .rx_clk(a_rx_clk), .rx_lane_bits(a_rx_bits), .rx_stop(a_rx_stop), .rx_divider_reset(a_rx_divider_reset),
     .tx_clk(a_tx_clk), .tx_lane_bits(a_tx_bits), .tx_stop(a_tx_stop), .tx_divider_reset(a_tx_divider_reset),
-    .tx_pll_locked(a_locked), .rst_async(rst_async), .clk_core(a_core_clk), .rst_core(a_rst_core),
-    .core_ready(a_core_ready), .soft_rx_reset(a_soft), .boot_epoch(16'd1),
+    .tx_pll_locked(a_locked), .rst_async(a_board_reset), .clk_core(a_core_clk), .rst_core(a_rst_core),
+    .core_ready(a_core_ready), .soft_rx_reset(a_soft), .soft_tx_reset(a_soft_tx), .boot_epoch(16'd1),
     .host_req_valid(a_req_valid), .host_req_ready(a_req_ready), .host_req_words(a_req_words),
     .host_req_len(a_req_len), .host_rsp_valid(a_rsp_valid), .host_rsp_ready(a_rsp_ready),
     .host_rsp_words(a_rsp_words), .host_rsp_len(a_rsp_len), .link_up(a_up), .stat(a_stat)
@@ -77,15 +96,15 @@ module tb_link #(
   wcd_link_endpoint #(.LANES(LANES)) b (
     .rx_clk(b_rx_clk), .rx_lane_bits(b_rx_bits), .rx_stop(b_rx_stop), .rx_divider_reset(b_rx_divider_reset),
     .tx_clk(b_tx_clk), .tx_lane_bits(b_tx_bits), .tx_stop(b_tx_stop), .tx_divider_reset(b_tx_divider_reset),
-    .tx_pll_locked(b_locked), .rst_async(rst_async), .clk_core(b_core_clk), .rst_core(b_rst_core),
-    .core_ready(b_core_ready), .soft_rx_reset(b_soft), .boot_epoch(16'd7),
+    .tx_pll_locked(b_locked), .rst_async(b_board_reset), .clk_core(b_core_clk), .rst_core(b_rst_core),
+    .core_ready(b_core_ready), .soft_rx_reset(b_soft), .soft_tx_reset(1'b0), .boot_epoch(16'd7),
     .host_req_valid(b_req_valid), .host_req_ready(b_req_ready), .host_req_words(b_req_words),
     .host_req_len(b_req_len), .host_rsp_valid(b_rsp_valid), .host_rsp_ready(b_rsp_ready),
     .host_rsp_words(b_rsp_words), .host_rsp_len(b_rsp_len), .link_up(b_up), .stat(b_stat)
   );
 
   tb_link_traffic #(.SEED(11), .OUT_DIRECTION(0), .IN_DIRECTION(1)) a_traffic (
-    .clk(a_core_clk), .rst(rst_async), .enable(traffic_on),
+    .clk(a_core_clk), .rst(bench_reset), .enable(traffic_on), .accept(a_accept), .budget(a_budget),
     .host_req_valid(a_req_valid), .host_req_ready(a_req_ready), .host_req_words(a_req_words),
     .host_req_len(a_req_len), .host_rsp_valid(a_rsp_valid), .host_rsp_ready(a_rsp_ready),
     .host_rsp_words(a_rsp_words), .host_rsp_len(a_rsp_len),
@@ -93,7 +112,7 @@ module tb_link #(
   );
 
   tb_link_traffic #(.SEED(23), .OUT_DIRECTION(1), .IN_DIRECTION(0)) b_traffic (
-    .clk(b_core_clk), .rst(rst_async), .enable(traffic_on),
+    .clk(b_core_clk), .rst(bench_reset), .enable(traffic_on), .accept(b_accept), .budget(b_budget),
     .host_req_valid(b_req_valid), .host_req_ready(b_req_ready), .host_req_words(b_req_words),
     .host_req_len(b_req_len), .host_rsp_valid(b_rsp_valid), .host_rsp_ready(b_rsp_ready),
     .host_rsp_words(b_rsp_words), .host_rsp_len(b_rsp_len),
@@ -139,6 +158,17 @@ module tb_link #(
     @(posedge a_core_clk) a_soft <= 1'b0;
   endtask
 
+  task automatic pulse_soft_tx_a();
+    @(posedge a_core_clk) a_soft_tx <= 1'b1;
+    @(posedge a_core_clk) a_soft_tx <= 1'b0;
+  endtask
+
+  task automatic drain(input realtime limit, output bit ok);
+    realtime start = $realtime;
+    while (!(a_sent == b_received && b_sent == a_received) && $realtime - start < limit) #100ns;
+    ok = a_sent == b_received && b_sent == a_received;
+  endtask
+
   function automatic bit data_clean();
     return a_errors == 0 && b_errors == 0;
   endfunction
@@ -150,7 +180,7 @@ module tb_link #(
   initial begin
     bit ok;
     int a_progress, b_progress;
-    logic [15:0] b_losses, a_losses, a_replays;
+    logic [15:0] b_losses, a_losses, a_replays, b_naks;
 
     for (int l = 0; l < LANES; l++) begin
       ab_delay[l] = 2 + (l % 2);
@@ -164,14 +194,22 @@ module tb_link #(
           32'h1234_5678), 32'h9ABC_DEF0) == CRC_DATA_FRAME);
 
     // bring-up, A's core ready late so it holds the link in training
-    #1ns rst_async = 1'b1;
-    #200ns rst_async = 1'b0;
+    if (POWER_UP_RESET) begin
+      #201ns {a_board_reset, b_board_reset, bench_reset} = '0;
+      #500ns tx_clocks_on = 1'b1;
+    end else begin
+      #1ns {a_board_reset, b_board_reset, bench_reset} = '1;
+      #200ns {a_board_reset, b_board_reset, bench_reset} = '0;
+    end
     #1us a_rst_core = 1'b0;
     b_rst_core = 1'b0;
     b_core_ready = 1'b1;
     #10us;
     check("no link-up while a core is not ready", !a_up && !b_up);
     a_core_ready = 1'b1;
+    #10us;
+    check("no link-up until the decoder has been ready", !a_up && !b_up);
+    a_accept = 1'b1;
     wait_up(60us, ok);
     check("bring-up", ok);
 
@@ -247,6 +285,38 @@ module tb_link #(
     #30us;
     check("traffic after an error burst", data_clean());
 
+    // soft reset of A's transmit side alone
+    a_replays = a_stat[2];
+    b_losses = b_stat[3];
+    b_progress = b_received;
+    pulse_soft_tx_a();
+    wait_down(2us, ok);
+    check("soft transmit reset takes the link down", ok);
+    wait_up(60us, ok);
+    check("relock after soft transmit reset, seen by the peer", ok && b_stat[3] != b_losses);
+    #30us;
+    check("traffic after soft transmit reset", b_received > b_progress + 200 && data_clean());
+
+    // one frame from A whose header is lost, so only the replay timer can bring it back
+    traffic_on = 1'b0;
+    drain(60us, ok);
+    #2us drain(1us, ok);
+    check("backlog drained before the lost frame", ok);
+    a_budget = a_sent + 1;
+    b_budget = b_sent;
+    b_naks = b_stat[1];
+    a_replays = a_stat[2];
+    b_progress = b_received;
+    corrupt_armed = 1'b1;
+    traffic_on = 1'b1;
+    #10us;
+    check("lost frame resent by the replay timer", !corrupt_armed && b_received == b_progress + 1 &&
+          b_stat[1] == b_naks && a_stat[2] != a_replays && data_clean());
+    a_budget = 1 << 30;
+    b_budget = 1 << 30;
+    check("acknowledges release the replay buffer", a.released_core == a.written &&
+          b.released_core == b.written);
+
     // drain and count
     traffic_on = 1'b0;
     #40us;
@@ -258,6 +328,21 @@ module tb_link #(
     check("frame counters", a_stat[5] == 16'(a_sent) && b_stat[4] == 16'(a_sent) &&
           b_stat[5] == 16'(b_sent) && a_stat[4] == 16'(b_sent));
     for (int i = 0; i < 6; i++) $display("  stat %0d: A %0d, B %0d", i, a_stat[i], b_stat[i]);
+
+    // Board reset of A alone. B keeps its sequence numbers, so each side must go on
+    // from the other's ack rather than from sequence 1.
+    a_progress = a_received;
+    b_progress = b_received;
+    #1ns a_board_reset = 1'b1;
+    #200ns a_board_reset = 1'b0;
+    wait_up(100us, ok);
+    check("relock after a board reset of one side", ok);
+    traffic_on = 1'b1;
+    #30us traffic_on = 1'b0;
+    #40us;
+    check("traffic both ways after a board reset of one side", a_received > a_progress + 200 &&
+          b_received > b_progress + 200 && data_clean());
+    check("every frame delivered exactly once across it", a_sent == b_received && b_sent == a_received);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "link checks failed");

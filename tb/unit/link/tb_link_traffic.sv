@@ -7,6 +7,8 @@ module tb_link_traffic #(
   input  logic            clk,
   input  logic            rst,
   input  logic            enable,
+  input  logic            accept,
+  input  int              budget,
   input  logic            host_req_valid,
   output logic            host_req_ready,
   input  logic [3:0][31:0] host_req_words,
@@ -30,6 +32,9 @@ module tb_link_traffic #(
   endfunction
 
   int unsigned state;
+  int          next_index;
+
+  assign next_index = sent + int'(host_rsp_valid && host_rsp_ready);
 
   function automatic int unsigned next_random(int unsigned value);
     return value * 32'd1103515245 + 32'd12345;
@@ -48,20 +53,20 @@ module tb_link_traffic #(
     end else begin
       state <= next_random(state);
 
-      // responses out
+      // responses out, numbered from 0 and never more than budget in all
       if (host_rsp_valid && host_rsp_ready) begin
         host_rsp_valid <= 1'b0;
         sent           <= sent + 1;
       end
-      if ((!host_rsp_valid || host_rsp_ready) && enable && state[20:18] != 3'd0) begin
+      if ((!host_rsp_valid || host_rsp_ready) && enable && next_index < budget && state[20:18] != 3'd0) begin
         host_rsp_valid <= 1'b1;
-        host_rsp_len   <= payload_length(sent + int'(host_rsp_valid && host_rsp_ready));
+        host_rsp_len   <= payload_length(next_index);
         for (int k = 0; k < 3; k++)
-          host_rsp_words[k] <= payload_word(OUT_DIRECTION, sent + int'(host_rsp_valid && host_rsp_ready), k);
+          host_rsp_words[k] <= payload_word(OUT_DIRECTION, next_index, k);
       end
 
-      // requests in, with a random ready
-      host_req_ready <= state[25:23] != 3'd0;
+      // requests in, with a random ready, none while the decoder is held off
+      host_req_ready <= accept && state[25:23] != 3'd0;
       if (host_req_valid && host_req_ready) begin
         received <= received + 1;
         if (host_req_len != 3'(payload_length(received))) begin

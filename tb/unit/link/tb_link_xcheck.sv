@@ -23,7 +23,7 @@ module tb_link_xcheck;
     .rx_clk(word_clk), .rx_lane_bits(lane_bits), .rx_stop(rx_stop), .rx_divider_reset(rx_divider_reset),
     .tx_clk(word_clk), .tx_lane_bits(lane_bits), .tx_stop(tx_stop), .tx_divider_reset(tx_divider_reset),
     .tx_pll_locked(locked), .rst_async(rst_async), .clk_core(core_clk), .rst_core(rst_core),
-    .core_ready(1'b1), .soft_rx_reset(1'b0), .boot_epoch(16'd2),
+    .core_ready(1'b1), .soft_rx_reset(1'b0), .soft_tx_reset(1'b0), .boot_epoch(16'd2),
     .host_req_valid(req_valid), .host_req_ready(1'b1), .host_req_words(req_words), .host_req_len(req_len),
     .host_rsp_valid(1'b0), .host_rsp_ready(rsp_ready), .host_rsp_words('0), .host_rsp_len(2'd1),
     .link_up(up), .stat(stat)
