@@ -385,8 +385,12 @@ copy, makes a CLONE destination valid, drops a volume or applies a RESTART, howe
 many nodes it frees. The VOLUME register shows the value, which is even whenever no
 update is in flight.
 
-A lookup keeps its walk's result, faults included, only if the generation was even at
-the start of the walk and unchanged at its end, and otherwise restarts once. A restarted
+The odd row reaches the pipes' copies of the volume table at least four cycles before
+the write that needs it. A lookup keeps its walk's result, faults included, only if the
+generation was even at the start of the walk and unchanged at its end, and otherwise
+restarts once. A hold placed in cycle *t* stops every generation change that the loop
+decides after *t*, so a retried walk starts only once it sees an even generation and
+no sooner than five cycles after placing the hold. A restarted
 lookup places a hold on its volume. While the hold is set, structural commits of that
 volume wait, so the retried walk always keeps its result.
 
@@ -410,22 +414,28 @@ the design review.
    walk cache, and in D after the partner's acknowledge.
 3. Walk-ahead validation. An update's walk runs ahead of its commit and records the
    *written-through horizon*, the sequence number of the last commit whose writes were
-   all written through when the walk began. The loop stamps every node whose entries,
-   count or occupancy a commit changes, and every volume whose root it changes, with
-   that commit's sequence number. When the update reaches the head of the loop, any
-   stamp on its path (root, nodes and pointers installed over null entries included)
-   newer than its horizon sends it back to walk again. The second walk begins after
+   all written through when the walk began. The loop stamps every entry that a commit
+   writes into a node that may be reachable (XOR injections included), and every
+   volume whose root it changes, with that commit's sequence number. Writes into fresh
+   copies, new nodes and reclaimed nodes need no stamp. Counts and occupancy are read
+   at the head of the loop, so they need none either. When the update reaches the head
+   of the loop, any stamp on its path (root and every entry it walked, pointers
+   installed over null entries included) newer than its horizon sends it back to walk
+   again. Stamps may be hashed into a smaller table, because an alias only costs an
+   extra walk. The second walk begins after
    every earlier commit is written through and nothing can commit ahead of it, so an
    update walks at most twice.
-4. Publish barrier. A pointer or root write that names node *c* is issued only after
-   every earlier write to *c*'s bank has completed and been written through, the
-   clears from *c*'s previous use included. A reused node therefore never shows its
-   previous contents.
+4. Publish barrier. A pointer or root write that makes a new or copied node reachable
+   is issued only after every earlier write to both banks has completed and been
+   written through, the clears from the node's previous use included. A reused node
+   therefore never shows its previous contents. Pointers written inside nodes that are
+   still unreachable are not held back.
 5. Fill data from SRAM reads and write-through data from the loop's writes enter the
    walk cache on one write port, in each bank's completion order.
-6. A corrected single-bit error is written back by the loop as a scrub step, which
-   re-reads the entry through forwarding and writes the corrected value only if the
-   entry has not been rewritten since it was read.
+6. A corrected single-bit error seen by a lookup's walker is written back by the loop
+   as a scrub step, which waits for the bank's earlier writes, re-reads the entry and
+   writes the corrected value only if the re-read is still correctable. The update
+   engine's own walks and staging reads do not scrub.
 
 
 Host link
@@ -755,10 +765,11 @@ Address       Name            Acc.  Contents
 0x0006        IRQ_STATUS      RW1C  0 error log not empty, 1 link down, 2 mirror down
 0x0010-0x001F LINK counters   R     CRC errors, NAKs sent, replays, link losses,
                                     frames in, frames out, per link
-0x1000-0x103F CORE counters   R     lookups, range lookups, updates by result code,
+0x1000-0x102F CORE counters   R     lookups, range lookups, updates by result code,
                                     restarts, holds, corrected and uncorrectable
-                                    errors, scrub steps, reclaim steps, quarantined
-                                    nodes, TAG_REUSE, REG_CORE_BUSY
+                                    errors, TAG_REUSE, REG_CORE_BUSY
+0x1030-0x1034 ENGINE counters R     reclaim steps, scrub steps, quarantines,
+                                    forced-reclaim BUSY results, re-walks
 0x1100        ERROR_LOG       R     pops one entry: 31:28 kind, 27 bank, 19:0 word
                                     address; 0 when empty
 0x1200        FREE_COUNT      R     per free list, 0x1200 + 2 * pool + bank
@@ -768,8 +779,9 @@ Address       Name            Acc.  Contents
 0x1231        INJECT_MASK     RW    36-bit word XOR mask bits 31:0
 0x1232        INJECT_MASK_HI  RW    mask bits 35:32
 0x1233        INJECT_GO       W     any write: XOR the word through the commit loop
-0x1240        FREE_READ       RW    write {pool, bank, index}; read returns the node
-                                    at that position of the free list
+0x1240        FREE_READ       RW    write 13 pool, 12 bank, 11:0 position; a read
+                                    returns the node at that position of the free
+                                    list, or 0 at or past its end
 0x2000-0x20FF VOLUME          R     volume table row: 31 valid, 30:29 depth - 1,
                                     28:16 root, 15 pool, 14 owner, 13 out of sync,
                                     7:0 generation
@@ -785,7 +797,8 @@ the corrupted word in SRAM. The testbench injects only while no host traffic is 
 flight.
 
 Error log kinds: 1 corrected, 2 uncorrectable, 3 quarantine, 4 MIRROR_DIVERGE,
-5 link loss, 6 SRAM reissue.
+5 link loss, 6 SRAM reissue. A quarantine entry carries the node's bank and the address
+of its first word.
 
 
 Resets

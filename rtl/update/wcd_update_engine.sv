@@ -1,0 +1,2289 @@
+// Atomic update engine.
+// Updates are taken into a small in-flight table whose walks run ahead of the commit
+// loop. The loop takes them in arrival order, checks each walk against the stamps of what
+// it read, and then runs the update as a sequence of steps over the count, occupancy and
+// free-list tables and posted SRAM writes. A response leaves once every write it made has
+// come back written through.
+module wcd_update_engine import wcd_pkg::*; #(
+  parameter string VARIANT = "S",
+  parameter int    PIPES   = 6,
+  parameter int    VOLUMES = 256
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          controller_id,
+
+  input  logic                          upd_valid,
+  output logic                          upd_ready,
+  input  request_t                      upd_req,
+  output logic                          upd_rsp_valid,
+  input  logic                          upd_rsp_ready,
+  output response_t                     upd_rsp,
+
+  output logic [1:0]                    eng_req_valid,
+  input  logic [1:0]                    eng_req_ready,
+  output sram_req_t [1:0]               eng_req,
+  input  logic [1:0]                    eng_rsp_valid,
+  input  sram_rsp_t [1:0]               eng_rsp,
+
+  output logic                          vt_wr_valid,
+  output logic [7:0]                    vt_wr_vol,
+  output volume_row_t                   vt_wr_row,
+  output logic                          live_wr_valid,
+  output logic [12:0]                   live_wr_node,
+  output logic                          live_wr_value,
+
+  input  logic [PIPES-1:0]              hold_valid,
+  input  logic [PIPES-1:0][7:0]         hold_vol,
+  input  logic [PIPES-1:0]              hold_on,
+
+  input  logic                          scrub_valid,
+  output logic                          scrub_ready,
+  input  logic                          scrub_bank,
+  input  logic [18:0]                   scrub_addr,
+
+  input  logic                          audit_req_valid,
+  input  logic                          audit_req_write,
+  input  logic [15:0]                   audit_req_addr,
+  input  logic [31:0]                   audit_req_wdata,
+  output logic                          audit_rsp_valid,
+  output logic [31:0]                   audit_rsp_data,
+
+  output logic                          error_valid,
+  output logic [31:0]                   error_entry
+);
+
+  localparam bit IS_D          = VARIANT == "D";
+  localparam int POOLS         = IS_D ? 2 : 1;
+  localparam int LISTS         = 2 * POOLS;
+  localparam int FREE_DEPTH    = IS_D ? 2048 : 4096;
+  localparam int QUEUE_DEPTH   = IS_D ? 4096 : 8192;
+  localparam int QUEUE_WIDTH   = IS_D ? 12 : 13;
+  localparam int STEP_CAP      = 512;
+  localparam int TRICKLE_STEPS = 2;
+  localparam int HOLD_SLOTS    = 4;
+
+  // count table word and occupancy table word
+  localparam int CNT_W = 18;
+  localparam int OCC_W = 9;
+  localparam logic [CNT_W-1:0] CNT_QUEUED      = 18'h1_0000;
+  localparam logic [CNT_W-1:0] CNT_QUARANTINED = 18'h2_0000;
+
+  // SRAM ids of the engine's own requests
+  localparam logic [1:0] ID_STAGE = 2'd1;
+  localparam logic [1:0] ID_SCRUB = 2'd2;
+  localparam logic [1:0] ID_WRITE = 2'd3;
+
+  // table result tags
+  localparam logic [1:0] TAG_PATH  = 2'd1;
+  localparam logic [1:0] TAG_AUDIT = 2'd2;
+  localparam logic [1:0] TAG_RECLAIM = 2'd3;
+
+  typedef struct packed {
+    logic                 valid;
+    logic [1:0]           depth_m1;
+    logic [NODE_BITS-1:0] root;
+    logic                 pool;
+    logic [GEN_BITS-1:0]  generation;
+  } row_t;
+
+  typedef struct packed {
+    logic                 valid;
+    logic [NODE_BITS-1:0] addr;
+    logic                 write;
+    logic                 replace;
+    logic                 down;
+    logic [CNT_W-1:0]     value;
+    logic [CNT_W-1:0]     zero_set;
+    logic [3:0]           tag;
+  } cnt_op_t;
+
+  typedef struct packed {
+    logic                 valid;
+    logic [NODE_BITS-1:0] addr;
+    logic                 write;
+    logic                 replace;
+    logic                 down;
+    logic [OCC_W-1:0]     value;
+    logic [3:0]           tag;
+  } occ_op_t;
+
+  // helpers look at only some bits of their arguments
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [6:0] seg_index(logic [SEG_BITS-1:0] seg, logic [1:0] level);
+    case (level)
+      2'd0: return seg[6:0];
+      2'd1: return seg[13:7];
+      2'd2: return seg[20:14];
+      default: return seg[27:21];
+    endcase
+  endfunction
+
+  function automatic logic [EADDR_BITS-1:0] entry_address(logic [NODE_BITS-1:0] node, logic [6:0] index);
+    return {node[12:1], index};
+  endfunction
+
+  function automatic logic malformed(entry_t e, logic [1:0] level, logic [NODE_BITS-1:0] node);
+    if (!e[63]) return 1'b1;
+    if (e[61:60] != level) return 1'b1;
+    if (e[62]) return level != 2'd0 || e[31:0] == '0;
+    if (level == 2'd0) return 1'b1;
+    if (e[59:13] != '0) return 1'b1;
+    return e[12:0] == '0 || e[0] == node[0];
+  endfunction
+
+  function automatic logic is_pointer(entry_t e);
+    return e[63] && !e[62] && e[12:0] != '0;
+  endfunction
+
+  function automatic logic out_of_range(logic [SEG_BITS-1:0] seg, logic [1:0] depth_m1);
+    case (depth_m1)
+      2'd0: return seg[27:7] != '0;
+      2'd1: return seg[27:14] != '0;
+      2'd2: return seg[27:21] != '0;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // --------------------------------------------------------------------------------------
+  // Start-up fill of the tables and free lists
+
+  logic        filling;
+  logic [12:0] fill_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filling    <= 1'b1;
+      fill_index <= '0;
+    end else if (filling) begin
+      fill_index <= fill_index + 1'b1;
+      if (fill_index == 13'h1FFF) filling <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------------------
+  // Tables
+
+  cnt_op_t fsm_cnt_op, audit_cnt_op, cnt_op;
+  occ_op_t fsm_occ_op, audit_occ_op, occ_op;
+
+  logic                 cnt_res_valid, cnt_res_write;
+  logic [NODE_BITS-1:0] cnt_res_addr;
+  logic [CNT_W-1:0]     cnt_res_old, cnt_res_new;
+  logic [3:0]           cnt_res_tag;
+  logic                 occ_res_valid, occ_res_write;
+  logic [NODE_BITS-1:0] occ_res_addr;
+  logic [OCC_W-1:0]     occ_res_old, occ_res_new;
+  logic [3:0]           occ_res_tag;
+
+  always_comb begin
+    if (filling) begin
+      cnt_op = '{valid: 1'b1, addr: fill_index, write: 1'b1, replace: 1'b1, down: 1'b0,
+                 value: '0, zero_set: '0, tag: '0};
+      occ_op = '{valid: 1'b1, addr: fill_index, write: 1'b1, replace: 1'b1, down: 1'b0,
+                 value: '0, tag: '0};
+    end else begin
+      cnt_op = audit_cnt_op.valid ? audit_cnt_op : fsm_cnt_op;
+      occ_op = audit_occ_op.valid ? audit_occ_op : fsm_occ_op;
+    end
+  end
+
+  wcd_update_table #(.WIDTH(CNT_W), .DEPTH(8192), .FIELD(16), .TAG_WIDTH(4)) count_table (
+    .clk(clk), .rst(rst),
+    .op_valid(cnt_op.valid), .op_addr(cnt_op.addr), .op_write(cnt_op.write),
+    .op_replace(cnt_op.replace), .op_down(cnt_op.down), .op_value(cnt_op.value),
+    .op_zero_set(cnt_op.zero_set), .op_tag(cnt_op.tag),
+    .res_valid(cnt_res_valid), .res_write(cnt_res_write), .res_addr(cnt_res_addr),
+    .res_old(cnt_res_old), .res_new(cnt_res_new), .res_tag(cnt_res_tag)
+  );
+
+  wcd_update_table #(.WIDTH(OCC_W), .DEPTH(8192), .FIELD(8), .TAG_WIDTH(4)) occupancy_table (
+    .clk(clk), .rst(rst),
+    .op_valid(occ_op.valid), .op_addr(occ_op.addr), .op_write(occ_op.write),
+    .op_replace(occ_op.replace), .op_down(occ_op.down), .op_value(occ_op.value),
+    .op_zero_set('0), .op_tag(occ_op.tag),
+    .res_valid(occ_res_valid), .res_write(occ_res_write), .res_addr(occ_res_addr),
+    .res_old(occ_res_old), .res_new(occ_res_new), .res_tag(occ_res_tag)
+  );
+
+  // live-node changes and reclaim appends follow from the count writes
+  logic count_became_zero, count_became_live, queue_append;
+
+  assign count_became_zero = cnt_res_valid && cnt_res_write && cnt_res_old[15:0] != '0 && cnt_res_new[15:0] == '0;
+  assign count_became_live = cnt_res_valid && cnt_res_write && cnt_res_old[15:0] == '0 && cnt_res_new[15:0] != '0;
+  assign queue_append      = cnt_res_valid && cnt_res_write && !cnt_res_old[16] && cnt_res_new[16];
+
+  always_ff @(posedge clk) begin
+    if (rst) live_wr_valid <= 1'b0;
+    else live_wr_valid <= !filling && (count_became_zero || count_became_live);
+    live_wr_node  <= cnt_res_addr;
+    live_wr_value <= count_became_live;
+  end
+
+  // --------------------------------------------------------------------------------------
+  // Free lists, one per bank and pool, and reclaim queues, one per pool
+
+  logic [LISTS-1:0]             free_push, free_pop, free_head_valid, free_peek;
+  logic [LISTS-1:0][11:0]       free_push_data, free_head, free_peek_data;
+  logic [LISTS-1:0][12:0]       free_count;
+  logic [11:0]                  free_peek_index;
+  logic [LISTS-1:0]             fsm_free_push;
+  logic [11:0]                  fsm_free_push_data;
+
+  for (genvar l = 0; l < LISTS; l++) begin : g_free
+    localparam int POOL = l / 2;
+    localparam int BANK = l % 2;
+    localparam int SIZE = (POOL == 0 && BANK == 0) ? FREE_DEPTH - 1 : FREE_DEPTH;
+    localparam logic [11:0] FIRST = 12'(POOL * 2048 + ((POOL == 0 && BANK == 0) ? 1 : 0));
+    localparam int AW = $clog2(FREE_DEPTH);
+
+    logic [AW:0] count_local;
+
+    always_comb begin
+      if (filling) begin
+        free_push[l]      = 32'(fill_index) < SIZE;
+        free_push_data[l] = FIRST + 12'(fill_index);
+      end else begin
+        free_push[l]      = fsm_free_push[l];
+        free_push_data[l] = fsm_free_push_data;
+      end
+    end
+
+    wcd_update_fifo #(.WIDTH(12), .DEPTH(FREE_DEPTH)) list (
+      .clk(clk), .rst(rst),
+      .push(free_push[l]), .push_data(free_push_data[l]), .pop(free_pop[l]),
+      .head_valid(free_head_valid[l]), .head_data(free_head[l]), .count(count_local),
+      .peek(free_peek[l]), .peek_index(free_peek_index[AW-1:0]), .peek_data(free_peek_data[l])
+    );
+
+    assign free_count[l] = 13'(count_local);
+  end
+
+  logic [POOLS-1:0]                   queue_push, queue_pop, queue_head_valid;
+  logic [POOLS-1:0][QUEUE_WIDTH-1:0]  queue_head;
+  logic [POOLS-1:0][13:0]             queue_count;
+
+  for (genvar p = 0; p < POOLS; p++) begin : g_queue
+    localparam int AW = $clog2(QUEUE_DEPTH);
+
+    logic [AW:0]            count_local;
+    logic [QUEUE_WIDTH-1:0] unused_peek;
+    logic                   node_pool;
+
+    assign node_pool     = IS_D ? cnt_res_addr[12] : 1'b0;
+    assign queue_push[p] = queue_append && node_pool == 1'(p);
+
+    wcd_update_fifo #(.WIDTH(QUEUE_WIDTH), .DEPTH(QUEUE_DEPTH)) queue (
+      .clk(clk), .rst(rst),
+      .push(queue_push[p]), .push_data(cnt_res_addr[QUEUE_WIDTH-1:0]), .pop(queue_pop[p]),
+      .head_valid(queue_head_valid[p]), .head_data(queue_head[p]), .count(count_local),
+      .peek(1'b0), .peek_index('0), .peek_data(unused_peek)
+    );
+
+    assign queue_count[p] = 14'(count_local);
+  end
+
+  function automatic logic [NODE_BITS-1:0] queue_node(logic [QUEUE_WIDTH-1:0] value, logic pool);
+    if (IS_D) return {pool, value[11:0]};
+    else return 13'(value);
+  endfunction
+
+  // --------------------------------------------------------------------------------------
+  // Volume table, owners and out-of-sync flags
+
+  logic                vt_write;
+  logic [7:0]          vt_write_vol;
+  row_t                vt_write_row;
+  logic [7:0]          vt_read_vol;
+  row_t                vt_read_row;
+  logic                fsm_vt_read;
+  logic [7:0]          fsm_vt_vol;
+  logic                audit_vt_read;
+  logic [7:0]          audit_vt_vol;
+  logic                walk_vt_req, walk_vt_grant;
+  logic [7:0]          walk_vt_vol;
+
+  logic [VOLUMES-1:0]  owner, out_of_sync;
+
+  assign walk_vt_grant = walk_vt_req && !fsm_vt_read && !audit_vt_read && !filling;
+  assign vt_read_vol   = audit_vt_read ? audit_vt_vol : fsm_vt_read ? fsm_vt_vol : walk_vt_vol;
+
+  wcd_update_ram #(.WIDTH($bits(row_t)), .DEPTH(256)) volume_ram (
+    .clk(clk),
+    .wr_en(filling ? fill_index < 13'd256 : vt_write),
+    .wr_addr(filling ? fill_index[7:0] : vt_write_vol),
+    .wr_data(filling ? '0 : vt_write_row),
+    .rd_en(1'b1), .rd_addr(vt_read_vol), .rd_data(vt_read_row)
+  );
+
+  function automatic volume_row_t full_row(row_t row, logic owner_bit, logic sync_bit);
+    volume_row_t r;
+    r.valid       = row.valid;
+    r.depth_m1    = row.depth_m1;
+    r.root        = row.root;
+    r.pool        = row.pool;
+    r.owner       = owner_bit;
+    r.out_of_sync = sync_bit;
+    r.generation  = row.generation;
+    return r;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) vt_wr_valid <= 1'b0;
+    else vt_wr_valid <= vt_write;
+    vt_wr_vol <= vt_write_vol;
+    vt_wr_row <= full_row(vt_write_row, owner[vt_write_vol[$clog2(VOLUMES)-1:0]],
+                          out_of_sync[vt_write_vol[$clog2(VOLUMES)-1:0]]);
+  end
+
+  // --------------------------------------------------------------------------------------
+  // Stamps of entries written in reachable nodes and of volume roots, hashed into one RAM.
+  // A walk reads one entry per node, so a write to another entry of the node leaves it
+  // valid, and aliasing only costs an extra walk. Counts and occupancies are read at the
+  // head of the loop and need no stamps.
+
+  logic        stamp_write;
+  logic [10:0] stamp_write_slot;
+  logic [15:0] stamp_write_seq;
+  logic [10:0] stamp_read_slot;
+  logic [15:0] stamp_read_seq;
+
+  function automatic logic [10:0] entry_slot(logic [NODE_BITS-1:0] node, logic [6:0] index);
+    logic [19:0] key;
+    key = {node[0], node[12:1], index};
+    return {1'b0, key[9:0] ^ key[19:10]};
+  endfunction
+
+  function automatic logic [10:0] volume_slot(logic [7:0] vol);
+    return {3'b100, vol};
+  endfunction
+
+  wcd_update_ram #(.WIDTH(16), .DEPTH(2048)) stamp_ram (
+    .clk(clk),
+    .wr_en(filling ? fill_index < 13'd2048 : stamp_write),
+    .wr_addr(filling ? fill_index[10:0] : stamp_write_slot),
+    .wr_data(filling ? '0 : stamp_write_seq),
+    .rd_en(1'b1), .rd_addr(stamp_read_slot), .rd_data(stamp_read_seq)
+  );
+
+  // --------------------------------------------------------------------------------------
+  // Copy-on-write staging, up to four nodes of 128 entries with a nonzero flag each. Path
+  // levels alternate banks, so levels of one parity share a RAM and both banks can answer
+  // in the same cycle.
+
+  logic [1:0]           stage_wr_en;
+  logic [1:0][7:0]      stage_wr_addr;
+  logic [1:0][64:0]     stage_wr_data;
+  logic [7:0]           stage_rd_addr;
+  logic                 stage_rd_en;
+  logic [1:0][64:0]     stage_rd_both;
+  logic                 stage_rd_parity;
+  logic [64:0]          stage_rd_data;
+
+  for (genvar p = 0; p < 2; p++) begin : g_stage
+    wcd_update_ram #(.WIDTH(65), .DEPTH(256)) stage_ram (
+      .clk(clk),
+      .wr_en(stage_wr_en[p]), .wr_addr(stage_wr_addr[p]), .wr_data(stage_wr_data[p]),
+      .rd_en(stage_rd_en), .rd_addr(stage_rd_addr), .rd_data(stage_rd_both[p])
+    );
+  end
+
+  assign stage_rd_data = stage_rd_both[stage_rd_parity];
+
+  // reclaim staging per pool
+  logic                 reclaim_wr_en;
+  logic [7:0]           reclaim_wr_addr;
+  logic [13:0]          reclaim_wr_data;
+  logic [7:0]           reclaim_rd_addr;
+  logic [13:0]          reclaim_rd_data;
+
+  wcd_update_ram #(.WIDTH(14), .DEPTH(256)) reclaim_ram (
+    .clk(clk),
+    .wr_en(reclaim_wr_en), .wr_addr(reclaim_wr_addr), .wr_data(reclaim_wr_data),
+    .rd_en(1'b1), .rd_addr(reclaim_rd_addr), .rd_data(reclaim_rd_data)
+  );
+
+  // --------------------------------------------------------------------------------------
+  // Restart holds, a few slots per pipe with a count each. A pipe that runs out of slots
+  // holds every volume until its overflow count is back at zero.
+
+  logic [PIPES-1:0][HOLD_SLOTS-1:0]       hold_used;
+  logic [PIPES-1:0][HOLD_SLOTS-1:0][7:0]  hold_slot_vol;
+  logic [PIPES-1:0][HOLD_SLOTS-1:0][3:0]  hold_slot_count;
+  logic [PIPES-1:0][5:0]                  hold_overflow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_used     <= '0;
+      hold_overflow <= '0;
+    end else begin
+      for (int p = 0; p < PIPES; p++) begin
+        if (hold_valid[p]) begin
+          logic found;
+          logic placed;
+          found  = 1'b0;
+          placed = 1'b0;
+          for (int s = 0; s < HOLD_SLOTS; s++) begin
+            if (!found && hold_used[p][s] && hold_slot_vol[p][s] == hold_vol[p]) begin
+              found = 1'b1;
+              if (hold_on[p]) begin
+                hold_slot_count[p][s] <= hold_slot_count[p][s] + 1'b1;
+              end else begin
+                hold_slot_count[p][s] <= hold_slot_count[p][s] - 1'b1;
+                if (hold_slot_count[p][s] == 4'd1) hold_used[p][s] <= 1'b0;
+              end
+            end
+          end
+          if (!found && hold_on[p]) begin
+            for (int s = 0; s < HOLD_SLOTS; s++) begin
+              if (!placed && !hold_used[p][s]) begin
+                placed = 1'b1;
+                hold_used[p][s]       <= 1'b1;
+                hold_slot_vol[p][s]   <= hold_vol[p];
+                hold_slot_count[p][s] <= 4'd1;
+              end
+            end
+            if (!placed) hold_overflow[p] <= hold_overflow[p] + 1'b1;
+          end
+          if (!found && !hold_on[p] && hold_overflow[p] != '0) hold_overflow[p] <= hold_overflow[p] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // A hold placed in cycle t stops every generation change that the loop decides after t.
+  // The hold inputs are compared as they arrive and kept for a second cycle, by which time
+  // the registered slot compares have caught up.
+  logic [7:0] hold_check_vol;
+  logic       held;
+  logic [PIPES-1:0][HOLD_SLOTS-1:0] hold_slot_match;
+  logic [PIPES-1:0] hold_input_match, hold_input_match_q, hold_overflowed;
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++)
+      hold_input_match[p] = hold_valid[p] && hold_on[p] && hold_vol[p] == hold_check_vol;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PIPES; p++) begin
+      hold_overflowed[p] <= hold_overflow[p] != '0;
+      for (int s = 0; s < HOLD_SLOTS; s++)
+        hold_slot_match[p][s] <= hold_used[p][s] && hold_slot_vol[p][s] == hold_check_vol;
+    end
+    hold_input_match_q <= hold_input_match;
+    held <= rst || hold_input_match != '0 || hold_input_match_q != '0 || hold_slot_match != '0 ||
+            hold_overflowed != '0;
+  end
+
+  // --------------------------------------------------------------------------------------
+  // Walk-ahead
+
+  logic                       walk_head_valid, walk_head_done, walk_head_walked;
+  request_t                   head_req;
+  logic [3:0][NODE_BITS-1:0]  head_node;
+  entry_t                     head_entry;
+  logic [1:0]                 head_read_level;
+  logic [3:0]                 head_bad;
+  logic [1:0]                 head_stop;
+  logic [15:0]                head_horizon;
+  logic                       head_pop, head_rewalk;
+  logic [15:0]                horizon;
+  logic [1:0]                 walk_rd_valid, walk_rd_grant;
+  logic [1:0][EADDR_BITS-1:0] walk_rd_addr;
+  logic [1:0][SRAM_ID_BITS-1:0] walk_rd_id;
+  logic                       walk_in_ready;
+
+  wcd_update_walk #(.SLOTS(4)) walk (
+    .clk(clk), .rst(rst),
+    .in_valid(upd_valid && upd_ready), .in_ready(walk_in_ready), .in_req(upd_req),
+    .head_valid(walk_head_valid), .head_done(walk_head_done), .head_req(head_req),
+    .head_node(head_node), .head_read_level(head_read_level), .head_entry(head_entry),
+    .head_bad(head_bad),
+    .head_stop(head_stop), .head_walked(walk_head_walked), .head_horizon(head_horizon),
+    .head_pop(head_pop), .head_rewalk(head_rewalk), .horizon(horizon),
+    .vt_req(walk_vt_req), .vt_vol(walk_vt_vol), .vt_grant(walk_vt_grant),
+    .vt_row_valid(vt_read_row.valid), .vt_row_depth_m1(vt_read_row.depth_m1),
+    .vt_row_root(vt_read_row.root),
+    .rd_valid(walk_rd_valid), .rd_addr(walk_rd_addr), .rd_id(walk_rd_id), .rd_grant(walk_rd_grant),
+    .rsp_valid(eng_rsp_valid), .rsp(eng_rsp)
+  );
+
+  assign upd_ready = !filling && walk_in_ready;
+
+  // the head slot's walk is done, one cycle late
+  logic head_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) head_ready <= 1'b0;
+    else head_ready <= walk_head_valid && walk_head_done && !head_pop && !head_rewalk;
+  end
+
+  // --------------------------------------------------------------------------------------
+  // SRAM requests. The loop holds its request until taken, and the walks use a bank only
+  // while the loop does not.
+
+  logic [1:0]       loop_req_valid;
+  sram_req_t [1:0]  loop_req;
+  logic [1:0]       loop_free;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      loop_free[b]     = !loop_req_valid[b] || eng_req_ready[b];
+      walk_rd_grant[b] = walk_rd_valid[b] && !loop_req_valid[b] && eng_req_ready[b];
+      eng_req_valid[b] = loop_req_valid[b] || walk_rd_valid[b];
+      if (loop_req_valid[b]) begin
+        eng_req[b] = loop_req[b];
+      end else begin
+        eng_req[b].kind  = SRAM_READ;
+        eng_req[b].addr  = walk_rd_addr[b];
+        eng_req[b].wdata = '0;
+        eng_req[b].id    = walk_rd_id[b];
+      end
+    end
+  end
+
+  // Writes issued and written through, per bank. A write sets issued_now, which reaches the
+  // count a cycle later, and the compares are registered, so a bank does not look drained
+  // for two cycles after it was given a write.
+  logic [1:0][15:0] writes_issued, writes_done;
+  logic [1:0]       issued_now, issued_then;
+  logic [1:0]       bank_drained, bank_caught_up;
+  logic             drained;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writes_issued <= '0;
+      issued_then   <= '0;
+    end else begin
+      writes_issued[0] <= writes_issued[0] + 16'(issued_now[0]);
+      writes_issued[1] <= writes_issued[1] + 16'(issued_now[1]);
+      issued_then      <= issued_now;
+    end
+    bank_caught_up[0] <= writes_issued[0] == writes_done[0];
+    bank_caught_up[1] <= writes_issued[1] == writes_done[1];
+  end
+
+  assign bank_drained = bank_caught_up & ~issued_now & ~issued_then;
+  assign drained      = &bank_drained;
+
+  // --------------------------------------------------------------------------------------
+  // Commit tracking: each commit waits here until its writes are written through, which
+  // moves the horizon, and then its response leaves in commit order.
+
+  localparam int TRACK = 8;
+
+  typedef struct packed {
+    logic              has_rsp;
+    response_t         rsp;
+    logic [15:0]       seq;
+    logic [1:0][15:0]  snap;
+  } track_t;
+
+  typedef struct packed {
+    logic              has_rsp;
+    response_t         rsp;
+  } track_rsp_t;
+
+  typedef struct packed {
+    logic [15:0]       seq;
+    logic [1:0][15:0]  snap;
+  } track_snap_t;
+
+  // one distributed RAM per read pointer
+  track_rsp_t  track_rsp_mem  [TRACK];
+  track_snap_t track_snap_mem [TRACK];
+  track_rsp_t  track_rsp_head;
+  track_snap_t track_snap_head;
+  logic [3:0]  track_wr, track_through, track_sent;
+  logic        track_push;
+  track_t      track_new;
+  logic        track_full;
+  logic        track_idle;
+
+  assign track_full      = (track_wr - track_sent) == 4'(TRACK);
+  assign track_idle      = track_through == track_wr;
+  assign track_rsp_head  = track_rsp_mem[track_sent[2:0]];
+  assign track_snap_head = track_snap_mem[track_through[2:0]];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic written(logic [1:0][15:0] snap, logic [1:0][15:0] done);
+    logic [15:0] d0, d1;
+    d0 = done[0] - snap[0];
+    d1 = done[1] - snap[1];
+    return !d0[15] && !d1[15];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    if (track_push) begin
+      track_rsp_mem[track_wr[2:0]]  <= '{has_rsp: track_new.has_rsp, rsp: track_new.rsp};
+      track_snap_mem[track_wr[2:0]] <= '{seq: track_new.seq, snap: track_new.snap};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      track_wr      <= '0;
+      track_through <= '0;
+      track_sent    <= '0;
+      horizon       <= '0;
+    end else begin
+      if (track_push) track_wr <= track_wr + 1'b1;
+      if (track_through != track_wr && written(track_snap_head.snap, writes_done)) begin
+        horizon       <= track_snap_head.seq;
+        track_through <= track_through + 1'b1;
+      end
+      if (track_sent != track_through && (!track_rsp_head.has_rsp || upd_rsp_ready))
+        track_sent <= track_sent + 1'b1;
+    end
+  end
+
+  assign upd_rsp_valid = track_sent != track_through && track_rsp_head.has_rsp;
+  assign upd_rsp       = track_rsp_head.rsp;
+
+  // --------------------------------------------------------------------------------------
+  // Audit port, answered in the sixth cycle after the request
+
+  logic        audit_stage0, audit_stage1, audit_stage2, audit_stage3, audit_stage4;
+  logic        audit_write0;
+  logic        audit_read_node, audit_read_volume, audit_read_free;
+  logic [15:0] audit_addr0, audit_addr1, audit_addr2, audit_addr3;
+  logic [31:0] audit_wdata0;
+  logic        freeze;
+  logic [31:0] audit_ram_data, audit_result;
+
+  logic [31:0] reclaim_steps, scrub_steps, quarantines, forced_busy, rewalks;
+  logic [19:0] inject_word;
+  logic        inject_bank;
+  logic [35:0] inject_mask;
+  logic        inject_go;
+  logic [13:0] free_read_sel;
+
+  // An audit read takes the table and RAM read ports in the cycle after the request, so
+  // the loop issues nothing for that cycle while the request is on the port.
+  assign freeze = audit_req_valid && !audit_req_write;
+
+  always_comb begin
+    logic [NODE_BITS-1:0] node;
+    node = audit_addr0[12:0];
+    audit_cnt_op = '0;
+    audit_occ_op = '0;
+    audit_vt_read = 1'b0;
+    audit_vt_vol  = audit_addr0[7:0];
+    free_peek = '0;
+    free_peek_index = free_read_sel[11:0];
+    if (audit_read_node) begin
+      audit_cnt_op = '{valid: 1'b1, addr: node, write: 1'b0, replace: 1'b0, down: 1'b0,
+                       value: '0, zero_set: '0, tag: {TAG_AUDIT, 2'b00}};
+      audit_occ_op = '{valid: 1'b1, addr: node, write: 1'b0, replace: 1'b0, down: 1'b0,
+                       value: '0, tag: {TAG_AUDIT, 2'b00}};
+    end
+    if (audit_read_volume) audit_vt_read = 1'b1;
+    if (audit_read_free) begin
+      for (int l = 0; l < LISTS; l++)
+        if (free_read_sel[13:12] == 2'(l)) free_peek[l] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      audit_stage0 <= 1'b0;
+      audit_stage1 <= 1'b0;
+      audit_stage2 <= 1'b0;
+      audit_stage3 <= 1'b0;
+      audit_stage4 <= 1'b0;
+      audit_rsp_valid <= 1'b0;
+    end else begin
+      audit_stage0 <= audit_req_valid;
+      audit_stage1 <= audit_stage0;
+      audit_stage2 <= audit_stage1;
+      audit_stage3 <= audit_stage2;
+      audit_stage4 <= audit_stage3;
+      audit_rsp_valid <= audit_stage4;
+    end
+    audit_write0 <= audit_req_write;
+    audit_addr0  <= audit_req_addr;
+    audit_read_node   <= !rst && audit_req_valid && !audit_req_write && audit_req_addr[15:13] == 3'b010;
+    audit_read_volume <= !rst && audit_req_valid && !audit_req_write && audit_req_addr[15:8] == 8'h20;
+    audit_read_free   <= !rst && audit_req_valid && !audit_req_write && audit_req_addr == 16'h1240;
+    audit_wdata0 <= audit_req_wdata;
+    audit_addr1  <= audit_addr0;
+    audit_addr2  <= audit_addr1;
+    audit_addr3  <= audit_addr2;
+  end
+
+  // RAM answers arrive in stage 2, table answers in stage 3
+  always_ff @(posedge clk) begin
+    if (audit_stage2) begin
+      audit_ram_data <= '0;
+      if (audit_addr2[15:8] == 8'h20)
+        audit_ram_data <= {vt_read_row.valid, vt_read_row.depth_m1, vt_read_row.root,
+                           vt_read_row.pool, owner[audit_addr2[$clog2(VOLUMES)-1:0]],
+                           out_of_sync[audit_addr2[$clog2(VOLUMES)-1:0]], 5'd0, vt_read_row.generation};
+      if (audit_addr2 == 16'h1240) begin
+        for (int l = 0; l < LISTS; l++) begin
+          if (free_read_sel[13:12] == 2'(l)) begin
+            if (13'(free_read_sel[11:0]) < free_count[l])
+              audit_ram_data <= {19'd0, free_peek_data[l], 1'(l % 2)};
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (audit_stage3) begin
+      logic [15:0] a;
+      a = audit_addr3;
+      audit_result <= '0;
+      if (a[15:13] == 3'b010)
+        audit_result <= {occ_res_old[7:0], occ_res_old[8], cnt_res_old[17], cnt_res_old[16], 5'd0,
+                         cnt_res_old[15:0]};
+      else if (a[15:8] == 8'h20 || a == 16'h1240)
+        audit_result <= audit_ram_data;
+      else if (a[15:8] == 8'h21 && IS_D)
+        audit_result <= {31'd0, owner[a[$clog2(VOLUMES)-1:0]]};
+      else begin
+        case (a)
+          16'h1030: audit_result <= reclaim_steps;
+          16'h1031: audit_result <= scrub_steps;
+          16'h1032: audit_result <= quarantines;
+          16'h1033: audit_result <= forced_busy;
+          16'h1034: audit_result <= rewalks;
+          16'h1220: audit_result <= quarantines;
+          16'h1230: audit_result <= {4'd0, inject_bank, 7'd0, inject_word};
+          16'h1231: audit_result <= inject_mask[31:0];
+          16'h1232: audit_result <= {28'd0, inject_mask[35:32]};
+          16'h1240: audit_result <= '0;
+          default: begin
+            for (int l = 0; l < LISTS; l++)
+              if (a == 16'h1200 + 16'(l)) audit_result <= {19'd0, free_count[l]};
+            for (int p = 0; p < POOLS; p++)
+              if (a == 16'h1210 + 16'(p)) audit_result <= {18'd0, queue_count[p]};
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    audit_rsp_data <= audit_stage4 ? audit_result : '0;
+  end
+
+  // register writes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_word   <= '0;
+      inject_bank   <= 1'b0;
+      inject_mask   <= '0;
+      inject_go     <= 1'b0;
+      free_read_sel <= '0;
+      owner         <= '0;
+      out_of_sync   <= '0;
+    end else begin
+      inject_go <= 1'b0;
+      if (audit_stage0 && audit_write0) begin
+        case (audit_addr0)
+          16'h1230: begin
+            inject_bank <= audit_wdata0[27];
+            inject_word <= audit_wdata0[19:0];
+          end
+          16'h1231: inject_mask[31:0]  <= audit_wdata0;
+          16'h1232: inject_mask[35:32] <= audit_wdata0[3:0];
+          16'h1233: inject_go <= 1'b1;
+          16'h1240: free_read_sel <= audit_wdata0[13:0];
+          default: begin
+            if (IS_D && audit_addr0[15:8] == 8'h21 && 32'(audit_addr0[7:0]) < VOLUMES)
+              owner[audit_addr0[$clog2(VOLUMES)-1:0]] <= audit_wdata0[0];
+            if (IS_D && audit_addr0[15:8] == 8'h22 && 32'(audit_addr0[7:0]) < VOLUMES)
+              out_of_sync[audit_addr0[$clog2(VOLUMES)-1:0]] <= 1'b0;
+          end
+        endcase
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------------------
+  // Commit loop
+
+  typedef enum logic [6:0] {
+    S_INIT, S_IDLE, S_INJECT,
+    S_SCRUB_READ, S_SCRUB_WAIT, S_SCRUB_WRITE,
+    S_ROW_READ, S_ROW_WAIT, S_CHECK,
+    S_PATH_READ, S_PATH_WAIT, S_REWALK_DRAIN, S_REWALK_WAIT,
+    S_EVAL_FLAGS, S_EVAL_PLAN, S_EVAL_COPY, S_EVAL, S_RESERVE, S_COPY_LEVEL,
+    S_STAGE_DRAIN, S_STAGE_ISSUE, S_STAGE_WAIT,
+    S_ALLOC, S_COPY, S_COPY_FLUSH, S_NEW,
+    S_PUB_DRAIN, S_PUB_HOLD, S_PUB_WAIT, S_PUB_WRITE, S_PUB_THROUGH, S_EVEN,
+    S_BOTTOM_DRAIN, S_BOTTOM,
+    S_CLR_HOLD, S_CLR_WAIT, S_CLR_WRITE, S_CASCADE, S_CLR_THROUGH,
+    S_CREATE_ALLOC, S_CREATE_DRAIN, S_CREATE_ROOT,
+    S_VOL_HOLD, S_VOL_WAIT, S_VOL_BODY, S_VOL_SETTLE,
+    S_DRAIN_LOOP, S_TRICKLE, S_RESPOND, S_SETTLE,
+    S_RC_START, S_RC_DRAIN, S_RC_ISSUE, S_RC_WAIT, S_RC_LOAD, S_RC_SCAN, S_RC_READ, S_RC_ACT,
+    S_RC_FREE, S_RC_QUARANTINE, S_RC_SETTLE, S_FORCED_BACK
+  } state_e;
+
+  typedef enum logic [1:0] {RC_TRICKLE, RC_DRAIN, RC_FORCED} rc_mode_e;
+
+  // one-hot, so that every state test and the state-selected request data stay shallow
+  (* fsm_encoding = "one-hot" *) state_e state;
+
+  // current update, with its walk as the walk table gave it
+  request_t    req;
+  logic        row_owner, row2_owner;
+  logic [3:0][NODE_BITS-1:0] walk_node;
+  entry_t [3:0] walk_entry;
+  logic [3:0]  walk_bad;
+  logic [1:0]  walk_stop;
+  logic        walk_walked;
+  logic [15:0] walk_horizon;
+  row_t        row, row2;
+  logic [15:0] seq, seq_next;
+  logic        second_walk;
+  status_e     status;
+  logic [63:0] rsp_data;
+  logic        rsp_pool;
+  logic        inject_pending;
+
+  // path tables and stamps
+  logic [3:0][15:0] path_count;
+  logic [3:0][7:0]  path_occ;
+  logic [2:0]       path_index;
+  logic             counts_only;
+  logic [3:0]       stamp_pipe;
+  logic [15:0]      stamp_age, horizon_age;
+  logic             stale;
+
+  // plan
+  logic [1:0]  lowest;
+  logic        entry_zero;
+  logic        has_copy;
+  logic [1:0]  copy_top;
+  logic        frees;
+  logic [1:0]  cascade_low;
+  logic        cascade_stop;
+  entry_t      bottom_value;
+  logic        bottom_zero;
+  logic [1:0][2:0] need;
+
+  logic [3:0][NODE_BITS-1:0] new_node;
+  logic [3:0]  alloc_bank_copy, alloc_bank_new;
+  logic [3:0][7:0] copy_occ;
+  logic [2:0]  alloc_level;
+  logic        alloc_new;
+  logic [1:0]  alloc_gap;
+  logic [1:0]  level;
+  logic [7:0]  issue_index;
+  logic        pipe1_valid, pipe2_valid;
+  logic [6:0]  pipe1_index, pipe2_index;
+  logic [2:0]  wait_count;
+  logic [9:0]  forced_steps, drain_steps;
+
+  // staging reads
+  logic [9:0]  stage_returned, stage_expected;
+  logic        stage_bad;
+
+  // reclaim
+  rc_mode_e                rc_mode;
+  logic                    rc_pool;
+  logic                    rc_index;
+  logic [9:0]              rc_budget;
+  logic                    rc_path_hit;
+  logic [NODE_BITS-1:0]    rc_node;
+  logic [POOLS-1:0]        rc_checked, rc_staged;
+  logic [POOLS-1:0][7:0]   rc_remaining;
+  logic                    rc_first;
+  logic [2:0]              rc_group, rc_group_next;
+  logic [15:0]             rc_group_valid, rc_group_bad;
+  logic [6:0]              rc_entry;
+
+  // scrub
+  logic                    scrub_bank_q;
+  logic [18:0]             scrub_addr_q;
+  logic                    scrub_back, scrub_fixed, scrub_unc;
+  entry_t                  scrub_data;
+
+  // the loop reads the head's entries one level per cycle while it reads the volume rows
+  assign head_read_level = wait_count[1:0];
+
+  assign rc_index      = POOLS > 1 ? rc_pool : 1'b0;
+  assign rc_group_next = rc_group + 3'd1;
+
+  localparam int LW = IS_D ? 2 : 1;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [LW-1:0] list_index(logic pool, logic bank);
+    return LW'({pool & IS_D, bank});
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Lowest entry of the loaded group that is valid or unreadable, as a one-hot mask from
+  // the carry chain (x & -x), registered. The scan acts on it only once it is fresh, that
+  // is one cycle after the group was loaded or changed.
+  logic [15:0] rc_group_map, rc_lowest_next, rc_lowest;
+  logic        rc_pick_any, rc_pick_bad, rc_pick_fresh;
+  logic [3:0]  rc_pick;
+
+  always_comb begin
+    rc_group_map   = rc_group_valid | rc_group_bad;
+    rc_lowest_next = rc_group_map & (~rc_group_map + 16'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < 16; i++)
+      if (rc_lowest_next[i]) index = index | 4'(i);
+    rc_lowest   <= rc_lowest_next;
+    rc_pick     <= index;
+    rc_pick_any <= rc_group_map != '0;
+    rc_pick_bad <= (rc_lowest_next & rc_group_bad) != '0;
+  end
+
+  // Valid and unreadable bits of each pool's reclaim head, sixteen entries to a word. The
+  // answers of a staging read arrive from one bank, one per cycle, and set their bit
+  // read-modify-write. The scan loads a group and writes it back as it clears entries.
+  logic [31:0] rc_map [16];
+  logic [3:0]  rc_map_read_addr, rc_map_write_addr;
+  logic [31:0] rc_map_group, rc_map_write_data;
+  logic        rc_map_write;
+
+  always_comb begin
+    logic        answer;
+    logic [6:0]  entry;
+    logic        bad, valid;
+    answer = 1'b0;
+    entry  = '0;
+    bad    = 1'b0;
+    valid  = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      if (eng_rsp_valid[b] && eng_rsp[b].kind == SRAM_READ && eng_rsp[b].id[5:4] == ID_STAGE && eng_rsp[b].id[3]) begin
+        answer = 1'b1;
+        entry  = eng_rsp[b].addr[6:0];
+        bad    = eng_rsp[b].uncorrectable;
+        valid  = eng_rsp[b].rdata[63] && !eng_rsp[b].uncorrectable;
+      end
+    end
+
+    if (answer) rc_map_read_addr = {rc_index, entry[6:4]};
+    else if (state == S_RC_LOAD) rc_map_read_addr = {rc_index, 3'd0};
+    else rc_map_read_addr = {rc_index, rc_group_next};
+    rc_map_group = rc_map[rc_map_read_addr];
+
+    rc_map_write      = answer;
+    rc_map_write_addr = rc_map_read_addr;
+    rc_map_write_data = rc_map_group;
+    rc_map_write_data[{1'b0, entry[3:0]}] = valid;
+    rc_map_write_data[{1'b1, entry[3:0]}] = bad;
+    if (state == S_RC_SCAN && !freeze && rc_pick_fresh && rc_remaining[rc_index] != '0 &&
+        rc_pick_any && !rc_pick_bad) begin
+      rc_map_write      = 1'b1;
+      rc_map_write_addr = {rc_index, rc_group};
+      rc_map_write_data = {rc_group_bad, rc_group_valid & ~rc_lowest};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rc_map_write) rc_map[rc_map_write_addr] <= rc_map_write_data;
+  end
+
+  // ---- plan, first stage: per-level flags
+  logic [1:0]  d1;
+  assign d1 = row.depth_m1;
+
+  logic        flag_refcount, flag_bad, flag_zero, flag_malformed, flag_noop, flag_empty;
+  logic [3:0]  flag_count_shared, flag_count_one, flag_occ_one, flag_on_path;
+  entry_t      flag_entry;
+
+  // ---- plan, second stage: status, the lowest level written, and the new bottom entry
+  status_e     eval_status;
+  logic [1:0]  eval_lowest;
+  entry_t      eval_bottom, eval_rsp;
+
+  always_comb begin
+    logic found;
+    found       = 1'b0;
+    eval_status = ST_OK;
+    if (flag_refcount) eval_status = ST_REFCOUNT;
+    else if (flag_bad) eval_status = ST_ECC;
+    else if (flag_zero) eval_status = req.op == OP_SET ? ST_OK : ST_INVALID;
+    else if (flag_malformed) eval_status = ST_MALFORMED;
+
+    eval_lowest = walk_stop;
+    if (req.op == OP_SET) begin
+      eval_bottom = make_descriptor(req.flags, req.slot, flag_zero ? req.mask : (flag_entry[31:0] | req.mask));
+      eval_rsp    = eval_bottom;
+    end else begin
+      eval_lowest = 2'd0;
+      eval_bottom = {flag_entry[63:32], flag_entry[31:0] & ~req.mask};
+      eval_rsp    = flag_noop ? flag_entry : eval_bottom;
+      if (flag_empty) begin
+        eval_bottom = '0;
+        eval_rsp    = '0;
+        found = 1'b0;
+        for (int k = 0; k <= 3; k++) begin
+          if (!found && (2'(k) == d1 || !flag_occ_one[k])) begin
+            found = 1'b1;
+            eval_lowest = 2'(k);
+          end
+        end
+      end
+    end
+  end
+
+  // ---- third stage: the copies and the CLEAR cascade
+  logic [1:0]  eval_top, eval_cascade_low;
+  logic        eval_frees, eval_copy, eval_stop;
+
+  always_comb begin
+    logic found;
+    eval_copy = 1'b0;
+    eval_top  = '0;
+    found = 1'b0;
+    for (int k = 3; k >= 0; k--) begin
+      if (!found && flag_on_path[k] && 2'(k) >= lowest && flag_count_shared[k]) begin
+        found     = 1'b1;
+        eval_copy = 1'b1;
+        eval_top  = 2'(k);
+      end
+    end
+
+    // a CLEAR that empties N[r] frees the nodes below it while their counts reach zero
+    eval_frees = 1'b0;
+    eval_stop  = 1'b0;
+    eval_cascade_low = '0;
+    if (req.op == OP_CLEAR && flag_empty && !eval_copy && lowest != 2'd0) begin
+      if (flag_count_one[lowest - 2'd1]) begin
+        eval_frees = 1'b1;
+        found = 1'b0;
+        for (int k = 2; k >= 0; k--) begin
+          if (!found && 2'(k) < lowest) begin
+            if (flag_count_one[k]) begin
+              eval_cascade_low = 2'(k);
+            end else begin
+              found     = 1'b1;
+              eval_stop = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ---- fourth stage: nodes needed from each bank's list
+  logic [1:0][2:0] eval_need;
+
+  always_comb begin
+    logic bank;
+    bank      = 1'b0;
+    eval_need = '0;
+    for (int k = 0; k <= 3; k++) begin
+      if (has_copy && 2'(k) >= lowest && 2'(k) <= copy_top) begin
+        bank = walk_node[k][0];
+        eval_need[bank] = eval_need[bank] + 3'd1;
+      end
+      if (req.op == OP_SET && 2'(k) < lowest) begin
+        bank = walk_node[lowest][0] ^ lowest[0] ^ 1'(k);
+        eval_need[bank] = eval_need[bank] + 3'd1;
+      end
+    end
+  end
+
+  // a reclaimed pointer names a node of the update's path, so the plan must be made again
+  logic rc_child_on_path;
+
+  always_comb begin
+    rc_child_on_path = 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (flag_on_path[k] && walk_node[k] == reclaim_rd_data[12:0]) rc_child_on_path = 1'b1;
+    rc_child_on_path = rc_child_on_path && reclaim_rd_data[13] && rc_mode == RC_FORCED &&
+                       (req.op == OP_SET || req.op == OP_CLEAR);
+  end
+
+  // free-list shortfall of the current plan, registered, so the reservation waits a cycle
+  // after its inputs change
+  logic reserve_short, reserve_queue_empty;
+
+  always_ff @(posedge clk) begin
+    reserve_short <= 13'(need[0]) > free_count[list_index(rsp_pool, 1'b0)] ||
+                     13'(need[1]) > free_count[list_index(rsp_pool, 1'b1)];
+    reserve_queue_empty <= queue_count[rsp_pool & IS_D] == '0;
+  end
+
+  // Copy pipeline, one entry per cycle from the staging RAM, with the level's own values
+  // latched when the level starts. Entries to write go through a small queue, so the read
+  // side stalls on the queue's registered fill level rather than on the SRAM port.
+  logic [NODE_BITS-1:0] copy_node;
+  logic [6:0]           copy_index;
+  entry_t               copy_path_value;
+  logic                 copy_path_nonzero;
+  logic                 pipe2_path;
+  logic                 copy_advance, copy_needs;
+  entry_t               copy_value;
+
+  typedef struct packed {
+    logic [NODE_BITS-1:0] node;
+    logic [6:0]           index;
+    entry_t               value;
+  } copy_write_t;
+
+  copy_write_t       copy_queue [4];
+  logic [1:0]        copy_queue_rd, copy_queue_wr;
+  logic [2:0]        copy_queue_count;
+  logic              copy_queue_room, copy_queue_empty;
+  copy_write_t       copy_head;
+  logic              copy_push, copy_pop;
+
+  always_comb begin
+    copy_value   = pipe2_path ? copy_path_value : stage_rd_data[63:0];
+    copy_needs   = pipe2_valid && (pipe2_path ? copy_path_nonzero : stage_rd_data[64]);
+    copy_advance = state == S_COPY && !freeze && copy_queue_room;
+    copy_push    = copy_advance && copy_needs;
+    copy_head    = copy_queue[copy_queue_rd];
+    copy_pop     = !copy_queue_empty && loop_free[copy_head.node[0]] && !freeze;
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_push) copy_queue[copy_queue_wr] <= '{node: copy_node, index: pipe2_index, value: copy_value};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_queue_rd    <= '0;
+      copy_queue_wr    <= '0;
+      copy_queue_count <= '0;
+      copy_queue_room  <= 1'b1;
+      copy_queue_empty <= 1'b1;
+    end else begin
+      logic [2:0] count;
+      count = copy_queue_count + 3'(copy_push) - 3'(copy_pop);
+      if (copy_push) copy_queue_wr <= copy_queue_wr + 1'b1;
+      if (copy_pop) copy_queue_rd <= copy_queue_rd + 1'b1;
+      copy_queue_count <= count;
+      copy_queue_room  <= count < 3'd2;
+      copy_queue_empty <= count == '0;
+    end
+  end
+
+  assign stage_rd_en     = copy_advance;
+  assign stage_rd_addr   = {level[1], issue_index[6:0]};
+  assign stage_rd_parity = level[0];
+  // the scan reads the picked entry's child straight away, so it is there two cycles later
+  assign reclaim_rd_addr = state == S_RC_SCAN ? {rc_index, rc_group, rc_pick} : {rc_index, rc_entry};
+
+  logic [1:0] stage_answers;
+
+  always_comb begin
+    stage_answers = '0;
+    for (int b = 0; b < 2; b++)
+      if (eng_rsp_valid[b] && eng_rsp[b].kind == SRAM_READ && eng_rsp[b].id[5:4] == ID_STAGE)
+        stage_answers = stage_answers + 2'd1;
+  end
+
+  // staging writes straight from the SRAM answers
+  always_comb begin
+    stage_wr_en     = '0;
+    stage_wr_addr   = '0;
+    stage_wr_data   = '0;
+    reclaim_wr_en   = 1'b0;
+    reclaim_wr_addr = '0;
+    reclaim_wr_data = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (eng_rsp_valid[b] && eng_rsp[b].kind == SRAM_READ && eng_rsp[b].id[5:4] == ID_STAGE) begin
+        if (eng_rsp[b].id[3]) begin
+          reclaim_wr_en   = 1'b1;
+          reclaim_wr_addr = {rc_index, eng_rsp[b].addr[6:0]};
+          reclaim_wr_data = {is_pointer(eng_rsp[b].rdata), eng_rsp[b].rdata[12:0]};
+        end else begin
+          stage_wr_en[eng_rsp[b].id[0]]   = 1'b1;
+          stage_wr_addr[eng_rsp[b].id[0]] = {eng_rsp[b].id[1], eng_rsp[b].addr[6:0]};
+          stage_wr_data[eng_rsp[b].id[0]] = {eng_rsp[b].rdata != '0, eng_rsp[b].rdata};
+        end
+      end
+    end
+  end
+
+  assign scrub_ready    = state == S_IDLE && !freeze && !inject_pending;
+  always_ff @(posedge clk) hold_check_vol <= req.op == OP_CLONE ? req.vol2 : req.vol;
+
+  // table operations
+  function automatic cnt_op_t count_read(logic [NODE_BITS-1:0] node, logic [1:0] lvl);
+    return '{valid: 1'b1, addr: node, write: 1'b0, replace: 1'b0, down: 1'b0,
+             value: '0, zero_set: '0, tag: {TAG_PATH, lvl}};
+  endfunction
+
+  function automatic cnt_op_t count_step(logic [NODE_BITS-1:0] node, logic down, logic queue);
+    return '{valid: 1'b1, addr: node, write: 1'b1, replace: 1'b0, down: down,
+             value: '0, zero_set: queue ? CNT_QUEUED : '0, tag: '0};
+  endfunction
+
+  function automatic cnt_op_t count_set(logic [NODE_BITS-1:0] node, logic [CNT_W-1:0] value);
+    return '{valid: 1'b1, addr: node, write: 1'b1, replace: 1'b1, down: 1'b0,
+             value: value, zero_set: '0, tag: '0};
+  endfunction
+
+  function automatic occ_op_t occ_read(logic [NODE_BITS-1:0] node, logic [3:0] tag);
+    return '{valid: 1'b1, addr: node, write: 1'b0, replace: 1'b0, down: 1'b0, value: '0, tag: tag};
+  endfunction
+
+  function automatic occ_op_t occ_step(logic [NODE_BITS-1:0] node, logic down);
+    return '{valid: 1'b1, addr: node, write: 1'b1, replace: 1'b0, down: down, value: '0, tag: '0};
+  endfunction
+
+  function automatic occ_op_t occ_set(logic [NODE_BITS-1:0] node, logic [OCC_W-1:0] value);
+    return '{valid: 1'b1, addr: node, write: 1'b1, replace: 1'b1, down: 1'b0, value: value, tag: '0};
+  endfunction
+
+  function automatic sram_req_t write_req(logic [NODE_BITS-1:0] node, logic [6:0] index, entry_t value);
+    return '{kind: SRAM_WRITE, addr: entry_address(node, index), wdata: {8'd0, value}, id: {ID_WRITE, 4'd0}};
+  endfunction
+
+  function automatic sram_req_t read_req(logic [NODE_BITS-1:0] node, logic [6:0] index, logic [5:0] id);
+    return '{kind: SRAM_READ, addr: entry_address(node, index), wdata: '0, id: id};
+  endfunction
+
+  function automatic row_t with_generation(row_t r);
+    row_t n;
+    n = r;
+    n.generation = r.generation + 1'b1;
+    return n;
+  endfunction
+
+  // The table operations each state issues, chosen by the state alone
+  cnt_op_t cnt_op_now;
+  occ_op_t occ_op_now;
+
+  always_comb begin
+    logic [1:0]           l;
+    logic [NODE_BITS-1:0] alloc_node;
+    logic                 alloc_bank;
+    l          = d1 - 2'(path_index);
+    alloc_bank = alloc_new ? alloc_bank_new[alloc_level[1:0]] : alloc_bank_copy[alloc_level[1:0]];
+    alloc_node = {free_head[list_index(rsp_pool, alloc_bank)], alloc_bank};
+    cnt_op_now = count_set(rc_node, '0);
+    occ_op_now = occ_set(rc_node, '0);
+    case (state)
+      S_PATH_READ: begin
+        cnt_op_now = count_read(walk_node[l], l);
+        occ_op_now = occ_read(walk_node[l], {TAG_PATH, l});
+      end
+      S_ALLOC: begin
+        cnt_op_now = count_set(alloc_node, 18'd1);
+        occ_op_now = occ_set(alloc_node, {1'b1, alloc_new ? 8'd1 : copy_occ[alloc_level[1:0]]});
+      end
+      S_COPY:
+        cnt_op_now = count_step(stage_rd_data[12:0], 1'b0, 1'b0);
+      S_PUB_WRITE:
+        cnt_op_now = count_step(walk_node[copy_top], 1'b1, 1'b0);
+      S_BOTTOM: begin
+        cnt_op_now = count_step(walk_node[lowest - 2'd1], 1'b1, 1'b0);
+        occ_op_now = occ_step(walk_node[lowest], bottom_zero);
+      end
+      S_CLR_WRITE:
+        occ_op_now = occ_step(walk_node[lowest], 1'b1);
+      S_CASCADE: begin
+        if (level == 2'd3 || level < cascade_low) cnt_op_now = count_step(walk_node[level], 1'b1, 1'b0);
+        else cnt_op_now = count_set(walk_node[level], '0);
+        occ_op_now = occ_set(walk_node[level], '0);
+      end
+      S_CREATE_ALLOC: begin
+        cnt_op_now = count_set({free_head[list_index(rsp_pool, req.vol[0])], req.vol[0]}, 18'd1);
+        occ_op_now = occ_set({free_head[list_index(rsp_pool, req.vol[0])], req.vol[0]}, {1'b1, 8'd0});
+      end
+      S_VOL_BODY:
+        cnt_op_now = count_step(row.root, req.op != OP_CLONE, req.op != OP_CLONE);
+      S_RC_DRAIN:
+        occ_op_now = occ_read(rc_node, {TAG_RECLAIM, 2'b00});
+      S_RC_ACT: begin
+        cnt_op_now = count_step(reclaim_rd_data[12:0], 1'b1, 1'b1);
+        occ_op_now = occ_step(rc_node, 1'b1);
+      end
+      S_RC_QUARANTINE:
+        cnt_op_now = count_set(rc_node, CNT_QUARANTINED);
+      default: ;
+    endcase
+  end
+
+  // the stamp each state writes, chosen by the state alone like the request data
+  logic [10:0] stamp_slot_now;
+
+  always_comb begin
+    case (state)
+      S_INJECT:    stamp_slot_now = entry_slot({inject_word[19:8], inject_bank}, inject_word[7:1]);
+      S_PUB_WRITE: stamp_slot_now = copy_top == d1 ? volume_slot(req.vol)
+                                                   : entry_slot(walk_node[copy_top + 2'd1],
+                                                                seg_index(req.seg, copy_top + 2'd1));
+      S_BOTTOM, S_CLR_WRITE:
+                   stamp_slot_now = entry_slot(walk_node[lowest], seg_index(req.seg, lowest));
+      S_CASCADE:   stamp_slot_now = entry_slot(walk_node[level], seg_index(req.seg, level));
+      S_CREATE_ROOT:
+                   stamp_slot_now = volume_slot(req.vol);
+      default:     stamp_slot_now = volume_slot(hold_check_vol);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    stamp_write_slot <= stamp_slot_now;
+    stamp_write_seq  <= state == S_INJECT ? seq_next : seq;
+  end
+
+  // The request each state issues, chosen by the state alone, so that the conditions of
+  // a state drive only the register enables.
+  sram_req_t issue_data;
+
+  always_comb begin
+    case (state)
+      S_INJECT:
+        issue_data = '{kind: SRAM_XOR, addr: inject_word[19:1],
+                       wdata: inject_word[0] ? {inject_mask, 36'd0} : {36'd0, inject_mask},
+                       id: {ID_WRITE, 4'd0}};
+      S_SCRUB_READ:
+        issue_data = read_req({scrub_addr_q[18:7], scrub_bank_q}, scrub_addr_q[6:0], {ID_SCRUB, 4'd0});
+      S_SCRUB_WRITE:
+        issue_data = write_req({scrub_addr_q[18:7], scrub_bank_q}, scrub_addr_q[6:0], scrub_data);
+      S_STAGE_ISSUE:
+        issue_data = read_req(walk_node[level], issue_index[6:0], {ID_STAGE, 2'b00, level});
+      S_NEW:
+        issue_data = write_req(new_node[level], seg_index(req.seg, level),
+                               level == 2'd0 ? bottom_value : make_pointer(level, new_node[level - 2'd1]));
+      S_PUB_WRITE:
+        issue_data = write_req(walk_node[copy_top + 2'd1], seg_index(req.seg, copy_top + 2'd1),
+                               make_pointer(copy_top + 2'd1, new_node[copy_top]));
+      S_BOTTOM:
+        issue_data = write_req(walk_node[lowest], seg_index(req.seg, lowest),
+                               (req.op == OP_SET && lowest != 2'd0) ? make_pointer(lowest, new_node[lowest - 2'd1])
+                                                                    : bottom_value);
+      S_CLR_WRITE:
+        issue_data = write_req(walk_node[lowest], seg_index(req.seg, lowest), '0);
+      S_CASCADE:
+        issue_data = write_req(walk_node[level], seg_index(req.seg, level), '0);
+      S_RC_ISSUE:
+        issue_data = read_req(rc_node, issue_index[6:0], {ID_STAGE, 4'b1000});
+      S_RC_ACT:
+        issue_data = write_req(rc_node, rc_entry, '0);
+      default:
+        issue_data = write_req(copy_head.node, copy_head.index, copy_head.value);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state          <= S_INIT;
+      loop_req_valid <= '0;
+      issued_now     <= '0;
+      writes_done    <= '0;
+      fsm_cnt_op     <= '0;
+      fsm_occ_op     <= '0;
+      fsm_free_push  <= '0;
+      free_pop       <= '0;
+      queue_pop      <= '0;
+      fsm_vt_read    <= 1'b0;
+      vt_write       <= 1'b0;
+      stamp_write    <= 1'b0;
+      stamp_pipe     <= '0;
+      track_push     <= 1'b0;
+      head_pop       <= 1'b0;
+      head_rewalk    <= 1'b0;
+      error_valid    <= 1'b0;
+      seq_next       <= 16'd1;
+      rc_checked     <= '0;
+      rc_staged      <= '0;
+      stage_returned <= '0;
+      stage_bad      <= 1'b0;
+      reclaim_steps  <= '0;
+      scrub_steps    <= '0;
+      quarantines    <= '0;
+      forced_busy    <= '0;
+      rewalks        <= '0;
+      inject_pending <= 1'b0;
+      scrub_back     <= 1'b0;
+      pipe1_valid    <= 1'b0;
+      pipe2_valid    <= 1'b0;
+    end else begin
+      fsm_cnt_op    <= cnt_op_now;
+      fsm_occ_op    <= occ_op_now;
+      fsm_cnt_op.valid <= 1'b0;
+      fsm_occ_op.valid <= 1'b0;
+      issued_now    <= '0;
+      fsm_free_push <= '0;
+      free_pop      <= '0;
+      queue_pop     <= '0;
+      fsm_vt_read   <= 1'b0;
+      vt_write      <= 1'b0;
+      stamp_write   <= 1'b0;
+      track_push    <= 1'b0;
+      head_pop      <= 1'b0;
+      head_rewalk   <= 1'b0;
+      error_valid   <= 1'b0;
+
+      if (inject_go) inject_pending <= 1'b1;
+
+      // The request data follows the state whenever the bank's output is free, and only the
+      // valid bit carries the conditions of the state.
+      for (int b = 0; b < 2; b++) begin
+        if (loop_req_valid[b] && eng_req_ready[b]) loop_req_valid[b] <= 1'b0;
+        if (loop_free[b]) loop_req[b] <= issue_data;
+      end
+
+      // answers to the loop's own requests
+      stage_returned <= stage_returned + 10'(stage_answers);
+      for (int b = 0; b < 2; b++) begin
+        if (eng_rsp_valid[b]) begin
+          if (eng_rsp[b].kind != SRAM_READ) begin
+            writes_done[b] <= writes_done[b] + 1'b1;
+          end else if (eng_rsp[b].id[5:4] == ID_STAGE) begin
+            if (eng_rsp[b].uncorrectable) stage_bad <= 1'b1;
+          end else if (eng_rsp[b].id[5:4] == ID_SCRUB) begin
+            scrub_back  <= 1'b1;
+            scrub_data  <= eng_rsp[b].rdata;
+            scrub_fixed <= eng_rsp[b].corrected;
+            scrub_unc   <= eng_rsp[b].uncorrectable;
+          end
+        end
+      end
+
+      if (cnt_res_valid && cnt_res_tag[3:2] == TAG_PATH) path_count[cnt_res_tag[1:0]] <= cnt_res_new[15:0];
+      if (occ_res_valid && occ_res_tag[3:2] == TAG_PATH) path_occ[occ_res_tag[1:0]] <= occ_res_new[7:0];
+      if (occ_res_valid && occ_res_tag[3:2] == TAG_RECLAIM) rc_remaining[rc_index] <= occ_res_new[7:0];
+
+      // Stamp reads come back three cycles after they are issued. A stamp is newer than the
+      // walk's horizon when it is younger, counted back from this commit.
+      stamp_pipe  <= {stamp_pipe[2:0], state == S_PATH_READ && !freeze && !counts_only};
+      stamp_age   <= seq - stamp_read_seq;
+      horizon_age <= seq - walk_horizon;
+      if (stamp_pipe[3] && stamp_age < horizon_age) stale <= 1'b1;
+
+      // copy writes leave the queue while the copy states run
+      if (copy_pop) begin
+        loop_req_valid[copy_head.node[0]] <= 1'b1;
+        issued_now[copy_head.node[0]] <= 1'b1;
+      end
+
+      if (!freeze) begin
+        case (state)
+
+          S_INIT: if (!filling) state <= S_IDLE;
+
+          S_IDLE: begin
+            if (inject_pending) begin
+              state <= S_INJECT;
+            end else if (scrub_valid) begin
+              scrub_bank_q <= scrub_bank;
+              scrub_addr_q <= scrub_addr;
+              state        <= S_SCRUB_READ;
+            end else if (head_ready) begin
+              req          <= head_req;
+              seq          <= seq_next;
+              second_walk  <= 1'b0;
+              forced_steps <= '0;
+              drain_steps  <= '0;
+              rsp_data     <= '0;
+              status       <= ST_OK;
+              state        <= S_ROW_READ;
+            end
+          end
+
+          // ordered error injection
+          S_INJECT: begin
+            if (loop_free[inject_bank] && !track_full) begin
+              loop_req_valid[inject_bank] <= 1'b1;
+              issued_now[inject_bank] <= 1'b1;
+              stamp_write      <= 1'b1;
+              // every reclaim head is read again before its next step
+              rc_staged         <= '0;
+              inject_pending    <= 1'b0;
+              track_new.has_rsp <= 1'b0;
+              track_new.rsp     <= '0;
+              track_new.seq     <= seq_next;
+              track_new.snap[0] <= writes_issued[0] + 16'(issued_now[0]) + 16'(inject_bank == 1'b0);
+              track_new.snap[1] <= writes_issued[1] + 16'(issued_now[1]) + 16'(inject_bank == 1'b1);
+              track_push <= 1'b1;
+              seq_next   <= seq_next + 1'b1;
+              wait_count <= '0;
+              state      <= S_SETTLE;
+            end
+          end
+
+          // scrub: re-read once the bank's writes are through, write back only a corrected word
+          S_SCRUB_READ: if (bank_drained[scrub_bank_q] && loop_free[scrub_bank_q]) begin
+            loop_req_valid[scrub_bank_q] <= 1'b1;
+            scrub_back <= 1'b0;
+            state      <= S_SCRUB_WAIT;
+          end
+
+          S_SCRUB_WAIT: if (scrub_back) begin
+            scrub_steps <= scrub_steps + 1'b1;
+            state <= scrub_fixed && !scrub_unc ? S_SCRUB_WRITE : S_IDLE;
+          end
+
+          S_SCRUB_WRITE: if (loop_free[scrub_bank_q]) begin
+            loop_req_valid[scrub_bank_q] <= 1'b1;
+            issued_now[scrub_bank_q] <= 1'b1;
+            state <= S_IDLE;
+          end
+
+          // volume rows
+          S_ROW_READ: begin
+            walk_node    <= head_node;
+            walk_bad     <= head_bad;
+            walk_stop    <= head_stop;
+            walk_walked  <= walk_head_walked;
+            walk_horizon <= head_horizon;
+            fsm_vt_read <= 1'b1;
+            fsm_vt_vol  <= req.vol;
+            wait_count  <= '0;
+            state       <= S_ROW_WAIT;
+          end
+
+          S_ROW_WAIT: begin
+            wait_count <= wait_count + 1'b1;
+            walk_entry[wait_count[1:0]] <= head_entry;
+            if (wait_count == 3'd0) begin
+              fsm_vt_read <= 1'b1;
+              fsm_vt_vol  <= req.vol2;
+            end
+            if (wait_count == 3'd2) row <= vt_read_row;
+            if (wait_count == 3'd2) row_owner  <= owner[req.vol[$clog2(VOLUMES)-1:0]];
+            if (wait_count == 3'd2) row2_owner <= owner[req.vol2[$clog2(VOLUMES)-1:0]];
+            if (wait_count == 3'd3) begin
+              row2  <= vt_read_row;
+              state <= S_CHECK;
+            end
+          end
+
+          S_CHECK: begin
+            rsp_pool <= IS_D ? row.pool : 1'b0;
+            path_index  <= '0;
+            counts_only <= second_walk;
+            stale       <= 1'b0;
+            if (IS_D && req.op != OP_DRAIN &&
+                (row_owner != controller_id ||
+                 ((req.op == OP_CLONE || (req.op == OP_RESYNC && req.mode == 2'd2)) &&
+                  row2_owner != controller_id))) begin
+              status <= ST_NOT_OWNER;
+              state  <= S_RESPOND;
+            end else begin
+              case (req.op)
+                OP_CREATE: begin
+                  rsp_pool <= IS_D ? controller_id : 1'b0;
+                  if (row.valid) begin
+                    status <= ST_CONFLICT;
+                    state  <= S_RESPOND;
+                  end else begin
+                    need <= '0;
+                    need[req.vol[0]] <= 3'd1;
+                    wait_count <= '0;
+                    state <= S_RESERVE;
+                  end
+                end
+                OP_CLONE, OP_DROP: begin
+                  if (!row.valid) begin
+                    status <= ST_INVALID;
+                    state  <= S_RESPOND;
+                  end else if (req.op == OP_CLONE && row2.valid) begin
+                    status <= ST_CONFLICT;
+                    state  <= S_RESPOND;
+                  end else begin
+                    state <= S_VOL_HOLD;
+                  end
+                end
+                OP_DRAIN: begin
+                  rsp_pool <= IS_D ? controller_id : 1'b0;
+                  state    <= S_DRAIN_LOOP;
+                end
+                OP_RESYNC: begin
+                  // The mirror is not built, so RESYNC answers its checks and changes nothing.
+                  // Mode 0 does not walk its segments.
+                  logic [28:0] last;
+                  last = {1'b0, req.seg} + 29'(req.count_m1);
+                  if (!IS_D) status <= ST_BAD_REQUEST;
+                  else if (!row.valid) status <= ST_INVALID;
+                  else if (req.mode == 2'd0 && (last[28] || out_of_range(last[27:0], row.depth_m1)))
+                    status <= ST_RANGE;
+                  else if (req.mode == 2'd2 && !row2.valid) status <= ST_INVALID;
+                  state <= S_RESPOND;
+                end
+                OP_SET, OP_CLEAR: begin
+                  if (!row.valid) begin
+                    status <= ST_INVALID;
+                    state  <= S_RESPOND;
+                  end else if (out_of_range(req.seg, row.depth_m1)) begin
+                    status <= ST_RANGE;
+                    state  <= S_RESPOND;
+                  end else if (!second_walk && (!walk_walked || walk_node[row.depth_m1] != row.root)) begin
+                    state <= S_REWALK_DRAIN;
+                  end else begin
+                    state <= S_PATH_READ;
+                  end
+                end
+                default: begin
+                  status <= ST_BAD_REQUEST;
+                  state  <= S_RESPOND;
+                end
+              endcase
+            end
+          end
+
+          // Stamps of the volume row and of each entry the walk read, to be checked against
+          // the walk's horizon, and the counts and occupancies of the path nodes.
+          S_PATH_READ: begin
+            logic [1:0] l;
+            l = d1 - 2'(path_index);
+            if (path_index == '0) stamp_read_slot <= volume_slot(req.vol);
+            else stamp_read_slot <= entry_slot(walk_node[l + 2'd1], seg_index(req.seg, l + 2'd1));
+            if (path_index <= 3'(d1 - walk_stop)) begin
+              fsm_cnt_op.valid <= 1'b1;
+              fsm_occ_op.valid <= 1'b1;
+            end
+            path_index <= path_index + 1'b1;
+            wait_count <= '0;
+            if (path_index == 3'(d1 - walk_stop) + 3'd1) state <= S_PATH_WAIT;
+          end
+
+          S_PATH_WAIT: begin
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 3'd4) state <= stale && !counts_only ? S_REWALK_DRAIN : S_EVAL_FLAGS;
+          end
+
+          // the second walk starts once every earlier commit is written through
+          S_REWALK_DRAIN: if (drained && track_idle && !track_push) begin
+            rewalks     <= rewalks + 1'b1;
+            head_rewalk <= 1'b1;
+            second_walk <= 1'b1;
+            wait_count  <= '0;
+            state       <= S_REWALK_WAIT;
+          end
+
+          S_REWALK_WAIT: begin
+            if (wait_count != 3'd3) wait_count <= wait_count + 1'b1;
+            else if (head_ready) state <= S_ROW_READ;
+          end
+
+          // plan, in registered stages
+          S_EVAL_FLAGS: begin
+            entry_t e;
+            logic   found;
+            e = walk_entry[walk_stop];
+            flag_entry     <= e;
+            flag_bad       <= walk_bad[walk_stop];
+            flag_zero      <= e == '0;
+            flag_malformed <= malformed(e, walk_stop, walk_node[walk_stop]);
+            flag_noop      <= (e[31:0] & ~req.mask) == e[31:0];
+            flag_empty     <= (e[31:0] & ~req.mask) == '0 && e[31:0] != '0;
+            found = 1'b0;
+            for (int k = 3; k >= 1; k--)
+              if (2'(k) <= d1 && 2'(k) > walk_stop && path_count[k-1] == '0) found = 1'b1;
+            flag_refcount <= found;
+            for (int k = 0; k < 4; k++) begin
+              flag_on_path[k]      <= 2'(k) <= d1 && 2'(k) >= walk_stop;
+              flag_count_shared[k] <= path_count[k] > 16'd1;
+              flag_count_one[k]    <= path_count[k] == 16'd1;
+              flag_occ_one[k]      <= path_occ[k] == 8'd1;
+            end
+            state <= S_EVAL_PLAN;
+          end
+
+          S_EVAL_PLAN: begin
+            status       <= eval_status;
+            lowest       <= eval_lowest;
+            entry_zero   <= flag_zero;
+            bottom_value <= eval_bottom;
+            bottom_zero  <= req.op == OP_CLEAR && flag_empty;
+            rsp_data     <= eval_rsp;
+            state        <= S_EVAL_COPY;
+          end
+
+          S_EVAL_COPY: begin
+            has_copy     <= eval_copy;
+            copy_top     <= eval_top;
+            frees        <= eval_frees;
+            cascade_low  <= eval_cascade_low;
+            cascade_stop <= eval_stop;
+            state        <= S_EVAL;
+          end
+
+          S_EVAL: begin
+            need <= eval_need;
+            for (int k = 0; k < 4; k++) begin
+              alloc_bank_copy[k] <= walk_node[k][0];
+              alloc_bank_new[k]  <= walk_node[lowest][0] ^ lowest[0] ^ 1'(k);
+              copy_occ[k]        <= path_occ[k];
+              if (2'(k) == lowest && req.op == OP_SET && entry_zero) copy_occ[k] <= path_occ[k] + 8'd1;
+              if (2'(k) == lowest && bottom_zero) copy_occ[k] <= path_occ[k] - 8'd1;
+            end
+            if (status != ST_OK) begin
+              state <= S_RESPOND;
+            end else if (req.op == OP_CLEAR && flag_noop) begin
+              rc_mode   <= RC_TRICKLE;
+              rc_budget <= 10'(TRICKLE_STEPS);
+              state     <= S_TRICKLE;
+            end else begin
+              wait_count <= '0;
+              state      <= S_RESERVE;
+            end
+          end
+
+          // reservation, with forced reclaim while a needed list falls short
+          S_RESERVE: begin
+            wait_count <= 3'd1;
+            if (wait_count == '0) begin
+              // the registered shortfall catches up
+            end else if (!reserve_short) begin
+              alloc_gap <= '0;
+              if (req.op == OP_CREATE) begin
+                state <= S_CREATE_ALLOC;
+              end else if (has_copy) begin
+                level     <= copy_top;
+                stage_bad <= 1'b0;
+                state     <= S_STAGE_DRAIN;
+              end else begin
+                alloc_level <= {1'b0, lowest} - 3'd1;
+                alloc_new   <= 1'b1;
+                state       <= S_ALLOC;
+              end
+            end else if (reserve_queue_empty) begin
+              status <= ST_NO_SPACE;
+              state  <= S_RESPOND;
+            end else if (forced_steps == 10'(STEP_CAP)) begin
+              status      <= ST_BUSY;
+              forced_busy <= forced_busy + 1'b1;
+              state       <= S_RESPOND;
+            end else begin
+              rc_mode     <= RC_FORCED;
+              rc_pool     <= rsp_pool;
+              rc_budget   <= 10'(STEP_CAP) - forced_steps;
+              rc_path_hit <= 1'b0;
+              state       <= S_RC_START;
+            end
+          end
+
+          // read every node to be copied and check it before any write
+          S_STAGE_DRAIN: if (drained) begin
+            issue_index    <= '0;
+            stage_returned <= '0;
+            stage_expected <= {{1'b0, copy_top} - {1'b0, lowest} + 3'd1, 7'd0};
+            state          <= S_STAGE_ISSUE;
+          end
+
+          S_STAGE_ISSUE: begin
+            if (issue_index[7]) begin
+              issue_index <= '0;
+              level       <= level - 2'd1;
+              if (level == lowest) state <= S_STAGE_WAIT;
+            end else if (loop_free[walk_node[level][0]]) begin
+              loop_req_valid[walk_node[level][0]] <= 1'b1;
+              issue_index <= issue_index + 1'b1;
+            end
+          end
+
+          S_STAGE_WAIT: if (stage_returned == stage_expected) begin
+            if (stage_bad) begin
+              status <= ST_ECC;
+              state  <= S_RESPOND;
+            end else begin
+              alloc_level <= {1'b0, copy_top};
+              alloc_new   <= 1'b0;
+              state       <= S_ALLOC;
+            end
+          end
+
+          // allocation, top-down: the copies, then the new nodes below the path end
+          S_ALLOC: begin
+            logic [1:0]    l;
+            logic          bank;
+            logic [LW-1:0] list;
+            l    = alloc_level[1:0];
+            bank = alloc_new ? alloc_bank_new[l] : alloc_bank_copy[l];
+            list = list_index(rsp_pool, bank);
+            if (alloc_gap != '0) begin
+              alloc_gap <= alloc_gap - 1'b1;
+            end else if (!alloc_new && (alloc_level[2] || l < lowest)) begin
+              alloc_new   <= 1'b1;
+              alloc_level <= {1'b0, lowest} - 3'd1;
+            end else if (alloc_new && (alloc_level[2] || req.op != OP_SET)) begin
+              issue_index <= '0;
+              pipe1_valid <= 1'b0;
+              pipe2_valid <= 1'b0;
+              level       <= has_copy ? copy_top : lowest - 2'd1;
+              state       <= has_copy ? S_COPY_LEVEL : S_NEW;
+            end else if (free_head_valid[list]) begin
+              logic [NODE_BITS-1:0] node;
+              node = {free_head[list], bank};
+              free_pop[list] <= 1'b1;
+              new_node[l]    <= node;
+              alloc_gap      <= 2'd3;
+              alloc_level    <= alloc_level - 3'd1;
+              fsm_cnt_op.valid     <= 1'b1;
+              fsm_occ_op.valid     <= 1'b1;
+            end
+          end
+
+          S_COPY_LEVEL: begin
+            copy_node   <= new_node[level];
+            copy_index  <= seg_index(req.seg, level);
+            issue_index <= '0;
+            pipe1_valid <= 1'b0;
+            pipe2_valid <= 1'b0;
+            if (level != lowest || (req.op == OP_SET && lowest != 2'd0)) begin
+              copy_path_value   <= make_pointer(level, new_node[level - 2'd1]);
+              copy_path_nonzero <= 1'b1;
+            end else begin
+              copy_path_value   <= bottom_value;
+              copy_path_nonzero <= !bottom_zero;
+            end
+            state <= S_COPY;
+          end
+
+          // copies, one entry per cycle
+          S_COPY: begin
+            if (copy_advance) begin
+              pipe1_valid <= !issue_index[7];
+              pipe1_index <= issue_index[6:0];
+              pipe2_valid <= pipe1_valid;
+              pipe2_index <= pipe1_index;
+              pipe2_path  <= pipe1_index == copy_index;
+              if (!issue_index[7]) issue_index <= issue_index + 1'b1;
+              if (copy_needs && !pipe2_path && is_pointer(stage_rd_data[63:0]))
+                fsm_cnt_op.valid <= 1'b1;
+              if (pipe2_valid && pipe2_index == 7'd127) begin
+                pipe2_valid <= 1'b0;
+                level <= level - 2'd1;
+                state <= level == lowest ? S_COPY_FLUSH : S_COPY_LEVEL;
+              end
+            end
+          end
+
+          S_COPY_FLUSH: if (copy_queue_empty && !copy_pop) state <= S_NEW;
+
+          // new nodes below the path end, each holding one entry
+          S_NEW: begin
+            if (req.op != OP_SET || lowest == 2'd0 || level == 2'd3) begin
+              state <= has_copy ? S_PUB_DRAIN : S_BOTTOM_DRAIN;
+            end else if (loop_free[new_node[level][0]]) begin
+              loop_req_valid[new_node[level][0]] <= 1'b1;
+              issued_now[new_node[level][0]] <= 1'b1;
+              level <= level - 2'd1;
+            end
+          end
+
+          // publish the copies with one root or parent write inside an odd generation
+          S_PUB_DRAIN: if (drained) state <= S_PUB_HOLD;
+
+          S_PUB_HOLD: if (!held) begin
+            vt_write     <= 1'b1;
+            vt_write_vol <= req.vol;
+            vt_write_row <= with_generation(row);
+            row          <= with_generation(row);
+            wait_count   <= '0;
+            state        <= S_PUB_WAIT;
+          end
+
+          // the pipes take two cycles to see the odd generation
+          S_PUB_WAIT: begin
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 3'd3) state <= S_PUB_WRITE;
+          end
+
+          S_PUB_WRITE: begin
+            logic parent_bank;
+            parent_bank = walk_node[copy_top + 2'd1][0];
+            if (copy_top == d1) begin
+              vt_write         <= 1'b1;
+              vt_write_vol     <= req.vol;
+              vt_write_row     <= '{valid: row.valid, depth_m1: row.depth_m1, root: new_node[copy_top],
+                                    pool: row.pool, generation: row.generation};
+              row.root         <= new_node[copy_top];
+              stamp_write      <= 1'b1;
+              fsm_cnt_op.valid       <= 1'b1;
+              wait_count       <= '0;
+              state            <= S_PUB_THROUGH;
+            end else if (loop_free[parent_bank]) begin
+              loop_req_valid[parent_bank] <= 1'b1;
+              issued_now[parent_bank] <= 1'b1;
+              stamp_write      <= 1'b1;
+              fsm_cnt_op.valid       <= 1'b1;
+              wait_count       <= '0;
+              state            <= S_PUB_THROUGH;
+            end
+          end
+
+          S_PUB_THROUGH: begin
+            if (wait_count != 3'd3) wait_count <= wait_count + 1'b1;
+            else if (drained) state <= S_EVEN;
+          end
+
+          S_EVEN: begin
+            vt_write     <= 1'b1;
+            vt_write_vol <= hold_check_vol;
+            if (req.op == OP_CLONE) begin
+              vt_write_row <= with_generation(row2);
+              row2         <= with_generation(row2);
+            end else begin
+              vt_write_row <= with_generation(row);
+              row          <= with_generation(row);
+            end
+            rc_mode   <= RC_TRICKLE;
+            rc_budget <= 10'(TRICKLE_STEPS);
+            state     <= S_TRICKLE;
+          end
+
+          // the one write into a reachable node when nothing was copied
+          S_BOTTOM_DRAIN: begin
+            if (req.op == OP_CLEAR && frees) state <= S_CLR_HOLD;
+            else if (req.op != OP_SET || lowest == 2'd0 || drained) state <= S_BOTTOM;
+          end
+
+          S_BOTTOM: begin
+            logic node_bank;
+            node_bank = walk_node[lowest][0];
+            if (loop_free[node_bank]) begin
+              loop_req_valid[node_bank] <= 1'b1;
+              issued_now[node_bank] <= 1'b1;
+              stamp_write      <= 1'b1;
+              if (req.op == OP_SET && entry_zero) fsm_occ_op.valid <= 1'b1;
+              if (bottom_zero) begin
+                fsm_occ_op.valid <= 1'b1;
+                if (lowest != 2'd0) fsm_cnt_op.valid <= 1'b1;
+              end
+              rc_mode   <= RC_TRICKLE;
+              rc_budget <= 10'(TRICKLE_STEPS);
+              state     <= S_TRICKLE;
+            end
+          end
+
+          // a CLEAR that frees nodes runs inside an odd generation
+          S_CLR_HOLD: if (!held) begin
+            vt_write     <= 1'b1;
+            vt_write_vol <= req.vol;
+            vt_write_row <= with_generation(row);
+            row          <= with_generation(row);
+            wait_count   <= '0;
+            state        <= S_CLR_WAIT;
+          end
+
+          S_CLR_WAIT: begin
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 3'd3) state <= S_CLR_WRITE;
+          end
+
+          S_CLR_WRITE: begin
+            logic node_bank;
+            node_bank = walk_node[lowest][0];
+            if (loop_free[node_bank]) begin
+              loop_req_valid[node_bank] <= 1'b1;
+              issued_now[node_bank] <= 1'b1;
+              stamp_write      <= 1'b1;
+              fsm_occ_op.valid <= 1'b1;
+              level      <= lowest - 2'd1;
+              state      <= S_CASCADE;
+            end
+          end
+
+          // nodes freed top-down, each with its one entry cleared
+          S_CASCADE: begin
+            logic [NODE_BITS-1:0] node;
+            node = walk_node[level];
+            if (level == 2'd3 || level < cascade_low) begin
+              if (cascade_stop && level != 2'd3) fsm_cnt_op.valid <= 1'b1;
+              wait_count <= '0;
+              state      <= S_CLR_THROUGH;
+            end else if (loop_free[node[0]]) begin
+              loop_req_valid[node[0]] <= 1'b1;
+              issued_now[node[0]] <= 1'b1;
+              stamp_write      <= 1'b1;
+              fsm_cnt_op.valid <= 1'b1;
+              fsm_occ_op.valid <= 1'b1;
+              fsm_free_push[list_index(rsp_pool, node[0])] <= 1'b1;
+              fsm_free_push_data <= node[12:1];
+              level <= level - 2'd1;
+            end
+          end
+
+          S_CLR_THROUGH: begin
+            if (wait_count != 3'd4) wait_count <= wait_count + 1'b1;
+            else if (drained) state <= S_EVEN;
+          end
+
+          // CREATE: the root is installed once the node's bank is written through
+          S_CREATE_ALLOC: begin
+            logic [LW-1:0] list;
+            list = list_index(rsp_pool, req.vol[0]);
+            if (alloc_gap != '0) begin
+              alloc_gap <= alloc_gap - 1'b1;
+            end else if (free_head_valid[list]) begin
+              free_pop[list] <= 1'b1;
+              new_node[0]    <= {free_head[list], req.vol[0]};
+              fsm_cnt_op.valid     <= 1'b1;
+              fsm_occ_op.valid     <= 1'b1;
+              state          <= S_CREATE_DRAIN;
+            end
+          end
+
+          S_CREATE_DRAIN: if (bank_drained[new_node[0][0]]) state <= S_CREATE_ROOT;
+
+          S_CREATE_ROOT: begin
+            vt_write         <= 1'b1;
+            vt_write_vol     <= req.vol;
+            vt_write_row     <= '{valid: 1'b1, depth_m1: req.depth_m1, root: new_node[0],
+                                  pool: rsp_pool, generation: row.generation};
+            stamp_write      <= 1'b1;
+            rc_mode          <= RC_TRICKLE;
+            rc_budget        <= 10'(TRICKLE_STEPS);
+            state            <= S_TRICKLE;
+          end
+
+          // CLONE and DROP change a root inside an odd generation
+          S_VOL_HOLD: if (!held) begin
+            vt_write     <= 1'b1;
+            vt_write_vol <= hold_check_vol;
+            if (req.op == OP_CLONE) begin
+              vt_write_row <= with_generation(row2);
+              row2         <= with_generation(row2);
+            end else begin
+              vt_write_row <= with_generation(row);
+              row          <= with_generation(row);
+            end
+            wait_count <= '0;
+            state      <= S_VOL_WAIT;
+          end
+
+          S_VOL_WAIT: begin
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 3'd3) state <= S_VOL_BODY;
+          end
+
+          S_VOL_BODY: begin
+            row_t changed;
+            vt_write         <= 1'b1;
+            vt_write_vol     <= hold_check_vol;
+            stamp_write      <= 1'b1;
+            if (req.op == OP_CLONE) begin
+              changed = '{valid: 1'b1, depth_m1: row.depth_m1, root: row.root, pool: row.pool,
+                          generation: row2.generation};
+              row2       <= changed;
+              fsm_cnt_op.valid <= 1'b1;
+            end else begin
+              changed = '{valid: 1'b0, depth_m1: 2'd0, root: '0, pool: 1'b0, generation: row.generation};
+              row        <= changed;
+              fsm_cnt_op.valid <= 1'b1;
+            end
+            vt_write_row <= changed;
+            wait_count   <= '0;
+            state        <= S_VOL_SETTLE;
+          end
+
+          S_VOL_SETTLE: begin
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 3'd5) state <= S_EVEN;
+          end
+
+          // DRAIN
+          S_DRAIN_LOOP: begin
+            if (queue_count[rsp_pool & IS_D] == '0) begin
+              status <= ST_OK;
+              state  <= S_RESPOND;
+            end else if (drain_steps == 10'(STEP_CAP)) begin
+              status <= ST_BUSY;
+              state  <= S_RESPOND;
+            end else begin
+              rc_mode   <= RC_DRAIN;
+              rc_pool   <= rsp_pool;
+              rc_budget <= 10'(STEP_CAP) - drain_steps;
+              state     <= S_RC_START;
+            end
+          end
+
+          // two reclaim steps after an OK update of the pool
+          S_TRICKLE: begin
+            rc_pool   <= rsp_pool;
+            state     <= S_RC_START;
+          end
+
+          S_RESPOND: begin
+            track_new.has_rsp    <= 1'b1;
+            track_new.rsp.op     <= req.op;
+            track_new.rsp.tag    <= req.tag;
+            track_new.rsp.status <= status;
+            track_new.rsp.map    <= '0;
+            track_new.rsp.data   <= status == ST_OK ? rsp_data : '0;
+            track_new.seq        <= seq;
+            track_new.snap[0]    <= writes_issued[0] + 16'(issued_now[0]);
+            track_new.snap[1]    <= writes_issued[1] + 16'(issued_now[1]);
+            if (!track_full) begin
+              track_push <= 1'b1;
+              head_pop   <= 1'b1;
+              seq_next   <= seq_next + 1'b1;
+              wait_count <= '0;
+              state      <= S_SETTLE;
+            end
+          end
+
+          // two cycles for the walk table to move its head and for head_ready to follow
+          S_SETTLE: begin
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 3'd1) state <= S_IDLE;
+          end
+
+          // ------------------------------------------------------------------------------
+          // Reclaim steps on the head of rc_pool's queue, at most rc_budget of them. Forced
+          // reclaim goes back to the reservation after a step that frees a node or lowers
+          // the count of a node on the update's path.
+
+          S_RC_START: begin
+            if (queue_count[rc_index] == '0 || rc_budget == '0) begin
+              state <= rc_mode == RC_FORCED ? S_FORCED_BACK : rc_mode == RC_DRAIN ? S_DRAIN_LOOP : S_RESPOND;
+            end else if (queue_head_valid[rc_index]) begin
+              rc_node <= queue_node(queue_head[rc_index], rc_pool);
+              if (rc_staged[rc_index]) begin
+                state <= S_RC_LOAD;
+              end else begin
+                rc_first <= !rc_checked[rc_index];
+                state    <= S_RC_DRAIN;
+              end
+            end
+          end
+
+          S_RC_DRAIN: if (drained) begin
+            issue_index        <= '0;
+            stage_returned     <= '0;
+            stage_bad          <= 1'b0;
+            fsm_occ_op.valid         <= 1'b1;
+            state              <= S_RC_ISSUE;
+          end
+
+          S_RC_ISSUE: begin
+            if (issue_index[7]) begin
+              state <= S_RC_WAIT;
+            end else if (loop_free[rc_node[0]]) begin
+              loop_req_valid[rc_node[0]] <= 1'b1;
+              issue_index <= issue_index + 1'b1;
+            end
+          end
+
+          S_RC_WAIT: if (stage_returned == 10'd128) begin
+            rc_checked[rc_index] <= 1'b1;
+            rc_staged[rc_index]  <= 1'b1;
+            if (rc_first && stage_bad) state <= S_RC_QUARANTINE;
+            else state <= S_RC_LOAD;
+          end
+
+          S_RC_LOAD: begin
+            rc_pick_fresh  <= 1'b0;
+            rc_group       <= '0;
+            rc_group_valid <= rc_map_group[15:0];
+            rc_group_bad   <= rc_map_group[31:16];
+            state          <= S_RC_SCAN;
+          end
+
+          // lowest valid entry, one group of sixteen at a time
+          S_RC_SCAN: begin
+            rc_pick_fresh <= 1'b1;
+            if (!rc_pick_fresh) begin
+              // wait for the pick of the group just loaded or changed
+            end else if (rc_remaining[rc_index] == '0 || (!rc_pick_any && rc_group == 3'd7)) begin
+              // an empty node takes one step of its own
+              reclaim_steps <= reclaim_steps + 1'b1;
+              rc_budget     <= rc_budget - 1'b1;
+              if (rc_mode == RC_FORCED) forced_steps <= forced_steps + 1'b1;
+              if (rc_mode == RC_DRAIN) drain_steps <= drain_steps + 1'b1;
+              state <= S_RC_FREE;
+            end else if (!rc_pick_any) begin
+              rc_pick_fresh  <= 1'b0;
+              rc_group       <= rc_group + 1'b1;
+              rc_group_valid <= rc_map_group[15:0];
+              rc_group_bad   <= rc_map_group[31:16];
+            end else if (rc_pick_bad) begin
+              state <= S_RC_QUARANTINE;
+            end else begin
+              rc_entry       <= {rc_group, rc_pick};
+              rc_pick_fresh  <= 1'b0;
+              rc_group_valid <= rc_group_valid & ~rc_lowest;
+              wait_count <= '0;
+              state <= S_RC_READ;
+            end
+          end
+
+          S_RC_READ: begin
+            rc_pick_fresh <= 1'b1;
+            state         <= S_RC_ACT;
+          end
+
+          S_RC_ACT: if (loop_free[rc_node[0]]) begin
+            loop_req_valid[rc_node[0]] <= 1'b1;
+            issued_now[rc_node[0]] <= 1'b1;
+            reclaim_steps    <= reclaim_steps + 1'b1;
+            rc_budget        <= rc_budget - 1'b1;
+            if (rc_mode == RC_FORCED) forced_steps <= forced_steps + 1'b1;
+            if (rc_mode == RC_DRAIN) drain_steps <= drain_steps + 1'b1;
+            rc_remaining[rc_index] <= rc_remaining[rc_index] - 1'b1;
+            if (reclaim_rd_data[13]) fsm_cnt_op.valid <= 1'b1;
+            if (rc_child_on_path) rc_path_hit <= 1'b1;
+            if (rc_remaining[rc_index] == 8'd1) begin
+              state <= S_RC_FREE;
+            end else begin
+              fsm_occ_op.valid <= 1'b1;
+              if (rc_budget == 10'd1 || rc_child_on_path)
+                state <= rc_mode == RC_FORCED ? S_FORCED_BACK : rc_mode == RC_DRAIN ? S_DRAIN_LOOP : S_RESPOND;
+              else state <= S_RC_SCAN;
+            end
+          end
+
+          // the node leaves the queue for its free list
+          S_RC_FREE: begin
+            fsm_cnt_op.valid           <= 1'b1;
+            fsm_occ_op.valid           <= 1'b1;
+            queue_pop[rc_index]  <= 1'b1;
+            rc_checked[rc_index] <= 1'b0;
+            rc_staged[rc_index]  <= 1'b0;
+            fsm_free_push[list_index(rc_pool, rc_node[0])] <= 1'b1;
+            fsm_free_push_data <= rc_node[12:1];
+            wait_count <= '0;
+            state      <= S_RC_SETTLE;
+          end
+
+          // quarantine: the node stays allocated and keeps its children's counts
+          S_RC_QUARANTINE: begin
+            fsm_cnt_op.valid           <= 1'b1;
+            queue_pop[rc_index]  <= 1'b1;
+            rc_checked[rc_index] <= 1'b0;
+            rc_staged[rc_index]  <= 1'b0;
+            quarantines   <= quarantines + 1'b1;
+            reclaim_steps <= reclaim_steps + 1'b1;
+            rc_budget     <= rc_budget - 1'b1;
+            if (rc_mode == RC_FORCED) forced_steps <= forced_steps + 1'b1;
+            if (rc_mode == RC_DRAIN) drain_steps <= drain_steps + 1'b1;
+            error_valid <= 1'b1;
+            error_entry <= {4'd3, 3'd0, rc_node[0], 4'd0, rc_node[12:1], 8'd0};
+            wait_count  <= '0;
+            state       <= S_RC_SETTLE;
+          end
+
+          // the queue and the lists settle before the next head is taken
+          S_RC_SETTLE: begin
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 3'd5) state <= rc_mode == RC_FORCED ? S_FORCED_BACK : S_RC_START;
+          end
+
+          // after a forced step, plan again if a path count moved, else look at the lists
+          S_FORCED_BACK: begin
+            path_index  <= '0;
+            counts_only <= 1'b1;
+            wait_count  <= '0;
+            state       <= rc_path_hit ? S_PATH_READ : S_RESERVE;
+          end
+
+          default: state <= S_IDLE;
+        endcase
+      end
+    end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = &{1'b0, cnt_res_new[17], occ_res_write, occ_res_addr, occ_res_new[8], free_peek_index};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

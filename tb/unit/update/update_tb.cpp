@@ -1,0 +1,926 @@
+// Unit testbench of the atomic update engine against the reference model
+#include <verilated.h>
+
+#include <cinttypes>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <fstream>
+#include <functional>
+#include <map>
+#include <memory>
+#include <random>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "Vwcd_update_engine.h"
+#include "wcd_model.h"
+
+using namespace wcd;
+
+namespace {
+
+#ifdef WCD_VARIANT_D
+constexpr Variant kVariant = Variant::D;
+constexpr unsigned kPipes = 5;
+constexpr unsigned kVolumes = 128;
+#else
+constexpr Variant kVariant = Variant::S;
+constexpr unsigned kPipes = 6;
+constexpr unsigned kVolumes = 256;
+#endif
+
+constexpr unsigned kBankWords = 1u << 20;
+constexpr unsigned kAuditLatency = 6;
+constexpr uint64_t kStallLimit = 2000000;
+
+// Packed-struct fields, from the least significant bit
+struct Field {
+  unsigned lsb;
+  unsigned width;
+};
+
+// request_t
+constexpr Field kReqFlags{0, 4}, kReqSlot{4, 24}, kReqMask{28, 32}, kReqCount{60, 4}, kReqSeg{64, 28},
+    kReqMode{92, 2}, kReqDepth{94, 2}, kReqVol2{96, 8}, kReqVol{104, 8}, kReqTag{112, 8}, kReqOp{120, 4};
+// response_t
+constexpr Field kRspData{0, 64}, kRspMap{64, 16}, kRspStatus{80, 4}, kRspTag{84, 8}, kRspOp{92, 4};
+// sram_req_t, 99 bits per bank
+constexpr unsigned kSramReqBits = 99;
+constexpr Field kSqId{0, 6}, kSqWdataLow{6, 64}, kSqWdataHigh{70, 8}, kSqAddr{78, 19}, kSqKind{97, 2};
+// sram_rsp_t, 93 bits per bank
+constexpr unsigned kSramRspBits = 93;
+constexpr Field kSpId{0, 6}, kSpUnc{6, 1}, kSpFixed{7, 1}, kSpData{8, 64}, kSpAddr{72, 19}, kSpKind{91, 2};
+
+template <typename Wide>
+uint64_t get_bits(const Wide& w, unsigned lsb, unsigned width) {
+  uint64_t value = 0;
+  for (unsigned i = 0; i < width; i++) {
+    unsigned bit = lsb + i;
+    if ((w[bit / 32] >> (bit % 32)) & 1u) value |= uint64_t(1) << i;
+  }
+  return value;
+}
+
+template <typename Wide>
+void set_bits(Wide& w, unsigned lsb, unsigned width, uint64_t value) {
+  for (unsigned i = 0; i < width; i++) {
+    unsigned bit = lsb + i;
+    uint32_t mask = 1u << (bit % 32);
+    if ((value >> i) & 1u)
+      w[bit / 32] |= mask;
+    else
+      w[bit / 32] &= ~mask;
+  }
+}
+
+template <typename Wide>
+uint64_t get(const Wide& w, Field f, unsigned base = 0) { return get_bits(w, base + f.lsb, f.width); }
+
+template <typename Wide>
+void put(Wide& w, Field f, uint64_t value, unsigned base = 0) { set_bits(w, base + f.lsb, f.width, value); }
+
+std::string hex(uint64_t value) {
+  char text[24];
+  std::snprintf(text, sizeof text, "0x%016" PRIx64, value);
+  return text;
+}
+
+std::string describe(const Response& r) {
+  std::ostringstream text;
+  text << op_name(r.op) << " tag " << unsigned(r.tag) << " " << status_name(r.status) << " " << hex(r.data);
+  return text.str();
+}
+
+struct Options {
+  uint64_t seed = 1;
+  unsigned ready_percent = 80;
+  unsigned latency_min = 4;
+  unsigned latency_max = 30;
+  unsigned write_extra = 6;
+  bool holds = false;
+  bool scrubs = false;
+};
+
+// One pending SRAM answer
+struct Answer {
+  uint64_t due;
+  unsigned kind;
+  uint32_t addr;
+  uint64_t data;
+  bool fixed;
+  bool unc;
+  unsigned id;
+};
+
+class Bench {
+ public:
+  Bench(unsigned controller, const Options& options)
+      : options_(options), rng_(options.seed), model_(new Model(kVariant, controller)), controller_(controller) {
+    dut_.reset(new Vwcd_update_engine);
+    for (auto& bank : words_) bank.assign(kBankWords, 0);
+    dut_->controller_id = controller & 1;
+    reset();
+  }
+
+  ~Bench() { dut_->final(); }
+
+  bool failed() const { return !errors_.empty(); }
+  const std::vector<std::string>& errors() const { return errors_; }
+  Model& model() { return *model_; }
+  uint64_t cycles() const { return cycle_; }
+  unsigned updates() const { return updates_; }
+
+  void error(const std::string& text) {
+    if (errors_.size() < 20) errors_.push_back(text);
+    else if (errors_.size() == 20) errors_.push_back("further errors left out");
+  }
+
+  // core reset: the engine restarts, the banks and the model start from zero
+  void reset() {
+    dut_->rst = 1;
+    for (int i = 0; i < 4; i++) tick();
+    dut_->rst = 0;
+    for (auto& bank : words_) std::fill(bank.begin(), bank.end(), 0);
+    for (auto& q : answers_) q.clear();
+    live_.assign(8192, false);
+    uint64_t start = cycle_;
+    while (!dut_->upd_ready) {
+      tick();
+      if (cycle_ - start > 20000) {
+        error("upd_ready never rose after reset");
+        return;
+      }
+    }
+    fill_cycles_ = cycle_ - start;
+  }
+
+  uint64_t fill_cycles() const { return fill_cycles_; }
+
+  // Runs one update on the model and, unless the decoder would refuse it, queues it
+  void update(const Request& request) {
+    Request decoded;
+    Response bad;
+    if (!decode_request(encode_request(request), decoded, bad, kVariant)) return;
+    Response expected = model_->execute(decoded);
+    model_->forget_before(model_->state_index());
+    last_[request.tag] = expected;
+    pending_.push_back({decoded, expected});
+    statuses_[unsigned(expected.status)]++;
+    updates_++;
+  }
+
+  void raw(unsigned tag, const std::vector<uint32_t>& payload) {
+    Request decoded;
+    Response bad;
+    (void)tag;
+    if (!decode_request(payload, decoded, bad, kVariant)) return;
+    if (decoded.op == Op::LOOKUP || decoded.op == Op::RANGE) return;
+    update(decoded);
+  }
+
+  // a lookup is not run here, so an EXPECT for its tag is not checked
+  void forget(unsigned tag) { last_.erase(tag); }
+
+  bool expect(unsigned tag, Status status, bool with_data, uint64_t data) {
+    auto found = last_.find(tag);
+    if (found == last_.end()) return true;
+    return found->second.status == status && (!with_data || found->second.data == data);
+  }
+
+  // Runs until every queued update has answered
+  void wait() {
+    uint64_t last_progress = cycle_;
+    size_t last_left = pending_.size() + inflight_.size();
+    while (!pending_.empty() || !inflight_.empty()) {
+      tick();
+      size_t left = pending_.size() + inflight_.size();
+      if (left != last_left) {
+        last_left = left;
+        last_progress = cycle_;
+      }
+      if (cycle_ - last_progress > kStallLimit) {
+        error("no response for " + std::to_string(kStallLimit) + " cycles with " + std::to_string(left) +
+              " updates outstanding");
+        pending_.clear();
+        inflight_.clear();
+        return;
+      }
+      if (errors_.size() > 20) return;
+    }
+    for (int i = 0; i < 64; i++) tick();
+  }
+
+  uint32_t audit(bool write, uint32_t addr, uint32_t data = 0) {
+    dut_->audit_req_valid = 1;
+    dut_->audit_req_write = write;
+    dut_->audit_req_addr = addr & 0xffff;
+    dut_->audit_req_wdata = data;
+    tick();
+    dut_->audit_req_valid = 0;
+    for (unsigned i = 1; i <= 20; i++) {
+      if (dut_->audit_rsp_valid) {
+        if (i != kAuditLatency) error("audit answer after " + std::to_string(i) + " cycles");
+        uint32_t value = dut_->audit_rsp_data;
+        tick();
+        return value;
+      }
+      tick();
+    }
+    error("no audit answer for address " + hex(addr));
+    return 0;
+  }
+
+  void owner(unsigned vol, unsigned value) {
+    wait();
+    audit(true, 0x2100 + vol, value);
+    model_->set_owner(vol, value);
+  }
+
+  void inject(unsigned bank, uint32_t word, uint64_t mask) {
+    wait();
+    audit(true, 0x1230, (bank << 27) | word);
+    audit(true, 0x1231, uint32_t(mask));
+    audit(true, 0x1232, uint32_t(mask >> 32));
+    audit(true, 0x1233, 1);
+    model_->inject(bank, word, mask);
+    for (int i = 0; i < 200; i++) tick();
+  }
+
+  // engine counters: reclaim steps, scrub steps, quarantines, forced BUSY, re-walks
+  std::string counters() {
+    std::ostringstream text;
+    text << "reclaim steps " << audit(false, 0x1030) << ", scrubs " << audit(false, 0x1031) << ", quarantines "
+         << audit(false, 0x1032) << ", forced BUSY " << audit(false, 0x1033) << ", re-walks "
+         << audit(false, 0x1034);
+    return text.str();
+  }
+
+  void core_reset() {
+    wait();
+    model_->core_reset();
+    reset();
+  }
+
+  // Compares every piece of state the model exposes
+  void compare(const std::string& where) {
+    wait();
+    unsigned before = unsigned(errors_.size());
+    for (unsigned bank = 0; bank < 2; bank++) {
+      unsigned shown = 0;
+      for (uint32_t w = 0; w < kBankWords; w++) {
+        uint64_t want = model_->sram_word(bank, w);
+        if (words_[bank][w] != want && shown++ < 4)
+          error(where + ": bank " + std::to_string(bank) + " word " + hex(w) + " is " + hex(words_[bank][w]) +
+                ", model " + hex(want));
+      }
+    }
+    unsigned shown = 0;
+    for (unsigned node = 0; node < 8192; node++) {
+      uint32_t row = audit(false, 0x4000 + node);
+      unsigned occupancy = row >> 24, count = row & 0xffff;
+      bool allocated = (row >> 23) & 1, quarantined = (row >> 22) & 1, queued = (row >> 21) & 1;
+      if (node == 0) continue;
+      bool bad = occupancy != model_->node_occupancy(node) || count != model_->node_count(node) ||
+                 allocated != model_->node_allocated(node) || quarantined != model_->node_quarantined(node) ||
+                 queued != model_->node_queued(node);
+      if (bad && shown++ < 4) {
+        std::ostringstream text;
+        text << where << ": node " << node << " occ " << occupancy << " count " << count << " alloc " << allocated
+             << " quar " << quarantined << " queued " << queued << ", model occ "
+             << unsigned(model_->node_occupancy(node)) << " count " << model_->node_count(node) << " alloc "
+             << model_->node_allocated(node) << " quar " << model_->node_quarantined(node) << " queued "
+             << model_->node_queued(node);
+        error(text.str());
+      }
+      if (live_[node] != (count != 0) && shown++ < 4)
+        error(where + ": live bit of node " + std::to_string(node) + " disagrees with its count");
+    }
+    unsigned pools = kVariant == Variant::D ? 2 : 1;
+    for (unsigned pool = 0; pool < pools; pool++) {
+      for (unsigned bank = 0; bank < 2; bank++) {
+        std::vector<uint16_t> list = model_->free_list(bank, pool);
+        uint32_t count = audit(false, 0x1200 + 2 * pool + bank);
+        if (count != list.size()) {
+          error(where + ": free list " + std::to_string(pool) + "/" + std::to_string(bank) + " holds " +
+                std::to_string(count) + ", model " + std::to_string(list.size()));
+          continue;
+        }
+        for (size_t i = 0; i < list.size(); i++) {
+          audit(true, 0x1240, uint32_t((pool << 13) | (bank << 12) | i));
+          uint32_t node = audit(false, 0x1240);
+          if (node != list[i]) {
+            error(where + ": free list " + std::to_string(pool) + "/" + std::to_string(bank) + " position " +
+                  std::to_string(i) + " is " + std::to_string(node) + ", model " + std::to_string(list[i]));
+            break;
+          }
+        }
+      }
+      uint32_t queued = audit(false, 0x1210 + pool);
+      if (queued != model_->reclaim_queue(pool).size())
+        error(where + ": reclaim queue " + std::to_string(pool) + " holds " + std::to_string(queued) + ", model " +
+              std::to_string(model_->reclaim_queue(pool).size()));
+    }
+    for (unsigned vol = 0; vol < kVolumes; vol++) {
+      uint32_t row = audit(false, 0x2000 + vol);
+      VolumeRow want = model_->volume(vol);
+      bool valid = row >> 31;
+      unsigned depth = ((row >> 29) & 3) + 1, root = (row >> 16) & 0x1fff, pool = (row >> 15) & 1,
+               owner = (row >> 14) & 1, sync = (row >> 13) & 1, generation = row & 0xff;
+      bool bad = valid != want.valid || owner != want.owner || sync != want.out_of_sync ||
+                 generation != want.generation;
+      if (want.valid) bad = bad || depth != want.depth || root != want.root || pool != want.pool;
+      if (bad) {
+        std::ostringstream text;
+        text << where << ": volume " << vol << " row " << hex(row) << ", model valid " << want.valid << " depth "
+             << unsigned(want.depth) << " root " << want.root << " pool " << unsigned(want.pool) << " owner "
+             << unsigned(want.owner) << " generation " << unsigned(want.generation);
+        error(text.str());
+      }
+      if (shadow_rows_.count(vol) && (shadow_rows_[vol] & ~uint32_t(0x6000)) != (row & ~uint32_t(0x6000)))
+        error(where + ": volume " + std::to_string(vol) + " copy from vt_wr " + hex(shadow_rows_[vol]) +
+              " differs from the table " + hex(row));
+    }
+    for (const std::string& problem : model_->audit()) error(where + ": model audit: " + problem);
+    compared_ += errors_.size() == before ? 1 : 0;
+  }
+
+  void random_holds() {
+    for (unsigned p = 0; p < kPipes; p++) {
+      if (hold_count_[p] < 3 && uniform(0, 999) < 5) {
+        unsigned vol = uniform(0, 7);
+        hold_events_.push_back({p, vol, true});
+        held_[p].push_back(vol);
+        hold_count_[p]++;
+      } else if (!held_[p].empty() && uniform(0, 999) < 20) {
+        unsigned vol = held_[p].front();
+        held_[p].pop_front();
+        hold_events_.push_back({p, vol, false});
+        hold_count_[p]--;
+      }
+    }
+  }
+
+  unsigned uniform(unsigned low, unsigned high) { return std::uniform_int_distribution<unsigned>(low, high)(rng_); }
+
+ private:
+  struct Queued {
+    Request request;
+    Response expected;
+  };
+  struct HoldEvent {
+    unsigned pipe;
+    unsigned vol;
+    bool on;
+  };
+  struct ActiveHold {
+    unsigned pipe;
+    unsigned vol;
+    uint64_t placed;
+  };
+
+  void drive_request(const Request& r) {
+    auto& w = dut_->upd_req;
+    for (size_t i = 0; i < sizeof(w) / sizeof(w[0]); i++) w[i] = 0;
+    put(w, kReqOp, uint64_t(r.op));
+    put(w, kReqTag, r.tag);
+    put(w, kReqVol, r.vol);
+    put(w, kReqVol2, r.vol2);
+    put(w, kReqDepth, (r.depth - 1) & 3);
+    put(w, kReqMode, r.mode & 3);
+    put(w, kReqSeg, r.seg);
+    put(w, kReqCount, (r.count - 1) & 15);
+    put(w, kReqMask, r.mask);
+    put(w, kReqSlot, r.slot);
+    put(w, kReqFlags, r.flags);
+  }
+
+  // 72-bit codeword of a data word
+  void store(unsigned bank, uint32_t entry, uint64_t data) {
+    uint64_t check = secded_check(data);
+    words_[bank][entry * 2] = data & 0xfffffffffULL;
+    words_[bank][entry * 2 + 1] = (data >> 36) | (check << 28);
+  }
+
+  void load(unsigned bank, uint32_t entry, uint64_t& data, bool& fixed, bool& unc) {
+    uint64_t even = words_[bank][entry * 2], odd = words_[bank][entry * 2 + 1];
+    uint64_t raw = even | (odd << 36);
+    uint8_t check = uint8_t(odd >> 28);
+    uint64_t corrected = 0;
+    EccResult result = secded_decode(raw, check, corrected);
+    fixed = result == EccResult::CORRECTED;
+    unc = result == EccResult::UNCORRECTABLE;
+    data = unc ? raw : corrected;
+  }
+
+  void tick() {
+    // inputs for this cycle
+    dut_->upd_valid = !pending_.empty();
+    if (!pending_.empty()) drive_request(pending_.front().request);
+    dut_->upd_rsp_ready = uniform(0, 99) < 90;
+    uint8_t ready = 0;
+    for (unsigned b = 0; b < 2; b++)
+      if (uniform(0, 99) < options_.ready_percent) ready |= uint8_t(1u << b);
+    dut_->eng_req_ready = ready;
+
+    uint8_t answer_valid = 0;
+    for (size_t i = 0; i < sizeof(dut_->eng_rsp) / sizeof(dut_->eng_rsp[0]); i++) dut_->eng_rsp[i] = 0;
+    for (unsigned b = 0; b < 2; b++) {
+      if (!answers_[b].empty() && answers_[b].front().due <= cycle_) {
+        const Answer& a = answers_[b].front();
+        unsigned base = b * kSramRspBits;
+        answer_valid |= uint8_t(1u << b);
+        put(dut_->eng_rsp, kSpKind, a.kind, base);
+        put(dut_->eng_rsp, kSpAddr, a.addr, base);
+        put(dut_->eng_rsp, kSpData, a.data, base);
+        put(dut_->eng_rsp, kSpFixed, a.fixed, base);
+        put(dut_->eng_rsp, kSpUnc, a.unc, base);
+        put(dut_->eng_rsp, kSpId, a.id, base);
+      }
+    }
+    dut_->eng_rsp_valid = answer_valid;
+
+    uint8_t hold_valid = 0, hold_on = 0;
+    uint64_t hold_vol = 0;
+    if (options_.holds) {
+      random_holds();
+      std::vector<bool> used(kPipes, false);
+      for (auto it = hold_events_.begin(); it != hold_events_.end();) {
+        if (!used[it->pipe]) {
+          used[it->pipe] = true;
+          hold_valid |= uint8_t(1u << it->pipe);
+          if (it->on) hold_on |= uint8_t(1u << it->pipe);
+          hold_vol |= uint64_t(it->vol) << (8 * it->pipe);
+          if (it->on) {
+            active_holds_.push_back({it->pipe, it->vol, cycle_});
+          } else {
+            for (auto a = active_holds_.begin(); a != active_holds_.end(); ++a) {
+              if (a->pipe == it->pipe && a->vol == it->vol) {
+                active_holds_.erase(a);
+                break;
+              }
+            }
+          }
+          it = hold_events_.erase(it);
+        } else {
+          ++it;
+        }
+      }
+    }
+    dut_->hold_valid = hold_valid;
+    dut_->hold_on = hold_on;
+    dut_->hold_vol = hold_vol;
+
+    bool scrub = options_.scrubs && uniform(0, 999) < 3;
+    dut_->scrub_valid = scrub;
+    dut_->scrub_bank = uniform(0, 1);
+    dut_->scrub_addr = uniform(0, (1u << 19) - 1) & 0x3ff8f;
+
+    dut_->clk = 0;
+    dut_->eval();
+
+    // handshakes seen at this edge
+    bool take_request = dut_->upd_valid && dut_->upd_ready;
+    bool take_response = dut_->upd_rsp_valid && dut_->upd_rsp_ready;
+    Response got;
+    if (take_response) {
+      got.op = Op(get(dut_->upd_rsp, kRspOp));
+      got.tag = uint8_t(get(dut_->upd_rsp, kRspTag));
+      got.status = Status(get(dut_->upd_rsp, kRspStatus));
+      got.map = uint16_t(get(dut_->upd_rsp, kRspMap));
+      got.data = get(dut_->upd_rsp, kRspData);
+    }
+    for (unsigned b = 0; b < 2; b++) {
+      if (((dut_->eng_req_valid >> b) & 1) && ((ready >> b) & 1)) accept(b);
+      if ((answer_valid >> b) & 1) answers_[b].pop_front();
+    }
+    bool live_valid = dut_->live_wr_valid;
+    unsigned live_node = dut_->live_wr_node;
+    bool live_value = dut_->live_wr_value;
+    bool vt_valid = dut_->vt_wr_valid;
+    unsigned vt_vol = dut_->vt_wr_vol;
+    uint32_t vt_row = dut_->vt_wr_row;
+
+    dut_->clk = 1;
+    dut_->eval();
+    cycle_++;
+
+    if (take_request) {
+      inflight_.push_back(pending_.front());
+      pending_.pop_front();
+    }
+    if (take_response) {
+      if (inflight_.empty()) {
+        error("response with no update outstanding: " + describe(got));
+      } else {
+        const Response& want = inflight_.front().expected;
+        if (!(got == want)) error("response " + describe(got) + ", model " + describe(want));
+        inflight_.pop_front();
+      }
+    }
+    if (live_valid) live_[live_node] = live_value;
+    // A hold placed in cycle t stops generation changes decided after t, and the row
+    // reaches vt_wr two cycles after the decision (cycle_ has already moved on here).
+    // Writes inside an open window stay odd.
+    bool opens = vt_valid && (vt_row & 1) && !(shadow_rows_.count(vt_vol) && (shadow_rows_[vt_vol] & 1));
+    if (opens) {
+      for (const ActiveHold& a : active_holds_)
+        if (a.vol == vt_vol && a.placed + 4 <= cycle_)
+          error("volume " + std::to_string(vt_vol) + " made odd in cycle " + std::to_string(cycle_) +
+                " while pipe " + std::to_string(a.pipe) + " held it from cycle " + std::to_string(a.placed));
+    }
+    if (vt_valid) {
+      // 31 valid, 30:29 depth - 1, 28:16 root, 15 pool, 14 owner, 13 out of sync, 7:0 generation
+      uint32_t valid = (vt_row >> 26) & 1, depth = (vt_row >> 24) & 3, root = (vt_row >> 11) & 0x1fff,
+               pool = (vt_row >> 10) & 1, owner = (vt_row >> 9) & 1, sync = (vt_row >> 8) & 1,
+               generation = vt_row & 0xff;
+      shadow_rows_[vt_vol] = valid << 31 | depth << 29 | root << 16 | pool << 15 | owner << 14 | sync << 13 |
+                             generation;
+    }
+    if (dut_->error_valid && (dut_->error_entry >> 28) != 3) error("error log entry of an unexpected kind");
+  }
+
+  // SRAM and arbiter: requests act on the image in order, answers come back in order
+  void accept(unsigned b) {
+    unsigned base = b * kSramReqBits;
+    unsigned kind = unsigned(get(dut_->eng_req, kSqKind, base));
+    uint32_t addr = uint32_t(get(dut_->eng_req, kSqAddr, base));
+    uint64_t low = get(dut_->eng_req, kSqWdataLow, base);
+    uint64_t high = get(dut_->eng_req, kSqWdataHigh, base);
+    unsigned id = unsigned(get(dut_->eng_req, kSqId, base));
+    Answer a{};
+    a.kind = kind;
+    a.addr = addr;
+    a.id = id;
+    uint64_t delay = uniform(options_.latency_min, options_.latency_max);
+    if (kind == 0) {
+      load(b, addr, a.data, a.fixed, a.unc);
+    } else if (kind == 1) {
+      store(b, addr, low);
+      delay += uniform(1, options_.write_extra);
+    } else if (kind == 2) {
+      words_[b][addr * 2] ^= low & 0xfffffffffULL;
+      words_[b][addr * 2 + 1] ^= ((low >> 36) | (high << 28)) & 0xfffffffffULL;
+      delay += uniform(1, options_.write_extra);
+    } else {
+      error("SRAM request of kind 3");
+    }
+    uint64_t due = cycle_ + delay;
+    if (!answers_[b].empty() && answers_[b].back().due >= due) due = answers_[b].back().due + 1;
+    a.due = due;
+    answers_[b].push_back(a);
+  }
+
+  Options options_;
+  std::mt19937_64 rng_;
+  std::unique_ptr<Vwcd_update_engine> dut_;
+  std::unique_ptr<Model> model_;
+  unsigned controller_;
+  std::array<std::vector<uint64_t>, 2> words_;
+  std::array<std::deque<Answer>, 2> answers_;
+  std::deque<Queued> pending_, inflight_;
+  std::map<unsigned, Response> last_;
+  std::map<unsigned, uint32_t> shadow_rows_;
+  std::vector<bool> live_;
+  std::vector<std::string> errors_;
+  std::array<std::deque<unsigned>, 8> held_;
+  std::array<unsigned, 8> hold_count_{};
+  std::deque<HoldEvent> hold_events_;
+  std::vector<ActiveHold> active_holds_;
+  uint64_t cycle_ = 0;
+  uint64_t fill_cycles_ = 0;
+  unsigned updates_ = 0;
+  unsigned compared_ = 0;
+  std::map<unsigned, unsigned> statuses_;
+
+ public:
+  // results other than OK, as the model gave them
+  std::string outcomes() const {
+    std::ostringstream text;
+    for (const auto& item : statuses_)
+      if (item.first != unsigned(Status::OK))
+        text << " " << status_name(Status(item.first)) << " " << item.second;
+    return text.str();
+  }
+};
+
+// ------------------------------------------------------------------------------------------
+// Stream files
+
+uint64_t number(const std::string& token) {
+  return std::stoull(token, nullptr, token.size() > 2 && token[0] == '0' && (token[1] == 'x' || token[1] == 'X') ? 16 : 10);
+}
+
+// 1 passed, 0 failed, -1 not for this variant
+int run_stream(const std::string& path, const Options& options, std::string& summary) {
+  std::ifstream in(path);
+  if (!in) {
+    summary = "cannot open " + path;
+    return 0;
+  }
+  std::vector<std::vector<std::string>> lines;
+  std::string text;
+  bool variant_ok = false;
+  unsigned controller = 0;
+  while (std::getline(in, text)) {
+    size_t hash = text.find('#');
+    if (hash != std::string::npos) text.resize(hash);
+    std::istringstream fields(text);
+    std::vector<std::string> f;
+    std::string token;
+    while (fields >> token) f.push_back(token);
+    if (f.empty()) continue;
+    if (f[0] == "variant") {
+      variant_ok = (f.size() == 2 && f[1] == (kVariant == Variant::D ? "D" : "S"));
+      if (!variant_ok) {
+        summary = "stream is for variant " + (f.size() > 1 ? f[1] : std::string("?"));
+        return -1;
+      }
+      continue;
+    }
+    if (f[0] == "controller") {
+      controller = unsigned(number(f.at(1)));
+      continue;
+    }
+    lines.push_back(f);
+  }
+  if (!variant_ok) {
+    summary = "no variant line";
+    return 0;
+  }
+
+  Bench bench(controller, options);
+  unsigned line_number = 0;
+  try {
+    for (const auto& f : lines) {
+      line_number++;
+      const std::string& c = f[0];
+      Request r;
+      if (c == "LOOKUP" || c == "RANGE") {
+        bench.forget(unsigned(number(f.at(1))));
+        continue;
+      }
+      if (c == "CREATE") {
+        r.op = Op::CREATE;
+        r.depth = uint8_t(number(f.at(3)));
+      } else if (c == "SET") {
+        r.op = Op::SET;
+        r.seg = uint32_t(number(f.at(3)));
+        r.mask = uint32_t(number(f.at(4)));
+        r.slot = uint32_t(number(f.at(5)));
+        r.flags = uint8_t(number(f.at(6)));
+      } else if (c == "CLEAR") {
+        r.op = Op::CLEAR;
+        r.seg = uint32_t(number(f.at(3)));
+        r.mask = uint32_t(number(f.at(4)));
+      } else if (c == "CLONE") {
+        r.op = Op::CLONE;
+        r.vol2 = uint16_t(number(f.at(3)));
+      } else if (c == "DROP") {
+        r.op = Op::DROP;
+      } else if (c == "DRAIN") {
+        r.op = Op::DRAIN;
+      } else if (c == "RESYNC") {
+        r.op = Op::RESYNC;
+        r.seg = uint32_t(number(f.at(3)));
+        r.count = uint8_t(number(f.at(4)));
+        r.mode = uint8_t(number(f.at(5)));
+        r.vol2 = uint16_t(number(f.at(6)));
+      } else if (c == "RAW") {
+        std::vector<uint32_t> words;
+        for (size_t i = 2; i < f.size(); i++) words.push_back(uint32_t(number(f[i])));
+        bench.raw(unsigned(number(f.at(1))), words);
+        continue;
+      } else if (c == "OWNER") {
+        bench.owner(unsigned(number(f.at(1))), unsigned(number(f.at(2))));
+        continue;
+      } else if (c == "INJECT") {
+        bench.inject(unsigned(number(f.at(1))), uint32_t(number(f.at(2))), number(f.at(3)));
+        continue;
+      } else if (c == "WAIT") {
+        bench.wait();
+        continue;
+      } else if (c == "RESET") {
+        if (f.at(1) == "core") bench.core_reset();
+        continue;
+      } else if (c == "EXPECT") {
+        Status status;
+        if (!parse_status(f.at(2), status)) throw std::runtime_error("bad result name");
+        if (!bench.expect(unsigned(number(f.at(1))), status, f.size() > 3, f.size() > 3 ? number(f[3]) : 0))
+          bench.error("line " + std::to_string(line_number) + ": model does not meet EXPECT tag " + f.at(1));
+        continue;
+      } else if (c == "AUDIT") {
+        bench.compare("AUDIT line " + std::to_string(line_number));
+        continue;
+      } else {
+        throw std::runtime_error("unknown command " + c);
+      }
+      r.tag = uint8_t(number(f.at(1)));
+      if (r.op != Op::DRAIN) r.vol = uint16_t(number(f.at(2)));
+      bench.update(r);
+      if (bench.errors().size() > 20) break;
+    }
+    bench.compare("end");
+  } catch (const std::exception& e) {
+    summary = "parse error at line " + std::to_string(line_number) + ": " + e.what();
+    return 0;
+  }
+  for (const std::string& e : bench.errors()) std::printf("  %s\n", e.c_str());
+  summary = std::to_string(bench.updates()) + " updates, " + std::to_string(bench.cycles()) + " cycles, " +
+            bench.counters() + ";" + bench.outcomes();
+  return bench.failed() ? 0 : 1;
+}
+
+// ------------------------------------------------------------------------------------------
+// Random streams
+
+bool run_random(uint64_t seed, unsigned count, std::string& summary) {
+  Options options;
+  options.seed = seed;
+  std::mt19937_64 rng(seed * 7919 + 13);
+  auto pick = [&](unsigned low, unsigned high) { return std::uniform_int_distribution<unsigned>(low, high)(rng); };
+  options.ready_percent = 40 + pick(0, 60);
+  options.latency_max = 8 + pick(0, 40);
+  options.holds = pick(0, 1);
+  bool injections = seed % 3 == 0;
+  options.scrubs = !injections && pick(0, 1);
+  unsigned controller = kVariant == Variant::D ? pick(0, 1) : 0;
+  Bench bench(controller, options);
+
+  // a few volumes, small segment spaces so that paths share nodes, and now and then a
+  // wide spread that runs the free lists down
+  unsigned volumes = 8;
+  bool wide = seed % 4 == 1;
+  if (kVariant == Variant::D) {
+    for (unsigned v = 0; v < volumes; v++)
+      if (pick(0, 9) < 8) bench.owner(v, controller);
+  }
+  // a wide run is long and mostly SET, so the lists run dry and reclaim is forced
+  if (wide) count *= 10;
+  uint8_t tag = 0;
+  for (unsigned i = 0; i < count; i++) {
+    Request r;
+    r.tag = tag++;
+    r.vol = uint16_t(pick(0, volumes - 1));
+    unsigned roll = pick(0, 99);
+    if (wide) roll = roll < 3 ? 0 : roll < 97 ? 30 : roll == 97 ? 90 : 99;
+    if (roll < 8) {
+      r.op = Op::CREATE;
+      r.depth = uint8_t(pick(1, 4));
+    } else if (roll < 60) {
+      r.op = Op::SET;
+      r.mask = uint32_t(1u << pick(0, 31)) | (pick(0, 3) == 0 ? 0xff00u : 0u);
+      r.slot = pick(0, 0xffffff);
+      r.flags = uint8_t(pick(0, 15));
+    } else if (roll < 80) {
+      r.op = Op::CLEAR;
+      r.mask = pick(0, 3) == 0 ? 0xffffffffu : uint32_t(1u << pick(0, 31));
+    } else if (roll < 88) {
+      r.op = Op::CLONE;
+      r.vol2 = uint16_t(pick(0, volumes - 1));
+    } else if (roll < 95) {
+      r.op = Op::DROP;
+    } else {
+      r.op = Op::DRAIN;
+      r.vol = 0;
+    }
+    if (wide && (r.op == Op::SET || r.op == Op::CLEAR) && !bench.model().volume(r.vol).valid) r.op = Op::CREATE;
+    if (wide && r.op == Op::CREATE) r.depth = uint8_t(pick(3, 4));
+    if (r.op == Op::SET || r.op == Op::CLEAR) {
+      unsigned shape = pick(0, 3);
+      VolumeRow row = bench.model().volume(r.vol);
+      if (wide && row.valid) r.seg = pick(0, (1u << (7 * row.depth)) - 1);
+      else if (wide) r.seg = pick(0, (1u << 28) - 1);
+      else if (shape == 0) r.seg = pick(0, 15);
+      else if (shape == 1) r.seg = pick(0, 3) << 7 | pick(0, 3);
+      else if (shape == 2) r.seg = pick(0, 3) << 14 | pick(0, 7);
+      else r.seg = pick(0, 3) << 21 | pick(0, 3) << 7;
+    }
+    bench.update(r);
+    if (pick(0, 99) < 3) bench.wait();
+    if (injections && pick(0, 999) < 8) {
+      // a single or double flip in a word of an allocated node
+      unsigned node = pick(1, 8191);
+      if (bench.model().node_allocated(node)) {
+        unsigned entry = pick(0, 127) & (pick(0, 1) ? 0x7f : 0x0f);
+        unsigned half = pick(0, 1);
+        uint64_t mask = uint64_t(1) << pick(0, 35);
+        if (pick(0, 1)) mask |= uint64_t(1) << ((pick(0, 34) + 1 + __builtin_ctzll(mask)) % 36);
+        bench.inject(node & 1, ((node >> 1) << 8) | (entry << 1) | half, mask);
+      }
+    }
+    if (bench.errors().size() > 20) break;
+  }
+  bench.compare("end");
+  for (const std::string& e : bench.errors()) std::printf("  %s\n", e.c_str());
+  summary = std::to_string(bench.updates()) + " updates, " + std::to_string(bench.cycles()) + " cycles, ready " +
+            std::to_string(options.ready_percent) + "%, latency up to " + std::to_string(options.latency_max) +
+            (options.holds ? ", holds" : "") + (injections ? ", injections" : "") + (wide ? ", wide" : "") +
+            (options.scrubs ? ", scrubs" : "") + "; " + bench.counters() + ";" + bench.outcomes();
+  return !bench.failed();
+}
+
+// ------------------------------------------------------------------------------------------
+// Loop throughput with a fixed SRAM latency and no back-pressure
+
+bool run_perf(std::string& summary) {
+  Options options;
+  options.ready_percent = 100;
+  options.latency_min = 24;
+  options.latency_max = 24;
+  options.write_extra = 1;
+  Bench bench(0, options);
+  std::ostringstream text;
+  uint8_t tag = 0;
+  auto make = [&](Op op, unsigned vol, uint32_t seg) {
+    Request r;
+    r.op = op;
+    r.tag = tag++;
+    r.vol = uint16_t(vol);
+    r.seg = seg;
+    r.mask = 1;
+    r.slot = seg & 0xffffff;
+    r.depth = 4;
+    return r;
+  };
+  auto measure = [&](const char* name, unsigned count, const std::function<Request(unsigned)>& build) {
+    bench.wait();
+    uint64_t start = bench.cycles();
+    for (unsigned i = 0; i < count; i++) bench.update(build(i));
+    bench.wait();
+    double per = double(bench.cycles() - start - 64) / count;
+    text << "\n  " << name << ": " << per << " cycles per update";
+  };
+
+  bench.update(make(Op::CREATE, 0, 0));
+  measure("SET, new leaf under an existing depth-4 path", 200,
+          [&](unsigned i) { return make(Op::SET, 0, i << 7); });
+  measure("SET, existing leaf, new entry", 200, [&](unsigned i) { return make(Op::SET, 0, (i % 200) << 7 | 1); });
+  measure("SET, existing entry", 200, [&](unsigned i) { return make(Op::SET, 0, (i % 200) << 7); });
+  measure("CLEAR, entry stays", 200, [&](unsigned i) { return make(Op::CLEAR, 0, (i % 200) << 7 | 1); });
+  measure("CLEAR, leaf freed", 200, [&](unsigned i) { return make(Op::CLEAR, 0, i << 7); });
+  measure("SET after CLONE, depth-4 path copy", 20, [&](unsigned i) {
+    Request r = make(i % 2 ? Op::SET : Op::CLONE, 0, 0);
+    if (i % 2 == 0) {
+      r.vol2 = uint16_t(1 + i / 2);
+    }
+    return r;
+  });
+  // four full leaves under one top node, dropped, then one DRAIN of 512 steps
+  Request create = make(Op::CREATE, 9, 0);
+  create.depth = 2;
+  bench.update(create);
+  for (unsigned i = 0; i < 512; i++) bench.update(make(Op::SET, 9, (i / 128) << 7 | (i % 128)));
+  bench.update(make(Op::DROP, 9, 0));
+  measure("DRAIN of 512 reclaim steps (whole update)", 1, [&](unsigned) { return make(Op::DRAIN, 0, 0); });
+  bench.compare("perf");
+  for (const std::string& e : bench.errors()) std::printf("  %s\n", e.c_str());
+  summary = text.str();
+  return !bench.failed();
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  std::vector<std::string> streams;
+  unsigned random_runs = 0, random_length = 400;
+  uint64_t first_seed = 1;
+  bool perf = false;
+  for (int i = 1; i < argc; i++) {
+    std::string a = argv[i];
+    if (a == "--perf") perf = true;
+    else if (a == "--random" && i + 1 < argc) random_runs = unsigned(std::stoul(argv[++i]));
+    else if (a == "--length" && i + 1 < argc) random_length = unsigned(std::stoul(argv[++i]));
+    else if (a == "--seed" && i + 1 < argc) first_seed = std::stoull(argv[++i]);
+    else if (!a.empty() && a[0] == '+') continue;
+    else streams.push_back(a);
+  }
+
+  unsigned passed = 0, failed = 0;
+  for (const std::string& path : streams) {
+    std::string summary;
+    int result = run_stream(path, Options(), summary);
+    std::printf("%s %s: %s\n", result > 0 ? "PASS" : result == 0 ? "FAIL" : "SKIP", path.c_str(), summary.c_str());
+    std::fflush(stdout);
+    if (result > 0) passed++;
+    if (result == 0) failed++;
+  }
+  for (unsigned r = 0; r < random_runs; r++) {
+    std::string summary;
+    uint64_t seed = first_seed + r;
+    bool ok = run_random(seed, random_length, summary);
+    std::printf("%s random seed %" PRIu64 ": %s\n", ok ? "PASS" : "FAIL", seed, summary.c_str());
+    std::fflush(stdout);
+    (ok ? passed : failed)++;
+  }
+  if (perf) {
+    std::string summary;
+    bool ok = run_perf(summary);
+    std::printf("%s throughput:%s\n", ok ? "PASS" : "FAIL", summary.c_str());
+    (ok ? passed : failed)++;
+  }
+  std::printf("%u passed, %u failed\n", passed, failed);
+  return failed == 0 && passed > 0 ? 0 : 1;
+}
