@@ -380,7 +380,10 @@ odd for the duration of its SRAM writes of that kind and even again once they ar
 written through. Installing a pointer over an all-zero entry, writing a descriptor and
 writing unreachable copies do not touch the generation.
 
-The generation rises by exactly two for every commit that frees a node, publishes a
+When two structural commits of one volume overlap, the odd window is extended, and the
+generation goes even once every structural commit so far is written through. CREATE
+never resets the generation. The generation rises by exactly two for every commit that
+frees a node, publishes a
 copy, makes a CLONE destination valid, drops a volume or applies a RESTART, however
 many nodes it frees. The VOLUME register shows the value, which is even whenever no
 update is in flight.
@@ -389,7 +392,7 @@ The odd row reaches the pipes' copies of the volume table at least four cycles b
 the write that needs it. A lookup keeps its walk's result, faults included, only if the
 generation was even at the start of the walk and unchanged at its end, and otherwise
 restarts once. A hold placed in cycle *t* stops every generation change that the loop
-decides after *t*, so a retried walk starts only once it sees an even generation and
+decides after *t* (the odd-generation step itself, not only the start of a commit), so a retried walk starts only once it sees an even generation and
 no sooner than five cycles after placing the hold. A restarted
 lookup places a hold on its volume. While the hold is set, structural commits of that
 volume wait, so the retried walk always keeps its result.
@@ -410,8 +413,13 @@ the design review.
 
 1. The commit loop reads every entry, count and occupancy that it changes through
    forwarding from its own writes still in flight.
-2. An update is answered only after all of its writes have been written through to the
-   walk cache, and in D after the partner's acknowledge.
+2. An update is answered only after its own writes and those of every earlier update
+   have been written through to the walk cache, that is once the written-through
+   horizon has reached it, and in D after the partner's acknowledge. An update that
+   writes nothing therefore cannot be answered ahead of an earlier one whose writes
+   are still on their way. A commit counts as written through only after all of its
+   steps, the publishing write and its trickle reclaim included. Write-through into
+   the walk cache updates an entry that is present and never allocates one.
 3. Walk-ahead validation. An update's walk runs ahead of its commit and records the
    *written-through horizon*, the sequence number of the last commit whose writes were
    all written through when the walk began. The loop stamps every entry that a commit
@@ -503,7 +511,9 @@ Training and link-up
    of each other. A side sends TS1 while its receiver is not aligned, for 256 words
    after it aligns, and while its core is held.
 2. Then a side sends an INIT frame every 64 words until it is up, and after that until
-   the peer shows that it is up (by a CONTROL or DATA frame).
+   the peer shows that it is up (by a CONTROL or DATA frame). Stopping INIT at one's
+   own link-up can leave the peer waiting for ever, because the first INIT it received
+   may have arrived before its own was sent.
 3. A side is up when its receiver is aligned, it has received a good INIT, and a further
    INIT or any good CONTROL or DATA frame has arrived at least 16 words after its own
    first INIT. It then rewinds its transmitter to the peer's ack + 1 and resends every
@@ -677,11 +687,18 @@ commit locally and are answered MIRROR_DOWN until the link is up again. After li
 new updates are mirrored again and answered normally.
 
 A partner whose INIT shows *fresh* set or a changed boot epoch has lost its directory.
-The owner then marks every owned volume out of sync and discards its unacknowledged
-records.
+The owner checks this once, when its side of the mirror link comes up, and then marks
+every owned volume out of sync, discards its unacknowledged records and numbers new
+records from the partner's ack. Acting on every INIT instead would discard records
+already on the wire and reuse their sequence numbers. Every update answered
+MIRROR_DOWN marks its volume out of sync. Mirror acknowledges are cumulative and mean
+written through on the partner.
 
 The host brings an out-of-sync volume back with RESYNC requests and then clears the
-flag through register ``VOLUME_SYNC``.
+flag through register ``VOLUME_SYNC``. Each volume has a *resynced* bit, set by a RESYNC
+mode 1 answered OK and cleared whenever the volume is marked out of sync. A
+``VOLUME_SYNC`` write clears the flag only while *resynced* is set, so a write that
+lands after a new partner restart cannot clear the newer mark.
 
 ========  ===================================================================
 Mode      RESYNC v, s, count
