@@ -125,9 +125,11 @@ Register bus timing
 -------------------
 
 The SPI target samples SCLK, CS and MOSI with two flops at 50 MHz and finds the
-SCLK edges there. A rising edge is seen 40 to 60 ns after it happens, and MISO
-changes one register cycle later. At the 10 MHz limit that leaves the master at
-least 30 ns of setup before its next sampling edge, less the board delays.
+SCLK edges there. A rising edge is seen 20 to 40 ns after it happens, and MISO
+changes on the next register edge, 40 to 60 ns after the SCLK edge. At the 10 MHz
+limit that leaves the master at least 40 ns of setup before its next sampling
+edge, less the pad and board delays. MOSI passes through the same two flops as
+SCLK, so it is taken in the middle of its bit.
 
 A read of a core register leaves the register domain once its address is in
 (rising edge 24) and must be back before the last turnaround bit (rising edge 32),
@@ -145,7 +147,9 @@ from tCO after edge *n* + 1 until tDOH after edge *n* + 2. Every SRAM pin has it
 register in the FPGA IO cell (``OFS1P3DX``, ``OFS1P3BX``, ``IFS1P3DX``), clocked by
 ``clk_sram``. The forwarded clock leaves through an ``ODDRX1F`` clocked by
 ``clk_sram_fwd`` with D0 = 1 and D1 = 0, so the pin follows that clock. Read data
-is captured by the input register on ``clk_sram`` itself. No figure in this section
+is captured by the input register on ``clk_sram`` itself. The pins of a bank spread
+over a whole side of the die, so two fabric registers lead to every output
+register and one follows every input register. No figure in this section
 has been measured, and every one of them is assumed.
 
 ==================================================  ===============
@@ -184,6 +188,10 @@ periods, which leaves 0.5 ns on either side of the read capture, 3.8 ns of write
 setup and 0.3 ns of write hold. The capture edge is the parameter
 ``CAPTURE_EDGES`` = 3 of ``wcd_sram_ctrl``. If the board figures move, the phase
 is changed in steps of 0.1875 ns through CLKOS_CPHASE and CLKOS_FPHASE.
+
+An entry read on an idle bank comes back 189 ns (17 core cycles) after the core
+handed it over, in the unit test with the typical board delays. Most of that is
+the two crossings and the SRAM latency itself.
 
 The controller inserts one idle cycle whenever the bus changes direction. Without
 it, the SRAM would still drive read data for up to 4 ns after the FPGA starts

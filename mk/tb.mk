@@ -2,7 +2,7 @@
 
 TB_DIR := tb/top
 TB_OUT := $(BUILD)/tb
-TB_SV := $(TB_DIR)/tb_bus_monitor.sv $(TB_DIR)/tb_sram.sv $(TB_DIR)/tb_top.sv
+TB_SV := rtl/prim/tb/wcd_tb_delay.sv $(TB_DIR)/tb_bus_monitor.sv $(TB_DIR)/tb_sram.sv $(TB_DIR)/tb_top.sv
 TB_CPP := $(TB_DIR)/bench.cpp $(TB_DIR)/link_endpoint.cpp $(TB_DIR)/stream.cpp $(TB_DIR)/tb_main.cpp
 TB_RUNNER := $(TB_DIR)/run_streams.py
 TB_MODEL_LIB := $(BUILD)/model/libwcdmodel.a

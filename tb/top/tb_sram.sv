@@ -6,13 +6,13 @@
 module tb_sram #(
   parameter int BANK = 0
 ) (
-  input  logic        clk,
-  input  logic [19:0] addr,
+  input  logic        pin_clk,
+  input  logic [19:0] pin_addr,
   inout  wire  [35:0] dq,
-  input  logic        ce_n,
-  input  logic        we_n,
-  input  logic        adv,
-  input  logic        oe_n
+  input  logic        pin_ce_n,
+  input  logic        pin_we_n,
+  input  logic        pin_adv,
+  input  logic        pin_oe_n
 );
   timeunit 1ps;
   timeprecision 1ps;
@@ -46,6 +46,35 @@ module tb_sram #(
   end
 
   localparam string NAME = BANK == 0 ? "SRAM A" : "SRAM B";
+
+  // Board flight times, assumed: the forwarded clock, commands and write data
+  // reach the SRAM BOARD_OUT after the FPGA pins, and read data comes back
+  // BOARD_BACK after the SRAM drives it. The SRAM controller's capture window
+  // needs their sum between about 0.6 and 5.5 ns. +sram_board_out_ps=N and
+  // +sram_board_back_ps=N move them.
+  realtime BOARD_OUT;
+  realtime BOARD_BACK;
+  initial begin
+    int board_ps;
+    BOARD_OUT  = 1000.0;
+    BOARD_BACK = 1000.0;
+    if ($value$plusargs("sram_board_out_ps=%d", board_ps)) BOARD_OUT = real'(board_ps);
+    if ($value$plusargs("sram_board_back_ps=%d", board_ps)) BOARD_BACK = real'(board_ps);
+  end
+
+  logic        clk;
+  logic [19:0] addr;
+  logic        ce_n;
+  logic        we_n;
+  logic        adv;
+  logic        oe_n;
+  logic [35:0] write_data;
+
+  wcd_tb_delay #(.WIDTH(61)) board_out (
+    .delay(BOARD_OUT),
+    .in({pin_clk, pin_addr, pin_ce_n, pin_we_n, pin_adv, pin_oe_n, dq}),
+    .out({clk, addr, ce_n, we_n, adv, oe_n, write_data})
+  );
 
   typedef struct packed {
     logic        read;
@@ -131,7 +160,7 @@ module tb_sram #(
     address_change = $realtime;
   end
 
-  always @(dq) begin
+  always @(write_data) begin
     if (edge_took_data && $realtime - last_edge < T_HOLD) violation("hold of write data");
     data_change = $realtime;
   end
@@ -149,7 +178,7 @@ module tb_sram #(
     if (stage2_write) begin
       if ($realtime - data_change < T_SETUP) violation("setup of write data");
       if (drive_on && oe_active) violation("SRAM still drives DQ while write data is sampled");
-      tb_sram_write(BANK, int'(stage2_address), longint'(dq));
+      tb_sram_write(BANK, int'(stage2_address), longint'(write_data));
     end
 
     // read of the command one edge back, after that write, as the device forwards it
@@ -176,7 +205,7 @@ module tb_sram #(
       $display("tb: %s %0t ps: %s %05h", NAME, $time, now_command.read ? "read " : "write", now_command.address);
     end
     if (trace_left > 0 && $time >= 64'(trace_from_ns) * 1000 && stage2_write)
-      $display("tb: %s %0t ps: write data %09h", NAME, $time, dq);
+      $display("tb: %s %0t ps: write data %09h", NAME, $time, write_data);
     stage2_write   = stage1.write;
     stage2_address = stage1.address;
     stage1         = now_command;
@@ -185,14 +214,14 @@ module tb_sram #(
     fork
       begin
         /* verilator lint_off ZERODLY */
-        #(T_DOH);
+        #(T_DOH + BOARD_BACK);
         /* verilator lint_on ZERODLY */
         if (read_follows && !hold_data) drive_value = UNSETTLED;
         else if (!read_follows) drive_on = 1'b0;
       end
       begin
         if (read_follows) begin
-          #(T_CO);
+          #(T_CO + BOARD_BACK);
           drive_value = read_value;
           drive_on    = 1'b1;
           if (trace_left > 0 && $time >= 64'(trace_from_ns) * 1000)
@@ -204,17 +233,17 @@ module tb_sram #(
 
   // output enable, with oe_n pulses shorter than tOE not modelled
   initial begin
-    #(T_OE);
+    #(T_OE + BOARD_BACK);
     forever begin
       oe_active = !oe_n;
       @(oe_n);
-      #(T_OE);
+      #(T_OE + BOARD_BACK);
     end
   end
 
   // Bus contention: inside the data window the bus must carry exactly our value
   always @(posedge clk) begin
-    #(T_HOLD + 200.0);
+    #(T_HOLD + 200.0 + BOARD_BACK);
     if (drive_on && oe_active && dq != drive_value)
       violation($sformatf("bus contention on DQ, driving %h, bus %h", drive_value, dq));
   end

@@ -48,11 +48,13 @@ module tb_top #(
   ) dut (.*);
 
   tb_sram #(.BANK(0)) sram_a (
-    .clk(sa_clk), .addr(sa_addr), .dq(sa_dq), .ce_n(sa_ce_n), .we_n(sa_we_n), .adv(sa_adv), .oe_n(sa_oe_n)
+    .pin_clk(sa_clk), .pin_addr(sa_addr), .dq(sa_dq), .pin_ce_n(sa_ce_n), .pin_we_n(sa_we_n),
+    .pin_adv(sa_adv), .pin_oe_n(sa_oe_n)
   );
 
   tb_sram #(.BANK(1)) sram_b (
-    .clk(sb_clk), .addr(sb_addr), .dq(sb_dq), .ce_n(sb_ce_n), .we_n(sb_we_n), .adv(sb_adv), .oe_n(sb_oe_n)
+    .pin_clk(sb_clk), .pin_addr(sb_addr), .dq(sb_dq), .pin_ce_n(sb_ce_n), .pin_we_n(sb_we_n),
+    .pin_adv(sb_adv), .pin_oe_n(sb_oe_n)
   );
 
   bit ready;

@@ -1,0 +1,157 @@
+# Shell: lint, unit simulations, pin check and out-of-context timing
+
+SHELL_BUILD := $(BUILD)/shell
+SHELL_RTL := rtl/wcd_pkg.sv $(sort $(wildcard rtl/shell/*.sv))
+SHELL_PRIMS := $(sort $(wildcard rtl/prim/*.sv))
+SHELL_TOPS := wcd_sram_ctrl wcd_reg_bus wcd_clocks wcd_resets
+SHELL_JOBS := 3
+SHELL_DEVICE := --85k --package CABGA554 --speed 8
+SHELL_SEED ?= 1
+IODB := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+YOSYS_ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+
+# The shared package carries constants for other units. Its unused ones are
+# waived here and nowhere else.
+$(SHELL_BUILD)/wcd_pkg.vlt:
+	@mkdir -p $(@D)
+	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*rtl/wcd_pkg.sv"\nlint_off -rule UNUSEDSIGNAL -file "*rtl/wcd_pkg.sv"\n' > $@
+
+# Lint: Verilator on every shell unit, then slang elaboration in Yosys
+.PHONY: lint-shell
+lint-shell: $(SHELL_BUILD)/wcd_pkg.vlt
+	for top in $(SHELL_TOPS); do \
+	    verilator --lint-only -Wall --timing --top-module $$top $< $(SHELL_PRIMS) $(SHELL_RTL) || exit 1; \
+	done
+	for top in $(SHELL_TOPS); do \
+	    yosys -q -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
+	        read_slang --unroll-limit=100000 -v $(YOSYS_ECP5_CELLS)/cells_bb.v --top $$top $(SHELL_RTL); \
+	        hierarchy -check -top $$top" || exit 1; \
+	done
+	@echo "lint-shell: passed"
+
+# Unit simulations
+SHELL_TB := rtl/prim/tb
+
+$(SHELL_BUILD)/prim_tb/Vprim_tb: $(SHELL_PRIMS) $(SHELL_TB)/prim_tb.sv
+	verilator --binary --timing -Wall -Wno-fatal -j $(SHELL_JOBS) --top-module prim_tb \
+	    -Mdir $(@D) $^ > $(@D).build.log
+
+$(SHELL_BUILD)/prim_tb/prim_tb.vvp: $(SHELL_PRIMS) $(SHELL_TB)/prim_tb.sv
+	@mkdir -p $(@D)
+	iverilog -g2012 -s prim_tb -o $@ $^
+
+SRAM_TB_SOURCES := $(SHELL_PRIMS) $(SHELL_RTL) $(SHELL_TB)/wcd_tb_delay.sv \
+    $(SHELL_TB)/wcd_sram_model.sv $(SHELL_TB)/wcd_sram_ctrl_tb.sv
+
+$(SHELL_BUILD)/sram_tb/Vwcd_sram_ctrl_tb: $(SRAM_TB_SOURCES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SHELL_JOBS) \
+	    --top-module wcd_sram_ctrl_tb -Mdir $(@D) $^ > $(@D).build.log
+
+REG_TB_SOURCES := $(SHELL_PRIMS) $(SHELL_RTL) $(SHELL_TB)/wcd_reg_bus_tb.sv
+
+$(SHELL_BUILD)/reg_tb/Vwcd_reg_bus_tb: $(REG_TB_SOURCES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SHELL_JOBS) \
+	    --top-module wcd_reg_bus_tb -Mdir $(@D) $^ > $(@D).build.log
+
+$(SHELL_BUILD)/reg_tb/reg_bus_tb.vvp: $(REG_TB_SOURCES)
+	@mkdir -p $(@D)
+	iverilog -g2012 -s wcd_reg_bus_tb -o $@ $^ 2> $(@D)/icarus.build.log
+
+.PHONY: sim-shell
+sim-shell: $(SHELL_BUILD)/prim_tb/Vprim_tb $(SHELL_BUILD)/prim_tb/prim_tb.vvp \
+           $(SHELL_BUILD)/sram_tb/Vwcd_sram_ctrl_tb $(SHELL_BUILD)/reg_tb/Vwcd_reg_bus_tb \
+           $(SHELL_BUILD)/reg_tb/reg_bus_tb.vvp
+	$(SHELL_BUILD)/prim_tb/Vprim_tb | tee $(SHELL_BUILD)/prim_tb/verilator.log | grep "^PASS" > /dev/null
+	vvp -n $(SHELL_BUILD)/prim_tb/prim_tb.vvp | tee $(SHELL_BUILD)/prim_tb/icarus.log | grep "^PASS" > /dev/null
+	$(SHELL_BUILD)/sram_tb/Vwcd_sram_ctrl_tb | tee $(SHELL_BUILD)/sram_tb/run.log | grep "^PASS" > /dev/null
+	$(SHELL_BUILD)/reg_tb/Vwcd_reg_bus_tb | tee $(SHELL_BUILD)/reg_tb/run.log | grep "^PASS" > /dev/null
+	vvp -n $(SHELL_BUILD)/reg_tb/reg_bus_tb.vvp | tee $(SHELL_BUILD)/reg_tb/icarus.log | grep "^PASS" > /dev/null
+	@echo "sim-shell: passed"
+
+# Four-state run of the SRAM controller test in Icarus, about ten minutes,
+# outside CI. It shows whether an unknown value reaches a response or a pin.
+$(SHELL_BUILD)/sram_icarus/sram.vvp: $(SRAM_TB_SOURCES)
+	@mkdir -p $(@D)
+	iverilog -g2012 -s wcd_sram_ctrl_tb -o $@ $^ 2> $(@D)/build.log
+
+.PHONY: sim-sram-icarus
+sim-sram-icarus: $(SHELL_BUILD)/sram_icarus/sram.vvp
+	vvp -n $< | tee $(SHELL_BUILD)/sram_icarus/run.log | grep "^PASS" > /dev/null
+
+# SRAM capture window. The delay pairs are clock-to-pad plus flight out and
+# flight back, in ps. The window spans 0.5 to 6.0 ns of their sum, so the
+# last two pairs must fail.
+SRAM_CORNERS_PASS := 400:200 900:100 1500:500 3000:750 4500:1000
+SRAM_CORNERS_FAIL := 300:100 5200:1000
+
+.PHONY: sim-sram-corners
+sim-sram-corners: $(SHELL_BUILD)/sram_tb/Vwcd_sram_ctrl_tb
+	for corner in $(SRAM_CORNERS_PASS); do \
+	    $< +sram_out_delay=$${corner%:*} +sram_back_delay=$${corner#*:} > $(SHELL_BUILD)/sram_tb/corner.log 2>&1 \
+	        || { echo "corner $$corner failed"; grep FAIL $(SHELL_BUILD)/sram_tb/corner.log | head -3; exit 1; }; \
+	    echo "corner $$corner passed"; \
+	done
+	for corner in $(SRAM_CORNERS_FAIL); do \
+	    if $< +sram_out_delay=$${corner%:*} +sram_back_delay=$${corner#*:} > $(SHELL_BUILD)/sram_tb/corner.log 2>&1; then \
+	        echo "corner $$corner passed outside the window"; exit 1; fi; \
+	    echo "corner $$corner failed, as it must"; \
+	done
+
+# Pin check
+.PHONY: check-pins check-pins-selftest
+check-pins:
+	python3 scripts/check_pins.py --top rtl/top/wcd_top.sv --lpf constraints/wcd.lpf --iodb $(IODB)
+
+# Each broken copy of the LPF must fail with the message given after the bar.
+define PIN_FAULTS
+s/SITE "K2";/SITE "J1";/|LVDS output on J1
+s/"sa_addr\[0\]" SITE "[A-Z0-9]*"/"sa_addr[0]" SITE "A2"/|already used by
+/LOCATE COMP "sb_oe_n"/d|sb_oe_n: no LOCATE
+s/"irq_n" SITE "A10"/"irq_n" SITE "C23"/|bank 2 is at 2.5 V
+s/"osc_25" SITE "A12"/"osc_25" SITE "B23"/|not the true pin of a primary clock pair
+s/"hrx_data\[7\]" SITE "T2"/"hrx_data[7]" SITE "C4"/|away from its clock
+s/"mrx_data\[1\]" SITE "E24"/"mrx_data[1]" SITE "D26"/|not the true pin (A or C)
+s/^FREQUENCY PORT "hrx_clk".*//|hrx_clk: no FREQUENCY
+s/"sb_clk" SITE "[A-Z0-9]*"/"sb_clk" SITE "ZZ99"/|not a bonded pin
+s/LOCATE COMP "sa_clk" SITE "\([A-Z0-9]*\)";/LOCATE COMP sa_clk SITE \1;/|line not understood
+s/"spi_miso" SITE "A11"/"spi_miso" SITE "AB1"/|must stay unused
+s/"htx_data\[0\]" SITE "K2"/"htx_data[0]" SITE "C2"/|spread over more than one bank
+endef
+export PIN_FAULTS
+
+check-pins-selftest:
+	@mkdir -p $(SHELL_BUILD)/pin_faults
+	@count=0; while IFS='|' read -r edit expected; do \
+	    count=$$((count + 1)); copy=$(SHELL_BUILD)/pin_faults/fault$$count.lpf; \
+	    sed "$$edit" constraints/wcd.lpf > $$copy; \
+	    if cmp -s $$copy constraints/wcd.lpf; then echo "fault $$count: edit changed nothing: $$edit"; exit 1; fi; \
+	    if python3 scripts/check_pins.py --lpf $$copy --iodb $(IODB) > $$copy.log; then \
+	        echo "fault $$count: check passed a broken LPF ($$edit)"; exit 1; fi; \
+	    if ! grep -qF "$$expected" $$copy.log; then \
+	        echo "fault $$count: failed without \"$$expected\""; cat $$copy.log; exit 1; fi; \
+	    echo "fault $$count caught: $$expected"; \
+	done <<< "$$PIN_FAULTS"
+	@echo "check-pins-selftest: every broken copy failed as expected"
+
+# Out-of-context place and route of one SRAM controller. The SRAM side is
+# aimed a third above 133.33 MHz and the core side at 120 MHz. IO_CELLS=0
+# swaps the IO registers for fabric ones, which can be placed without pins,
+# so the path from the command registers into the IO cells is not timed here.
+OOC_SRAM := $(SHELL_BUILD)/ooc_sram
+
+$(OOC_SRAM)/wcd_sram_ctrl.json: $(SHELL_RTL)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
+	    read_slang --unroll-limit=100000 -v $(YOSYS_ECP5_CELLS)/cells_bb.v --top wcd_sram_ctrl -G IO_CELLS=0 $^; \
+	    synth_ecp5 -top wcd_sram_ctrl -json $@; tee -q -o $(@D)/utilization.txt stat"
+
+$(OOC_SRAM)/clocks.sdc:
+	@mkdir -p $(@D)
+	printf 'create_clock -period 5.618 -name clk_sram [get_ports clk_sram]\ncreate_clock -period 5.618 -name clk_sram_fwd [get_ports clk_sram_fwd]\ncreate_clock -period 8.333 -name clk_core [get_ports clk_core]\n' > $@
+
+.PHONY: ooc-sram
+ooc-sram: $(OOC_SRAM)/wcd_sram_ctrl.json $(OOC_SRAM)/clocks.sdc
+	nextpnr-ecp5 $(SHELL_DEVICE) --out-of-context --json $< --sdc $(OOC_SRAM)/clocks.sdc \
+	    --threads $(SHELL_JOBS) --seed $(SHELL_SEED) --report $(OOC_SRAM)/report.json \
+	    --log $(OOC_SRAM)/pnr.log > /dev/null || { grep -E "ERROR|Max frequency" $(OOC_SRAM)/pnr.log; exit 1; }
+	grep "Max frequency" $(OOC_SRAM)/pnr.log | tail -n 2 | tee $(OOC_SRAM)/fmax.txt

@@ -1,0 +1,15 @@
+// Behavioural model of the ECP5 bidirectional buffer BB, for simulation only
+
+`timescale 1ps / 1ps
+
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+  // T high turns the driver off.
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule

@@ -1,0 +1,17 @@
+// Reset synchronizer: asserts at once, releases after three clean edges
+
+module wcd_reset_sync (
+  input  logic clk,
+  input  logic rst_async,
+  output logic rst
+);
+
+  (* async_reg = "true" *) logic [2:0] stages;
+
+  always_ff @(posedge clk or posedge rst_async)
+    if (rst_async) stages <= '1;
+    else           stages <= {stages[1:0], 1'b0};
+
+  assign rst = stages[2];
+
+endmodule
