@@ -419,7 +419,7 @@ the design review.
    writes nothing therefore cannot be answered ahead of an earlier one whose writes
    are still on their way. A commit counts as written through only after all of its
    steps, the publishing write and its trickle reclaim included. Write-through into
-   the walk cache updates an entry that is present and never allocates one.
+   the walk cache updates an entry that is present and may allocate one.
 3. Walk-ahead validation. An update's walk runs ahead of its commit and records the
    *written-through horizon*, the sequence number of the last commit whose writes were
    all written through when the walk began. The loop stamps every entry that a commit
@@ -607,7 +607,9 @@ A single-segment lookup is a header, two payload words and a CRC word, 128 bits 
 wire.
 
 A frame whose length does not match its opcode, or with a nonzero reserved field,
-gets BAD_REQUEST. A range starting at segment *s* with *n* segments covers *s* to
+gets BAD_REQUEST. The tag check comes first, so a malformed frame with an outstanding
+tag is dropped and counted in TAG_REUSE. A known opcode is answered with its own
+response length even when refused, and an unknown one with one word. A range starting at segment *s* with *n* segments covers *s* to
 *s* + *n* - 1, and a range that runs past the volume's span answers RANGE.
 
 Responses are DATA frames from the engine with this word 0:
@@ -780,11 +782,19 @@ Address       Name            Acc.  Contents
 0x0004        MIRROR_TIMEOUT  RW    acknowledge timeout in µs, reset value 50
 0x0005        IRQ_MASK        RW    interrupt enables, same bits as IRQ_STATUS
 0x0006        IRQ_STATUS      RW1C  0 error log not empty, 1 link down, 2 mirror down
-0x0010-0x001F LINK counters   R     CRC errors, NAKs sent, replays, link losses,
-                                    frames in, frames out, per link
-0x1000-0x102F CORE counters   R     lookups, range lookups, updates by result code,
-                                    restarts, holds, corrected and uncorrectable
-                                    errors, TAG_REUSE, REG_CORE_BUSY
+0x0007        REG_CORE_BUSY   R     core accesses refused during a core reset or
+                                    answered too late
+0x0010-0x0015 HOST counters   R     CRC errors, NAKs sent, replays, link losses,
+                                    frames in, frames out (16 bits, wrapping)
+0x0018-0x001D MIRROR counters R     as the host link's (D, reads 0 until built)
+0x0020-0x0022 SRAM A counters R     corrected, uncorrectable, reissued requests
+0x0024-0x0026 SRAM B counters R     as SRAM A
+0x1000-0x1006 CORE counters   R     LOOKUP responses, RANGE responses, restarts,
+                                    holds, corrected and uncorrectable reads seen
+                                    by walkers, TAG_REUSE (32 bits, wrapping,
+                                    cleared by a core reset)
+0x1010-0x101B UPDATE counters R     update responses by result code, at 0x1010 +
+                                    code
 0x1030-0x1034 ENGINE counters R     reclaim steps, scrub steps, quarantines,
                                     forced-reclaim BUSY results, re-walks
 0x1100        ERROR_LOG       R     pops one entry: 31:28 kind, 27 bank, 19:0 word
@@ -813,7 +823,9 @@ The walk-cache entry of the word is invalidated at the same time, so the next re
 the corrupted word in SRAM. The testbench injects only while no host traffic is in
 flight.
 
-Error log kinds: 1 corrected, 2 uncorrectable, 3 quarantine, 4 MIRROR_DIVERGE,
+The error log holds 32 entries, and further events are dropped while it is full. A
+walker's entry carries kind 1 or 2, the bank in bit 27 and the word address of the even
+word. Error log kinds: 1 corrected, 2 uncorrectable, 3 quarantine, 4 MIRROR_DIVERGE,
 5 link loss, 6 SRAM reissue. A quarantine entry carries the node's bank and the address
 of its first word.
 

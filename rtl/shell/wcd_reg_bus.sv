@@ -40,6 +40,8 @@ module wcd_reg_bus (
   output logic             soft_sram_a,
   output logic             soft_sram_b,
   output logic             soft_host_rx,
+  output logic             soft_host_tx,
+  output logic             soft_reg,
 
   // Core side
   output logic [15:0]      mirror_timeout_us,
@@ -154,6 +156,7 @@ module wcd_reg_bus (
   logic [15:0] core_busy_count;
   logic        link_up_last;
   logic        host_rx_toggle;
+  logic        host_tx_toggle;
   logic        local_rvalid;
   logic [31:0] local_rdata;
   logic        local_write;
@@ -183,6 +186,8 @@ module wcd_reg_bus (
       core_busy_count <= '0;
       link_up_last    <= 1'b0;
       host_rx_toggle  <= 1'b0;
+      host_tx_toggle  <= 1'b0;
+      soft_reg        <= 1'b0;
       soft_core       <= 1'b0;
       soft_sram_a     <= 1'b0;
       soft_sram_b     <= 1'b0;
@@ -193,6 +198,7 @@ module wcd_reg_bus (
       soft_core    <= 1'b0;
       soft_sram_a  <= 1'b0;
       soft_sram_b  <= 1'b0;
+      soft_reg     <= 1'b0;
       link_up_last <= link_up;
 
       // Interrupt sources. The error log bit follows the level, so it comes
@@ -207,6 +213,8 @@ module wcd_reg_bus (
             soft_sram_a <= bus_wdata[1];
             soft_sram_b <= bus_wdata[2];
             if (bus_wdata[3]) host_rx_toggle <= ~host_rx_toggle;
+            if (bus_wdata[5]) host_tx_toggle <= ~host_tx_toggle;
+            soft_reg <= bus_wdata[7];
           end
           ADDR_MIRROR_TIMEOUT: mirror_timeout <= bus_wdata[15:0];
           ADDR_IRQ_MASK:       irq_mask <= bus_wdata[2:0];
@@ -249,19 +257,26 @@ module wcd_reg_bus (
     .dst_clk(clk_core), .dst_rst(status_core_reset), .dst_data(mirror_timeout_us), .dst_valid(timeout_valid)
   );
 
-  // Host receive soft reset, one core cycle
+  // Host link soft resets, one core cycle each
   logic host_rx_seen;
   logic host_rx_last;
+  logic host_tx_seen;
+  logic host_tx_last;
 
   wcd_sync u_host_rx (.clk(clk_core), .rst(status_core_reset), .d(host_rx_toggle), .q(host_rx_seen));
+  wcd_sync u_host_tx (.clk(clk_core), .rst(status_core_reset), .d(host_tx_toggle), .q(host_tx_seen));
 
   always_ff @(posedge clk_core or posedge status_core_reset)
     if (status_core_reset) begin
       host_rx_last <= 1'b0;
       soft_host_rx <= 1'b0;
+      host_tx_last <= 1'b0;
+      soft_host_tx <= 1'b0;
     end else begin
       host_rx_last <= host_rx_seen;
       soft_host_rx <= host_rx_seen != host_rx_last;
+      host_tx_last <= host_tx_seen;
+      soft_host_tx <= host_tx_seen != host_tx_last;
     end
 
   logic unused;

@@ -17,6 +17,7 @@ module wcd_resets (
   input  logic        soft_core,
   input  logic        soft_sram_a,
   input  logic        soft_sram_b,
+  input  logic        soft_reg,
   output logic [2:0]  soft_pending,
 
   output logic        rst_async,
@@ -31,7 +32,9 @@ module wcd_resets (
 
   // Register domain
   logic reg_source;
-  assign reg_source = rst_async | ~lock_core;
+  // SOFT_RESET bit 7 resets the register domain from its own register, which
+  // the reset then clears, so the reset lasts until three clean edges later.
+  assign reg_source = rst_async | ~lock_core | soft_reg;
 
   wcd_reset_sync u_reg (.clk(clk_reg), .rst_async(reg_source), .rst(rst_reg));
 

@@ -70,6 +70,8 @@ module wcd_top
   logic        soft_sram_a;
   logic        soft_sram_b;
   logic        soft_host_rx;
+  logic        soft_host_tx;
+  logic        soft_reg;
   logic [2:0]  soft_pending;
   logic        rst_async;
   logic        rst_reg;
@@ -87,7 +89,7 @@ module wcd_top
     .rst_n(rst_n), .clk_core(clk_core), .clk_reg(clk_reg), .clk_sram(clk_sram),
     .lock_core(lock_core), .lock_sram(lock_sram),
     .soft_core(soft_core), .soft_sram_a(soft_sram_a), .soft_sram_b(soft_sram_b),
-    .soft_pending(soft_pending),
+    .soft_pending(soft_pending), .soft_reg(soft_reg),
     .rst_async(rst_async), .rst_core(rst_core), .rst_reg(rst_reg),
     .rst_sram_a(rst_sram_a), .rst_sram_b(rst_sram_b), .boot_epoch(boot_epoch)
   );
@@ -158,7 +160,7 @@ module wcd_top
     .rx_clk_pad(hrx_clk), .rx_data_pad(hrx_data), .tx_clk_pad(htx_clk), .tx_data_pad(htx_data),
     .clk_tx_edge(clk_htx_edge), .tx_pll_locked(lock_htx), .rst_async(rst_async),
     .clk_core(clk_core), .rst_core(rst_core), .core_ready(core_ready),
-    .soft_rx_reset(soft_host_rx), .boot_epoch(boot_epoch),
+    .soft_rx_reset(soft_host_rx), .soft_tx_reset(soft_host_tx), .boot_epoch(boot_epoch),
     .host_req_valid(host_req_valid), .host_req_ready(host_req_ready),
     .host_req_words(host_req_words), .host_req_len(host_req_len),
     .host_rsp_valid(host_rsp_valid), .host_rsp_ready(host_rsp_ready),
@@ -187,6 +189,7 @@ module wcd_top
     .error_pending(error_pending),
     .soft_pending(soft_pending), .soft_core(soft_core), .soft_sram_a(soft_sram_a),
     .soft_sram_b(soft_sram_b), .soft_host_rx(soft_host_rx),
+    .soft_host_tx(soft_host_tx), .soft_reg(soft_reg),
     .mirror_timeout_us(mirror_timeout_us),
     .core_req_valid(reg_req_valid), .core_req_write(reg_req_write),
     .core_req_addr(reg_req_addr), .core_req_wdata(reg_req_wdata),

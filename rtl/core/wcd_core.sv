@@ -1,0 +1,324 @@
+// Directory core, from the request decoder to the SRAM arbiters, sized by VARIANT
+module wcd_core #(
+  parameter string VARIANT = "S"
+) (
+  input  logic                           clk_core,
+  input  logic                           rst_core,
+  input  logic                           core_ready,
+  input  logic                           controller_id,
+  input  logic [15:0]                    mirror_timeout_us,
+
+  input  logic                           host_req_valid,
+  output logic                           host_req_ready,
+  input  logic [3:0][31:0]               host_req_words,
+  input  logic [2:0]                     host_req_len,
+  output logic                           host_rsp_valid,
+  input  logic                           host_rsp_ready,
+  output logic [2:0][31:0]               host_rsp_words,
+  output logic [1:0]                     host_rsp_len,
+
+  output logic [1:0]                     sram_req_valid,
+  input  logic [1:0]                     sram_req_ready,
+  output wcd_pkg::sram_req_t [1:0]       sram_req,
+  input  logic [1:0]                     sram_rsp_valid,
+  input  wcd_pkg::sram_rsp_t [1:0]       sram_rsp,
+
+  input  logic                           reg_req_valid,
+  input  logic                           reg_req_write,
+  input  logic [15:0]                    reg_req_addr,
+  input  logic [31:0]                    reg_req_wdata,
+  output logic                           reg_rsp_valid,
+  output logic [31:0]                    reg_rsp_rdata,
+
+  output logic                           error_pending
+);
+
+  import wcd_pkg::*;
+
+  localparam int  PIPES = pipes_of(VARIANT);
+  localparam int  VOLUMES = volumes_of(VARIANT);
+  localparam bit  MIRROR = VARIANT == "D";
+  localparam int  CONTEXT_BITS = 2;
+  localparam int  CONTEXTS = 1 << CONTEXT_BITS;
+
+  logic clk, rst;
+  assign clk = clk_core;
+  assign rst = rst_core;
+
+  // The mirror link is not part of this core yet, so its timeout has no user here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] unused_timeout;
+  assign unused_timeout = mirror_timeout_us;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Requests wait for core_ready and also for the walk cache and the pipes' table copies
+  // to be cleared after reset (8192 cycles), although zeroing the banks takes far longer.
+  logic             cache_ready;
+  logic [PIPES-1:0] pipe_ready;
+  logic             enable;
+
+  always_ff @(posedge clk) enable <= !rst && core_ready && cache_ready && &pipe_ready;
+
+  // decoder
+  request_t   request;
+  logic       lookup_valid, lookup_ready;
+  logic [1:0] range_valid, range_ready;
+  logic       upd_valid, upd_ready;
+  logic       bad_valid, bad_ready;
+  response_t  bad_response;
+  logic       release_valid;
+  logic [7:0] release_tag;
+  logic       tag_reuse;
+
+  wcd_decoder #(.VOLUMES(VOLUMES), .MIRROR(MIRROR)) decoder (
+    .clk, .rst, .enable,
+    .host_req_valid, .host_req_ready, .host_req_words, .host_req_len,
+    .release_valid, .release_tag,
+    .lookup_valid, .lookup_ready, .range_valid, .range_ready, .upd_valid, .upd_ready,
+    .request, .bad_valid, .bad_ready, .bad_response, .tag_reuse
+  );
+
+  // range steppers
+  logic [1:0]        step_lookup_valid, step_lookup_ready;
+  logic [1:0][3:0]   step_lookup_index;
+  logic [1:0][7:0]   step_lookup_vol;
+  logic [1:0][27:0]  step_lookup_seg;
+  logic [1:0]        step_result_valid;
+  logic [3:0]        step_result_index;
+  status_e           step_result_status;
+  logic [31:0]       step_result_mask;
+  logic [1:0]        step_response_valid, step_response_ready;
+  response_t [1:0]   step_response;
+
+  for (genvar s = 0; s < 2; s++) begin : g_stepper
+    wcd_range_stepper stepper (
+      .clk, .rst,
+      .start_valid(range_valid[s]), .start_ready(range_ready[s]),
+      .start_tag(request.tag), .start_vol(request.vol), .start_seg(request.seg),
+      .start_count_m1(request.count_m1),
+      .lookup_valid(step_lookup_valid[s]), .lookup_ready(step_lookup_ready[s]),
+      .lookup_index(step_lookup_index[s]), .lookup_vol(step_lookup_vol[s]),
+      .lookup_seg(step_lookup_seg[s]),
+      .result_valid(step_result_valid[s]), .result_index(step_result_index),
+      .result_status(step_result_status), .result_mask(step_result_mask),
+      .response_valid(step_response_valid[s]), .response_ready(step_response_ready[s]),
+      .response(step_response[s])
+    );
+  end
+
+  // lookup dispatch and collection
+  logic [PIPES-1:0]          pipe_request_valid;
+  logic [1:0]                pipe_request_source;
+  logic [7:0]                pipe_request_tag, pipe_request_vol;
+  logic [27:0]               pipe_request_seg;
+  logic [PIPES-1:0]          pipe_released;
+  logic [PIPES-1:0]          pipe_response_valid, pipe_response_ready;
+  logic [PIPES-1:0][1:0]     pipe_response_source;
+  logic [PIPES-1:0][7:0]     pipe_response_tag;
+  status_e [PIPES-1:0]       pipe_response_status;
+  logic [PIPES-1:0][63:0]    pipe_response_entry;
+  logic                      lookup_rsp_valid, lookup_rsp_ready;
+  response_t                 lookup_rsp;
+  logic [2:0]                dispatch_ready;
+
+  assign lookup_ready = dispatch_ready[0];
+  assign step_lookup_ready = dispatch_ready[2:1];
+
+  wcd_lookup_dispatch #(.PIPES(PIPES), .CONTEXTS(CONTEXTS)) dispatch (
+    .clk, .rst,
+    .source_valid({step_lookup_valid, lookup_valid}),
+    .source_ready(dispatch_ready),
+    .source_tag({{4'd0, step_lookup_index[1]}, {4'd0, step_lookup_index[0]}, request.tag}),
+    .source_vol({step_lookup_vol[1], step_lookup_vol[0], request.vol}),
+    .source_seg({step_lookup_seg[1], step_lookup_seg[0], request.seg}),
+    .pipe_request_valid, .pipe_request_source, .pipe_request_tag, .pipe_request_vol,
+    .pipe_request_seg, .pipe_released,
+    .pipe_response_valid, .pipe_response_ready, .pipe_response_source, .pipe_response_tag,
+    .pipe_response_status, .pipe_response_entry,
+    .host_valid(lookup_rsp_valid), .host_ready(lookup_rsp_ready), .host_response(lookup_rsp),
+    .stepper_result_valid(step_result_valid), .stepper_result_index(step_result_index),
+    .stepper_result_status(step_result_status), .stepper_result_mask(step_result_mask)
+  );
+
+  // lookup pipes and walk cache
+  logic [PIPES-1:0]                   probe_valid, probe_ready, probe_bank;
+  logic [PIPES-1:0][18:0]             probe_addr;
+  logic [PIPES-1:0][CONTEXT_BITS-1:0] probe_context;
+  logic [PIPES-1:0]                   early_valid, early_hit, early_miss;
+  logic [PIPES-1:0][CONTEXT_BITS-1:0] early_context;
+  logic [PIPES-1:0]                   result_valid, result_hit, result_retry;
+  logic [PIPES-1:0][CONTEXT_BITS-1:0] result_context;
+  logic [PIPES-1:0][63:0]             result_data;
+  logic [1:0][PIPES-1:0]              walk_valid, walk_ready;
+  logic [1:0][PIPES-1:0][18:0]        walk_addr;
+  logic [1:0]                         fill_valid, fill_uncorrectable;
+  logic [1:0][18:0]                   fill_addr;
+  logic [1:0][63:0]                   fill_data;
+  logic [PIPES-1:0]                   hold_valid, hold_on;
+  logic [PIPES-1:0][7:0]              hold_vol;
+  logic [PIPES-1:0]                   restart_pulse, hold_pulse;
+  logic                               vt_wr_valid, live_wr_valid, live_wr_value;
+  logic [7:0]                         vt_wr_vol;
+  volume_row_t                        vt_wr_row;
+  logic [12:0]                        live_wr_node;
+
+  for (genvar p = 0; p < PIPES; p++) begin : g_pipe
+    logic [1:0]       read_valid, read_ready;
+    logic [1:0][18:0] read_addr;
+
+    assign walk_valid[0][p] = read_valid[0];
+    assign walk_valid[1][p] = read_valid[1];
+    assign walk_addr[0][p]  = read_addr[0];
+    assign walk_addr[1][p]  = read_addr[1];
+    assign read_ready = {walk_ready[1][p], walk_ready[0][p]};
+
+    wcd_lookup_pipe #(.VOLUMES(VOLUMES), .CONTEXT_BITS(CONTEXT_BITS)) pipe (
+      .clk, .rst, .ready(pipe_ready[p]),
+      .request_valid(pipe_request_valid[p]), .request_source(pipe_request_source),
+      .request_tag(pipe_request_tag), .request_vol(pipe_request_vol),
+      .request_seg(pipe_request_seg), .context_released(pipe_released[p]),
+      .response_valid(pipe_response_valid[p]), .response_ready(pipe_response_ready[p]),
+      .response_source(pipe_response_source[p]), .response_tag(pipe_response_tag[p]),
+      .response_status(pipe_response_status[p]), .response_entry(pipe_response_entry[p]),
+      .probe_valid(probe_valid[p]), .probe_ready(probe_ready[p]), .probe_bank(probe_bank[p]),
+      .probe_addr(probe_addr[p]), .probe_context(probe_context[p]),
+      .early_valid(early_valid[p]), .early_context(early_context[p]), .early_hit(early_hit[p]),
+      .early_miss(early_miss[p]),
+      .result_valid(result_valid[p]), .result_context(result_context[p]),
+      .result_hit(result_hit[p]), .result_retry(result_retry[p]), .result_data(result_data[p]),
+      .read_valid, .read_ready, .read_addr,
+      .fill_valid, .fill_addr, .fill_data, .fill_uncorrectable,
+      .vt_wr_valid, .vt_wr_vol, .vt_wr_row, .live_wr_valid, .live_wr_node, .live_wr_value,
+      .hold_valid(hold_valid[p]), .hold_vol(hold_vol[p]), .hold_on(hold_on[p]),
+      .restart_pulse(restart_pulse[p]), .hold_pulse(hold_pulse[p])
+    );
+  end
+
+  logic [1:0]       op_valid, op_ready, op_invalidate, op_done;
+  logic [1:0][18:0] op_addr;
+  logic [1:0][63:0] op_data;
+
+  wcd_walk_cache #(.PIPES(PIPES), .CONTEXT_BITS(CONTEXT_BITS)) walk_cache (
+    .clk, .rst, .ready(cache_ready),
+    .probe_valid, .probe_ready, .probe_bank, .probe_addr, .probe_context,
+    .early_valid, .early_context, .early_hit, .early_miss,
+    .result_valid, .result_context, .result_hit, .result_retry, .result_data,
+    .op_valid, .op_ready, .op_invalidate, .op_addr, .op_data, .op_done
+  );
+
+  // SRAM arbiters
+  logic [1:0]       eng_req_valid, eng_req_ready, eng_rsp_valid;
+  sram_req_t [1:0]  eng_req;
+  sram_rsp_t [1:0]  eng_rsp;
+  logic [1:0]       walk_corrected, walk_uncorrectable;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    wcd_sram_arbiter #(.PIPES(PIPES)) arbiter (
+      .clk, .rst,
+      .walk_valid(walk_valid[b]), .walk_ready(walk_ready[b]), .walk_addr(walk_addr[b]),
+      .eng_valid(eng_req_valid[b]), .eng_ready(eng_req_ready[b]), .eng_req(eng_req[b]),
+      .eng_rsp_valid(eng_rsp_valid[b]), .eng_rsp(eng_rsp[b]),
+      .req_valid(sram_req_valid[b]), .req_ready(sram_req_ready[b]), .req(sram_req[b]),
+      .rsp_valid(sram_rsp_valid[b]), .rsp(sram_rsp[b]),
+      .op_valid(op_valid[b]), .op_ready(op_ready[b]), .op_invalidate(op_invalidate[b]),
+      .op_addr(op_addr[b]), .op_data(op_data[b]), .op_done(op_done[b]),
+      .fill_valid(fill_valid[b]), .fill_addr(fill_addr[b]), .fill_data(fill_data[b]),
+      .fill_uncorrectable(fill_uncorrectable[b]),
+      .walk_corrected(walk_corrected[b]), .walk_uncorrectable(walk_uncorrectable[b])
+    );
+  end
+
+  // scrub requests from corrected walker reads, dropped when the queue is full
+  logic [1:0]       scrub_queue_valid, scrub_queue_full, scrub_queue_pop;
+  logic [1:0][18:0] scrub_queue_addr;
+  logic             scrub_valid, scrub_ready, scrub_bank;
+  logic [18:0]      scrub_addr;
+
+  for (genvar b = 0; b < 2; b++) begin : g_scrub
+    wcd_core_fifo #(.WIDTH(19), .DEPTH(8)) scrub_fifo (
+      .clk, .rst,
+      .push(walk_corrected[b] && !scrub_queue_full[b]), .push_data(fill_addr[b]),
+      .full(scrub_queue_full[b]),
+      .pop(scrub_queue_pop[b]), .head_valid(scrub_queue_valid[b]), .head_data(scrub_queue_addr[b])
+    );
+  end
+
+  logic scrub_merge_ready, scrub_merge_bank;
+
+  assign scrub_merge_bank = !scrub_queue_valid[0];
+  assign scrub_queue_pop[0] = scrub_merge_ready && scrub_queue_valid[0];
+  assign scrub_queue_pop[1] = scrub_merge_ready && !scrub_queue_valid[0] && scrub_queue_valid[1];
+
+  wcd_core_skid #(.WIDTH(20)) scrub_slice (
+    .clk, .rst,
+    .in_valid(|scrub_queue_valid), .in_ready(scrub_merge_ready),
+    .in_data({scrub_merge_bank, scrub_queue_addr[scrub_merge_bank]}),
+    .out_valid(scrub_valid), .out_ready(scrub_ready), .out_data({scrub_bank, scrub_addr})
+  );
+
+  // update engine
+  response_t   upd_rsp;
+  logic        upd_rsp_valid, upd_rsp_ready;
+  logic        audit_req_valid, audit_req_write, audit_rsp_valid;
+  logic [15:0] audit_req_addr;
+  logic [31:0] audit_req_wdata, audit_rsp_data;
+  logic        error_valid;
+  logic [31:0] error_entry;
+
+  wcd_update_engine #(.VARIANT(VARIANT), .PIPES(PIPES), .VOLUMES(VOLUMES)) update_engine (
+    .clk, .rst, .controller_id,
+    .upd_valid, .upd_ready, .upd_req(request),
+    .upd_rsp_valid, .upd_rsp_ready, .upd_rsp,
+    .eng_req_valid, .eng_req_ready, .eng_req, .eng_rsp_valid, .eng_rsp,
+    .vt_wr_valid, .vt_wr_vol, .vt_wr_row,
+    .live_wr_valid, .live_wr_node, .live_wr_value,
+    .hold_valid, .hold_vol, .hold_on,
+    .scrub_valid, .scrub_ready, .scrub_bank, .scrub_addr,
+    .audit_req_valid, .audit_req_write, .audit_req_addr, .audit_req_wdata,
+    .audit_rsp_valid, .audit_rsp_data,
+    .error_valid, .error_entry
+  );
+
+  // responses; the engine's pass a register slice so that its ready is a register
+  logic             engine_rsp_valid, engine_rsp_ready;
+  response_t        engine_rsp;
+
+  wcd_core_skid #(.WIDTH($bits(response_t))) response_slice (
+    .clk, .rst,
+    .in_valid(upd_rsp_valid), .in_ready(upd_rsp_ready), .in_data(upd_rsp),
+    .out_valid(engine_rsp_valid), .out_ready(engine_rsp_ready), .out_data(engine_rsp)
+  );
+
+  logic             accepted_valid;
+  opcode_e          accepted_op;
+  status_e          accepted_status;
+  logic [4:0]       response_ready;
+
+  assign bad_ready           = response_ready[0];
+  assign lookup_rsp_ready    = response_ready[1];
+  assign engine_rsp_ready    = response_ready[2];
+  assign step_response_ready = response_ready[4:3];
+
+  wcd_reorder_buffer #(.SOURCES(5)) reorder_buffer (
+    .clk, .rst,
+    .in_valid({step_response_valid, engine_rsp_valid, lookup_rsp_valid, bad_valid}),
+    .in_ready(response_ready),
+    .in_response({step_response[1], step_response[0], engine_rsp, lookup_rsp, bad_response}),
+    .host_rsp_valid, .host_rsp_ready, .host_rsp_words, .host_rsp_len,
+    .release_valid, .release_tag,
+    .accepted_valid, .accepted_op, .accepted_status
+  );
+
+  // registers
+  wcd_core_regs #(.PIPES(PIPES)) registers (
+    .clk, .rst,
+    .reg_req_valid, .reg_req_write, .reg_req_addr, .reg_req_wdata, .reg_rsp_valid, .reg_rsp_rdata,
+    .audit_req_valid, .audit_req_write, .audit_req_addr, .audit_req_wdata,
+    .audit_rsp_valid, .audit_rsp_data,
+    .accepted_valid, .accepted_op, .accepted_status,
+    .restart_pulse, .hold_pulse, .tag_reuse,
+    .walk_corrected, .walk_uncorrectable, .walk_addr(fill_addr),
+    .error_valid, .error_entry, .error_pending
+  );
+
+endmodule
