@@ -187,7 +187,6 @@ module wcd_reg_bus (
       link_up_last    <= 1'b0;
       host_rx_toggle  <= 1'b0;
       host_tx_toggle  <= 1'b0;
-      soft_reg        <= 1'b0;
       soft_core       <= 1'b0;
       soft_sram_a     <= 1'b0;
       soft_sram_b     <= 1'b0;
@@ -198,7 +197,6 @@ module wcd_reg_bus (
       soft_core    <= 1'b0;
       soft_sram_a  <= 1'b0;
       soft_sram_b  <= 1'b0;
-      soft_reg     <= 1'b0;
       link_up_last <= link_up;
 
       // Interrupt sources. The error log bit follows the level, so it comes
@@ -214,7 +212,6 @@ module wcd_reg_bus (
             soft_sram_b <= bus_wdata[2];
             if (bus_wdata[3]) host_rx_toggle <= ~host_rx_toggle;
             if (bus_wdata[5]) host_tx_toggle <= ~host_tx_toggle;
-            soft_reg <= bus_wdata[7];
           end
           ADDR_MIRROR_TIMEOUT: mirror_timeout <= bus_wdata[15:0];
           ADDR_IRQ_MASK:       irq_mask <= bus_wdata[2:0];
@@ -256,6 +253,14 @@ module wcd_reg_bus (
     .src_clk(clk_reg), .src_rst(status_reg_reset), .src_data(mirror_timeout),
     .dst_clk(clk_core), .dst_rst(status_core_reset), .dst_data(mirror_timeout_us), .dst_valid(timeout_valid)
   );
+
+  // Register domain soft reset. This flop has no reset of its own, because the
+  // reset it starts would otherwise clear it at once through a loop of
+  // asynchronous paths. It clears itself on the next edge instead.
+  initial soft_reg = 1'b0;
+
+  always_ff @(posedge clk_reg)
+    soft_reg <= !rst_reg && local_write && bus_addr == ADDR_SOFT_RESET && bus_wdata[7];
 
   // Host link soft resets, one core cycle each
   logic host_rx_seen;
