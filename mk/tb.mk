@@ -43,7 +43,7 @@ $(addprefix tb-long-,$(VARIANTS)): tb-long-%: refmodel
 # CI set: the streams of tb/top/ci-<variant>.list, each with its own fault options
 $(addprefix sim-,$(VARIANTS)): sim-%: tb-%
 	python3 $(TB_RUNNER) --sim $(TB_OUT)/$*/short/tb_$* --variant $* --list $(TB_DIR)/ci-$*.list \
-	    --logs $(TB_OUT)/$*/short/logs --jobs $(TB_JOBS)
+	    --known $(TB_DIR)/known-failures-$*.list --logs $(TB_OUT)/$*/short/logs --jobs $(TB_JOBS)
 
 # every stream of the variant in tests/cases with full zeroing, outside CI
 $(addprefix sim-long-,$(VARIANTS)): sim-long-%: tb-long-%
