@@ -1,0 +1,127 @@
+# ushbar-wcd: write-cache directory engine
+
+The engine keeps a storage array controller's write-cache directory in hardware. For
+each (volume, segment) pair it holds a 64-bit descriptor with a 32-bit dirty mask,
+found by walking per-volume radix tables kept with SECDED in two external 1M x 36
+pipelined SRAMs. The host sends lookups and updates over an eight-lane LVDS link. One
+SystemVerilog source builds two variants for the LFE5U-85F, speed grade 8, CABGA554:
+
+| Variant | Lookup pipes | Volumes | Mirror link |
+|---|---|---|---|
+| S | 6 | 256 | pins held in a safe state |
+| D | 5 | 128 | to the partner controller (specified, not built yet) |
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| doc/specification.rst | formats, result codes, update and reclaim rules, ordering, link, registers, resets, stream files |
+| doc/interface.rst | what is seen at the pins and registers, and the outcome where requests meet |
+| doc/microarchitecture.rst | units, source layout and internal interfaces |
+| doc/design_review.rst | review findings, fixes and the tests that cover them |
+| doc/protocol_models.rst | the two Murphi models, what they cover and leave out |
+| doc/pin_plan.rst | banks, pins and the I/O standards |
+| doc/clocks_resets.rst | PLLs, clock crossings, resets and the SRAM interface budget |
+| runs/ | records of the runs that decided something |
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make -j12 test
+
+It lints both variants, builds and runs the reference model's unit tests and the
+stream files against the model, runs the top-level testbench on a short set of
+streams for each variant, and synthesizes and packs both variants.
+
+| Command | What it does |
+|---|---|
+| `make refmodel` | reference model library and its command-line front end `build/model/wcd_model_cli` |
+| `make refmodel-test` | unit tests of the model |
+| `make refmodel-mutants` | plants faults in a copy of the model and checks that the unit tests catch each |
+| `make sim-S`, `make sim-D` | top-level testbench, short CI streams |
+| `make sim-long-S`, `make sim-long-D` | every stream with full SRAM zeroing, outside CI |
+| `make model` | the Murphi protocol models (needs the rumur package), outside CI |
+| `make synth-S`, `make pack-S` | Yosys synthesis and nextpnr packing (likewise for D) |
+| `make pnr-S SEED=n` | full-size place and route of one variant on one seed, outside CI |
+| `make test-link`, `make test-update` | unit testbenches of the link endpoint and the update engine |
+| `make ooc-link`, `make ooc-core`, `make ooc-update`, `make ooc-sram` | out-of-context timing of one unit |
+
+`build/` may be a link to a cache folder. Synthesis and place and route are redone
+when the content of their inputs changes.
+
+## Status
+
+Figures below come from commit 83e51a6 (place and route, recorded in
+runs/2026-12-20-full-size-pnr.md) and from the testbench runs of the same RTL recorded
+in runs/2026-12-20-top-level-testbench.md.
+
+| Target | Status |
+|---|---|
+| Both variants from one source, one pinout | met. S and D build from `rtl/` with `VARIANT`, one LPF, 186 of 259 pins, checked against the Trellis database |
+| Near 50,000 LUTs | S 35,269 LUT4 and 1,460 CCU2C, D 33,376 LUT4 and 1,550 CCU2C, both without the mirror link in D. Neither is padded or cut |
+| Block RAMs | S 115, D 114 (estimates 132 and 138) |
+| Every clock met with real I/O, committed seed | S met on seed 1 (core 99.6 MHz, SRAM 196.5 MHz, link word clocks 158 MHz, register bus 164 MHz). D misses the core clock at 83.3 MHz. Seeds 2 to 4 not run |
+| Hold | not checked (nextpnr reports no hold figure for this device) |
+| Bit-exact against the reference model | the update engine's unit testbench matches the model on 116 runs. The top-level testbench passes 24 of 30 S streams and 2 of 3 D streams that finished (see Known issues) |
+| 10 M lookups per second | not measured at full length. The core's unit testbench gives 22 M/s all-hit, and 12.2 M/s (S) and 10.3 M/s (D) all-miss with a 22-cycle SRAM model |
+| 2 M updates per second | not met. Simple updates take 39 to 42 core cycles (45 allowed), but updates that allocate or free take 67 to 70, and reclaim reads a node in about 155 cycles |
+| Cache-hit lookup within 1.5 µs | estimated 0.86 µs unloaded (65 core cycles plus the link), not measured at rated load |
+| Service within 100 µs of relock | not measured |
+| Protocol models | `make model` passes: four Murphi models, 25 fix-removed variants each fail (runs/2026-12-20-protocol-models.md) |
+| Line coverage, netlist smoke test, four-state run of the whole design, crossing-delay bound, planted faults in CI | not done yet |
+
+## Known issues
+
+Each item names its cause. Items marked *open* are targets or parts not built.
+
+1. *Open.* The mirror link of D, RESYNC, MIRROR_DOWN and the out-of-sync flags are
+   specified but not built. D holds its mirror pins in S's safe state, and RESYNC
+   answers its checks but sends nothing.
+2. *Open.* D misses the 90 MHz core clock at 83.3 MHz on seed 1. The worst path is in
+   the update engine, from the response tracking through the head pop to the tracking
+   table's reset. Out of context the engine reaches 132 MHz, so the full device took
+   more than the third of margin it was given.
+3. *Open.* Update throughput. Updates that allocate or free nodes take 67 to 70 core
+   cycles against 45, a depth-4 copy about 1,100 cycles, and each node that reclaim
+   reaches is read in about 155 cycles before its first step. Under the streams
+   `drop_in_loop`, `forced_reclaim_cap`, `random_s_1` and `random_s_2` the queued
+   updates are then answered more than 100 µs after their request, which the
+   testbench reports as a host time-out. The worst single update (512 forced reclaim
+   steps and a depth-4 copy) is about 35 to 40 µs against the specification's 17 µs.
+4. *Open.* A range lookup that runs past the volume's span answers RANGE with a
+   nonzero map and mask, where the specification asks for zeros
+   (`range_lookups`, `random_d_3`).
+5. *Open.* A core register read during the core's table initialization after a core
+   reset returns a partial value instead of 0xDEAD_0000 (`core_reset_clean_nodes`).
+   The nodes themselves are clean after the reset.
+6. *Open.* The D streams `node_reuse_stale_entry`, `pool_dry` and
+   `protocol_reclaim_reuse_barrier` did not finish within the short run's 700 s wall
+   clock, because their audits read thousands of node rows over SPI. Their result on
+   the design is unknown. They pass the reference model.
+7. *Open.* The core reaches 102 MHz (S) and 112 MHz (D) out of context against the
+   120 MHz target for units. The limits are in the lookup pipe's context state and
+   entry checks.
+8. *Open.* The SRAM read capture relies on the board's round-trip flight time being
+   between about 0.6 and 5.5 ns. The testbench models 1.0 ns each way as an assumed
+   figure. With no board delay, the capture falls outside the SRAM's data window.
+9. *Open.* A restarted depth-4 lookup that misses is estimated at 1.3 to 1.7 µs, link
+   included, which can exceed 1.5 µs. Only cache hits are bound by the requirement,
+   but the latency of a restarted hit has not been measured.
+10. *Open.* D's all-miss lookup rate is 10.3 M/s in the core's unit testbench, with
+    little margin if the real SRAM round trip exceeds 25 cycles.
+11. *Open.* Not built or not run: the shell floorplan regions and the check that the
+    shell is placed identically in both variants, the crossing-delay bound on routed
+    delays, hold, seeds 2 to 4, line coverage, the netlist smoke test, the Icarus
+    four-state run of the whole design (the link and SRAM controller have their own),
+    full-length rate and latency runs, the two-controller test of D, and the planted
+    faults in CI for the design and its constraints (the model, the link and the
+    update engine have their own planted-fault checks outside CI).
+12. Error injection through an SRAM-domain reset can apply an XOR twice or in part.
+    Injection is used only while the engine is idle.
+13. The update engine's unit testbench does not check that a response leaves only
+    after its own writes are written through, or the cycle-level publish barrier.
+    The top-level testbench and the Murphi models cover these only as far as their
+    streams and sizes reach.
+14. Kind 6 of the error log (SRAM reissue) has no path from the SRAM controller to
+    the log.
