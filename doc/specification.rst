@@ -369,7 +369,8 @@ stream alone:
   is then empty and BUSY otherwise. The host repeats DRAIN until it gets OK.
 
 The 512-step cap bounds the time an update holds the commit loop (see Budgets). Reclaim
-never runs on idle cycles.
+steps never run on idle cycles, but the staging reads of queued nodes may, because
+they change nothing.
 
 Generation counter
 ~~~~~~~~~~~~~~~~~~
@@ -412,7 +413,9 @@ The rules below make the hardware behave that way. Each one closes a failing cas
 the design review.
 
 1. The commit loop reads every entry, count and occupancy that it changes through
-   forwarding from its own writes still in flight.
+   forwarding from its own writes still in flight. The SRAM path serves each bank's
+   engine requests in order, so a read of the loop sees the loop's earlier writes to
+   that bank without waiting for them to drain.
 2. An update is answered only after its own writes and those of every earlier update
    have been written through to the walk cache, that is once the written-through
    horizon has reached it, and in D after the partner's acknowledge. An update that

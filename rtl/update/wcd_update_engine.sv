@@ -150,16 +150,20 @@ module wcd_update_engine import wcd_pkg::*; #(
   // --------------------------------------------------------------------------------------
   // Start-up fill of the tables and free lists
 
-  logic        filling;
+  logic        filling, accepting;
   logic [12:0] fill_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       filling    <= 1'b1;
+      accepting  <= 1'b0;
       fill_index <= '0;
     end else if (filling) begin
       fill_index <= fill_index + 1'b1;
-      if (fill_index == 13'h1FFF) filling <= 1'b0;
+      if (fill_index == 13'h1FFF) begin
+        filling   <= 1'b0;
+        accepting <= 1'b1;
+      end
     end
   end
 
@@ -261,15 +265,14 @@ module wcd_update_engine import wcd_pkg::*; #(
     assign free_count[l] = 13'(count_local);
   end
 
-  logic [POOLS-1:0]                   queue_push, queue_pop, queue_head_valid;
-  logic [POOLS-1:0][QUEUE_WIDTH-1:0]  queue_head;
+  logic [POOLS-1:0]                   queue_push, queue_pop, queue_head_valid, queue_peek;
+  logic [POOLS-1:0][QUEUE_WIDTH-1:0]  queue_head, queue_peek_data;
   logic [POOLS-1:0][13:0]             queue_count;
 
   for (genvar p = 0; p < POOLS; p++) begin : g_queue
     localparam int AW = $clog2(QUEUE_DEPTH);
 
     logic [AW:0]            count_local;
-    logic [QUEUE_WIDTH-1:0] unused_peek;
     logic                   node_pool;
 
     assign node_pool     = IS_D ? cnt_res_addr[12] : 1'b0;
@@ -279,7 +282,7 @@ module wcd_update_engine import wcd_pkg::*; #(
       .clk(clk), .rst(rst),
       .push(queue_push[p]), .push_data(cnt_res_addr[QUEUE_WIDTH-1:0]), .pop(queue_pop[p]),
       .head_valid(queue_head_valid[p]), .head_data(queue_head[p]), .count(count_local),
-      .peek(1'b0), .peek_index('0), .peek_data(unused_peek)
+      .peek(queue_peek[p]), .peek_index(AW'(1)), .peek_data(queue_peek_data[p])
     );
 
     assign queue_count[p] = 14'(count_local);
@@ -392,14 +395,14 @@ module wcd_update_engine import wcd_pkg::*; #(
 
   assign stage_rd_data = stage_rd_both[stage_rd_parity];
 
-  // reclaim staging per pool
+  // reclaim staging, two nodes per pool
   logic                 reclaim_wr_en;
-  logic [7:0]           reclaim_wr_addr;
+  logic [8:0]           reclaim_wr_addr;
   logic [13:0]          reclaim_wr_data;
-  logic [7:0]           reclaim_rd_addr;
+  logic [8:0]           reclaim_rd_addr;
   logic [13:0]          reclaim_rd_data;
 
-  wcd_update_ram #(.WIDTH(14), .DEPTH(256)) reclaim_ram (
+  wcd_update_ram #(.WIDTH(14), .DEPTH(512)) reclaim_ram (
     .clk(clk),
     .wr_en(reclaim_wr_en), .wr_addr(reclaim_wr_addr), .wr_data(reclaim_wr_data),
     .rd_en(1'b1), .rd_addr(reclaim_rd_addr), .rd_data(reclaim_rd_data)
@@ -510,7 +513,8 @@ module wcd_update_engine import wcd_pkg::*; #(
     .rsp_valid(eng_rsp_valid), .rsp(eng_rsp)
   );
 
-  assign upd_ready = !filling && walk_in_ready;
+  // accepting is a copy of !filling that keeps the request handshake off the fill fanout
+  assign upd_ready = accepting && walk_in_ready;
 
   // the head slot's walk is done, one cycle late
   logic head_ready;
@@ -527,14 +531,19 @@ module wcd_update_engine import wcd_pkg::*; #(
   logic [1:0]       loop_req_valid;
   sram_req_t [1:0]  loop_req;
   logic [1:0]       loop_free;
+  logic [1:0]       prefetch_want, prefetch_grant;
+  sram_req_t        prefetch_req;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      loop_free[b]     = !loop_req_valid[b] || eng_req_ready[b];
-      walk_rd_grant[b] = walk_rd_valid[b] && !loop_req_valid[b] && eng_req_ready[b];
-      eng_req_valid[b] = loop_req_valid[b] || walk_rd_valid[b];
+      loop_free[b]      = !loop_req_valid[b] || eng_req_ready[b];
+      prefetch_grant[b] = prefetch_want[b] && !loop_req_valid[b] && eng_req_ready[b];
+      walk_rd_grant[b]  = walk_rd_valid[b] && !loop_req_valid[b] && !prefetch_want[b] && eng_req_ready[b];
+      eng_req_valid[b]  = loop_req_valid[b] || prefetch_want[b] || walk_rd_valid[b];
       if (loop_req_valid[b]) begin
         eng_req[b] = loop_req[b];
+      end else if (prefetch_want[b]) begin
+        eng_req[b] = prefetch_req;
       end else begin
         eng_req[b].kind  = SRAM_READ;
         eng_req[b].addr  = walk_rd_addr[b];
@@ -814,7 +823,7 @@ module wcd_update_engine import wcd_pkg::*; #(
     S_ROW_READ, S_ROW_WAIT, S_CHECK,
     S_PATH_READ, S_PATH_WAIT, S_REWALK_DRAIN, S_REWALK_WAIT,
     S_EVAL_FLAGS, S_EVAL_PLAN, S_EVAL_COPY, S_EVAL, S_RESERVE, S_COPY_LEVEL,
-    S_STAGE_DRAIN, S_STAGE_ISSUE, S_STAGE_WAIT,
+    S_STAGE_START, S_STAGE_ISSUE, S_STAGE_WAIT,
     S_ALLOC, S_COPY, S_COPY_FLUSH, S_NEW,
     S_PUB_DRAIN, S_PUB_HOLD, S_PUB_WAIT, S_PUB_WRITE, S_PUB_THROUGH, S_EVEN,
     S_BOTTOM_DRAIN, S_BOTTOM,
@@ -822,7 +831,7 @@ module wcd_update_engine import wcd_pkg::*; #(
     S_CREATE_ALLOC, S_CREATE_DRAIN, S_CREATE_ROOT,
     S_VOL_HOLD, S_VOL_WAIT, S_VOL_BODY, S_VOL_SETTLE,
     S_DRAIN_LOOP, S_TRICKLE, S_RESPOND, S_SETTLE,
-    S_RC_START, S_RC_DRAIN, S_RC_ISSUE, S_RC_WAIT, S_RC_LOAD, S_RC_SCAN, S_RC_READ, S_RC_ACT,
+    S_RC_START, S_RC_COUNT, S_RC_WAIT, S_RC_LOAD, S_RC_SCAN, S_RC_READ, S_RC_ACT,
     S_RC_FREE, S_RC_QUARANTINE, S_RC_SETTLE, S_FORCED_BACK
   } state_e;
 
@@ -882,20 +891,24 @@ module wcd_update_engine import wcd_pkg::*; #(
   logic [2:0]  wait_count;
   logic [9:0]  forced_steps, drain_steps;
 
-  // staging reads
+  // staging reads, with a flag per group of sixteen entries that holds a nonzero entry
   logic [9:0]  stage_returned, stage_expected;
   logic        stage_bad;
+  logic [3:0][7:0] stage_groups;
+  logic [7:0]  copy_groups;
+  logic        copy_skip;
 
   // reclaim
   rc_mode_e                rc_mode;
   logic                    rc_pool;
   logic                    rc_index;
+  logic                    rc_slot;
   logic [9:0]              rc_budget;
   logic                    rc_path_hit;
   logic [NODE_BITS-1:0]    rc_node;
-  logic [POOLS-1:0]        rc_checked, rc_staged;
+  logic [POOLS-1:0]        rc_checked, rc_staged, rc_unstage, rc_head_bad, rc_head_slot;
+  logic                    rc_flush;
   logic [POOLS-1:0][7:0]   rc_remaining;
-  logic                    rc_first;
   logic [2:0]              rc_group, rc_group_next;
   logic [15:0]             rc_group_valid, rc_group_bad;
   logic [6:0]              rc_entry;
@@ -943,51 +956,79 @@ module wcd_update_engine import wcd_pkg::*; #(
     rc_pick_bad <= (rc_lowest_next & rc_group_bad) != '0;
   end
 
-  // Valid and unreadable bits of each pool's reclaim head, sixteen entries to a word. The
-  // answers of a staging read arrive from one bank, one per cycle, and set their bit
-  // read-modify-write. The scan loads a group and writes it back as it clears entries.
-  logic [31:0] rc_map [16];
-  logic [3:0]  rc_map_read_addr, rc_map_write_addr;
-  logic [31:0] rc_map_group, rc_map_write_data;
-  logic        rc_map_write;
+  // Valid and unreadable bits of each staged node, sixteen entries to a word. A prefetch's
+  // answers come back from one bank in entry order, so a group is gathered in a register
+  // and written once complete. The scan loads a group and writes it back as it clears
+  // entries. The scan never writes in two cycles running, so a group that meets a scan
+  // write waits one cycle in rc_pending, which keeps the map to one write port.
+  logic [31:0] rc_map [32];
+  logic        rc_fill, rc_fill_pool, rc_fill_slot, rc_fill_bad, rc_fill_last;
+  logic [6:0]  rc_fill_entry;
+  logic [4:0]  rc_fill_addr, rc_scan_addr, rc_map_write_addr, rc_pending_addr;
+  logic [31:0] rc_fill_word, rc_map_group, rc_map_write_data, rc_pending_word;
+  logic [15:0] rc_gather_valid, rc_gather_bad;
+  logic        rc_scan_write, rc_map_write, rc_pending;
 
   always_comb begin
-    logic        answer;
-    logic [6:0]  entry;
-    logic        bad, valid;
-    answer = 1'b0;
-    entry  = '0;
-    bad    = 1'b0;
-    valid  = 1'b0;
+    logic valid;
+    rc_fill       = 1'b0;
+    rc_fill_pool  = 1'b0;
+    rc_fill_slot  = 1'b0;
+    rc_fill_entry = '0;
+    rc_fill_bad   = 1'b0;
+    valid         = 1'b0;
     for (int b = 0; b < 2; b++) begin
       if (eng_rsp_valid[b] && eng_rsp[b].kind == SRAM_READ && eng_rsp[b].id[5:4] == ID_STAGE && eng_rsp[b].id[3]) begin
-        answer = 1'b1;
-        entry  = eng_rsp[b].addr[6:0];
-        bad    = eng_rsp[b].uncorrectable;
-        valid  = eng_rsp[b].rdata[63] && !eng_rsp[b].uncorrectable;
+        rc_fill       = 1'b1;
+        rc_fill_pool  = POOLS > 1 ? eng_rsp[b].id[0] : 1'b0;
+        rc_fill_slot  = eng_rsp[b].id[1];
+        rc_fill_entry = eng_rsp[b].addr[6:0];
+        rc_fill_bad   = eng_rsp[b].uncorrectable;
+        valid         = eng_rsp[b].rdata[63] && !eng_rsp[b].uncorrectable;
       end
     end
 
-    if (answer) rc_map_read_addr = {rc_index, entry[6:4]};
-    else if (state == S_RC_LOAD) rc_map_read_addr = {rc_index, 3'd0};
-    else rc_map_read_addr = {rc_index, rc_group_next};
-    rc_map_group = rc_map[rc_map_read_addr];
+    rc_fill_addr = {rc_fill_pool, rc_fill_slot, rc_fill_entry[6:4]};
+    rc_fill_last = rc_fill && rc_fill_entry[3:0] == 4'hF;
+    rc_fill_word = {rc_gather_bad, rc_gather_valid};
+    rc_fill_word[{1'b0, rc_fill_entry[3:0]}] = valid;
+    rc_fill_word[{1'b1, rc_fill_entry[3:0]}] = rc_fill_bad;
 
-    rc_map_write      = answer;
-    rc_map_write_addr = rc_map_read_addr;
-    rc_map_write_data = rc_map_group;
-    rc_map_write_data[{1'b0, entry[3:0]}] = valid;
-    rc_map_write_data[{1'b1, entry[3:0]}] = bad;
-    if (state == S_RC_SCAN && !freeze && rc_pick_fresh && rc_remaining[rc_index] != '0 &&
-        rc_pick_any && !rc_pick_bad) begin
-      rc_map_write      = 1'b1;
-      rc_map_write_addr = {rc_index, rc_group};
+    rc_scan_addr  = state == S_RC_LOAD ? {rc_index, rc_slot, 3'd0} : {rc_index, rc_slot, rc_group_next};
+    rc_map_group  = rc_map[rc_scan_addr];
+    rc_scan_write = state == S_RC_SCAN && !freeze && rc_pick_fresh && rc_remaining[rc_index] != '0 &&
+                    rc_pick_any && !rc_pick_bad;
+
+    rc_map_write      = rc_scan_write || rc_pending || rc_fill_last;
+    rc_map_write_addr = rc_fill_addr;
+    rc_map_write_data = rc_fill_word;
+    if (rc_scan_write) begin
+      rc_map_write_addr = {rc_index, rc_slot, rc_group};
       rc_map_write_data = {rc_group_bad, rc_group_valid & ~rc_lowest};
+    end else if (rc_pending) begin
+      rc_map_write_addr = rc_pending_addr;
+      rc_map_write_data = rc_pending_word;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rc_map_write) rc_map[rc_map_write_addr] <= rc_map_write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rc_pending      <= 1'b0;
+      rc_gather_valid <= '0;
+      rc_gather_bad   <= '0;
+    end else begin
+      rc_pending <= rc_fill_last && rc_scan_write;
+      if (rc_fill) begin
+        rc_gather_valid <= rc_fill_last ? '0 : rc_fill_word[15:0];
+        rc_gather_bad   <= rc_fill_last ? '0 : rc_fill_word[31:16];
+      end
+    end
+    rc_pending_addr <= rc_fill_addr;
+    rc_pending_word <= rc_fill_word;
   end
 
   // ---- plan, first stage: per-level flags
@@ -1138,6 +1179,7 @@ module wcd_update_engine import wcd_pkg::*; #(
   logic              copy_push, copy_pop;
 
   always_comb begin
+    copy_skip    = !issue_index[7] && issue_index[3:0] == '0 && !copy_groups[issue_index[6:4]];
     copy_value   = pipe2_path ? copy_path_value : stage_rd_data[63:0];
     copy_needs   = pipe2_valid && (pipe2_path ? copy_path_nonzero : stage_rd_data[64]);
     copy_advance = state == S_COPY && !freeze && copy_queue_room;
@@ -1172,14 +1214,14 @@ module wcd_update_engine import wcd_pkg::*; #(
   assign stage_rd_addr   = {level[1], issue_index[6:0]};
   assign stage_rd_parity = level[0];
   // the scan reads the picked entry's child straight away, so it is there two cycles later
-  assign reclaim_rd_addr = state == S_RC_SCAN ? {rc_index, rc_group, rc_pick} : {rc_index, rc_entry};
+  assign reclaim_rd_addr = state == S_RC_SCAN ? {rc_index, rc_slot, rc_group, rc_pick} : {rc_index, rc_slot, rc_entry};
 
   logic [1:0] stage_answers;
 
   always_comb begin
     stage_answers = '0;
     for (int b = 0; b < 2; b++)
-      if (eng_rsp_valid[b] && eng_rsp[b].kind == SRAM_READ && eng_rsp[b].id[5:4] == ID_STAGE)
+      if (eng_rsp_valid[b] && eng_rsp[b].kind == SRAM_READ && eng_rsp[b].id[5:4] == ID_STAGE && !eng_rsp[b].id[3])
         stage_answers = stage_answers + 2'd1;
   end
 
@@ -1195,7 +1237,7 @@ module wcd_update_engine import wcd_pkg::*; #(
       if (eng_rsp_valid[b] && eng_rsp[b].kind == SRAM_READ && eng_rsp[b].id[5:4] == ID_STAGE) begin
         if (eng_rsp[b].id[3]) begin
           reclaim_wr_en   = 1'b1;
-          reclaim_wr_addr = {rc_index, eng_rsp[b].addr[6:0]};
+          reclaim_wr_addr = {POOLS > 1 ? eng_rsp[b].id[0] : 1'b0, eng_rsp[b].id[1], eng_rsp[b].addr[6:0]};
           reclaim_wr_data = {is_pointer(eng_rsp[b].rdata), eng_rsp[b].rdata[12:0]};
         end else begin
           stage_wr_en[eng_rsp[b].id[0]]   = 1'b1;
@@ -1295,7 +1337,7 @@ module wcd_update_engine import wcd_pkg::*; #(
       end
       S_VOL_BODY:
         cnt_op_now = count_step(row.root, req.op != OP_CLONE, req.op != OP_CLONE);
-      S_RC_DRAIN:
+      S_RC_COUNT:
         occ_op_now = occ_read(rc_node, {TAG_RECLAIM, 2'b00});
       S_RC_ACT: begin
         cnt_op_now = count_step(reclaim_rd_data[12:0], 1'b1, 1'b1);
@@ -1325,6 +1367,23 @@ module wcd_update_engine import wcd_pkg::*; #(
     endcase
   end
 
+  // Staging reads two levels at a time, one in each bank, since path levels alternate banks
+  sram_req_t [1:0] stage_issue_data;
+  logic            stage_pair;
+
+  assign stage_pair = level != lowest;
+
+  always_comb begin
+    logic [1:0] lower;
+    lower = level - 2'd1;
+    for (int b = 0; b < 2; b++) begin
+      if (walk_node[level][0] == 1'(b))
+        stage_issue_data[b] = read_req(walk_node[level], issue_index[6:0], {ID_STAGE, 2'b00, level});
+      else
+        stage_issue_data[b] = read_req(walk_node[lower], issue_index[6:0], {ID_STAGE, 2'b00, lower});
+    end
+  end
+
   always_ff @(posedge clk) begin
     stamp_write_slot <= stamp_slot_now;
     stamp_write_seq  <= state == S_INJECT ? seq_next : seq;
@@ -1344,8 +1403,6 @@ module wcd_update_engine import wcd_pkg::*; #(
         issue_data = read_req({scrub_addr_q[18:7], scrub_bank_q}, scrub_addr_q[6:0], {ID_SCRUB, 4'd0});
       S_SCRUB_WRITE:
         issue_data = write_req({scrub_addr_q[18:7], scrub_bank_q}, scrub_addr_q[6:0], scrub_data);
-      S_STAGE_ISSUE:
-        issue_data = read_req(walk_node[level], issue_index[6:0], {ID_STAGE, 2'b00, level});
       S_NEW:
         issue_data = write_req(new_node[level], seg_index(req.seg, level),
                                level == 2'd0 ? bottom_value : make_pointer(level, new_node[level - 2'd1]));
@@ -1360,8 +1417,6 @@ module wcd_update_engine import wcd_pkg::*; #(
         issue_data = write_req(walk_node[lowest], seg_index(req.seg, lowest), '0);
       S_CASCADE:
         issue_data = write_req(walk_node[level], seg_index(req.seg, level), '0);
-      S_RC_ISSUE:
-        issue_data = read_req(rc_node, issue_index[6:0], {ID_STAGE, 4'b1000});
       S_RC_ACT:
         issue_data = write_req(rc_node, rc_entry, '0);
       default:
@@ -1390,7 +1445,8 @@ module wcd_update_engine import wcd_pkg::*; #(
       error_valid    <= 1'b0;
       seq_next       <= 16'd1;
       rc_checked     <= '0;
-      rc_staged      <= '0;
+      rc_unstage     <= '0;
+      rc_flush       <= 1'b0;
       stage_returned <= '0;
       stage_bad      <= 1'b0;
       reclaim_steps  <= '0;
@@ -1415,6 +1471,8 @@ module wcd_update_engine import wcd_pkg::*; #(
       vt_write      <= 1'b0;
       stamp_write   <= 1'b0;
       track_push    <= 1'b0;
+      rc_unstage    <= '0;
+      rc_flush      <= 1'b0;
       head_pop      <= 1'b0;
       head_rewalk   <= 1'b0;
       error_valid   <= 1'b0;
@@ -1425,7 +1483,7 @@ module wcd_update_engine import wcd_pkg::*; #(
       // valid bit carries the conditions of the state.
       for (int b = 0; b < 2; b++) begin
         if (loop_req_valid[b] && eng_req_ready[b]) loop_req_valid[b] <= 1'b0;
-        if (loop_free[b]) loop_req[b] <= issue_data;
+        if (loop_free[b]) loop_req[b] <= state == S_STAGE_ISSUE ? stage_issue_data[b] : issue_data;
       end
 
       // answers to the loop's own requests
@@ -1434,8 +1492,9 @@ module wcd_update_engine import wcd_pkg::*; #(
         if (eng_rsp_valid[b]) begin
           if (eng_rsp[b].kind != SRAM_READ) begin
             writes_done[b] <= writes_done[b] + 1'b1;
-          end else if (eng_rsp[b].id[5:4] == ID_STAGE) begin
+          end else if (eng_rsp[b].id[5:4] == ID_STAGE && !eng_rsp[b].id[3]) begin
             if (eng_rsp[b].uncorrectable) stage_bad <= 1'b1;
+            if (eng_rsp[b].rdata != '0) stage_groups[eng_rsp[b].id[1:0]][eng_rsp[b].addr[6:4]] <= 1'b1;
           end else if (eng_rsp[b].id[5:4] == ID_SCRUB) begin
             scrub_back  <= 1'b1;
             scrub_data  <= eng_rsp[b].rdata;
@@ -1493,7 +1552,7 @@ module wcd_update_engine import wcd_pkg::*; #(
               issued_now[inject_bank] <= 1'b1;
               stamp_write      <= 1'b1;
               // every reclaim head is read again before its next step
-              rc_staged         <= '0;
+              rc_flush          <= 1'b1;
               inject_pending    <= 1'b0;
               track_new.has_rsp <= 1'b0;
               track_new.rsp     <= '0;
@@ -1738,7 +1797,7 @@ module wcd_update_engine import wcd_pkg::*; #(
               end else if (has_copy) begin
                 level     <= copy_top;
                 stage_bad <= 1'b0;
-                state     <= S_STAGE_DRAIN;
+                state     <= S_STAGE_START;
               end else begin
                 alloc_level <= {1'b0, lowest} - 3'd1;
                 alloc_new   <= 1'b1;
@@ -1761,9 +1820,10 @@ module wcd_update_engine import wcd_pkg::*; #(
           end
 
           // read every node to be copied and check it before any write
-          S_STAGE_DRAIN: if (drained) begin
+          S_STAGE_START: begin
             issue_index    <= '0;
             stage_returned <= '0;
+            stage_groups   <= '0;
             stage_expected <= {{1'b0, copy_top} - {1'b0, lowest} + 3'd1, 7'd0};
             state          <= S_STAGE_ISSUE;
           end
@@ -1771,10 +1831,11 @@ module wcd_update_engine import wcd_pkg::*; #(
           S_STAGE_ISSUE: begin
             if (issue_index[7]) begin
               issue_index <= '0;
-              level       <= level - 2'd1;
-              if (level == lowest) state <= S_STAGE_WAIT;
-            end else if (loop_free[walk_node[level][0]]) begin
+              level       <= stage_pair ? level - 2'd2 : level - 2'd1;
+              if (level == lowest || level - 2'd1 == lowest) state <= S_STAGE_WAIT;
+            end else if (stage_pair ? &loop_free : loop_free[walk_node[level][0]]) begin
               loop_req_valid[walk_node[level][0]] <= 1'b1;
+              if (stage_pair) loop_req_valid[!walk_node[level][0]] <= 1'b1;
               issue_index <= issue_index + 1'b1;
             end
           end
@@ -1822,8 +1883,11 @@ module wcd_update_engine import wcd_pkg::*; #(
           end
 
           S_COPY_LEVEL: begin
+            logic [6:0] path;
+            path = seg_index(req.seg, level);
             copy_node   <= new_node[level];
-            copy_index  <= seg_index(req.seg, level);
+            copy_index  <= path;
+            copy_groups <= stage_groups[level] | (8'd1 << path[6:4]);
             issue_index <= '0;
             pipe1_valid <= 1'b0;
             pipe2_valid <= 1'b0;
@@ -1837,18 +1901,20 @@ module wcd_update_engine import wcd_pkg::*; #(
             state <= S_COPY;
           end
 
-          // copies, one entry per cycle
+          // Copies, one entry per cycle. A group of sixteen with no nonzero entry and without
+          // the path entry is passed over in one cycle.
           S_COPY: begin
             if (copy_advance) begin
-              pipe1_valid <= !issue_index[7];
+              pipe1_valid <= !issue_index[7] && !copy_skip;
               pipe1_index <= issue_index[6:0];
               pipe2_valid <= pipe1_valid;
               pipe2_index <= pipe1_index;
               pipe2_path  <= pipe1_index == copy_index;
-              if (!issue_index[7]) issue_index <= issue_index + 1'b1;
+              if (copy_skip) issue_index <= issue_index + 8'd16;
+              else if (!issue_index[7]) issue_index <= issue_index + 1'b1;
               if (copy_needs && !pipe2_path && is_pointer(stage_rd_data[63:0]))
                 fsm_cnt_op.valid <= 1'b1;
-              if (pipe2_valid && pipe2_index == 7'd127) begin
+              if (issue_index[7] && !pipe1_valid) begin
                 pipe2_valid <= 1'b0;
                 level <= level - 2'd1;
                 state <= level == lowest ? S_COPY_FLUSH : S_COPY_LEVEL;
@@ -2137,37 +2203,30 @@ module wcd_update_engine import wcd_pkg::*; #(
               state <= rc_mode == RC_FORCED ? S_FORCED_BACK : rc_mode == RC_DRAIN ? S_DRAIN_LOOP : S_RESPOND;
             end else if (queue_head_valid[rc_index]) begin
               rc_node <= queue_node(queue_head[rc_index], rc_pool);
-              if (rc_staged[rc_index]) begin
-                state <= S_RC_LOAD;
-              end else begin
-                rc_first <= !rc_checked[rc_index];
-                state    <= S_RC_DRAIN;
-              end
+              rc_slot <= rc_head_slot[rc_index];
+              if (rc_staged[rc_index] && rc_checked[rc_index]) state <= S_RC_LOAD;
+              else state <= S_RC_COUNT;
             end
           end
 
-          S_RC_DRAIN: if (drained) begin
-            issue_index        <= '0;
-            stage_returned     <= '0;
-            stage_bad          <= 1'b0;
-            fsm_occ_op.valid         <= 1'b1;
-            state              <= S_RC_ISSUE;
+          // occupancy of a head not yet checked, while its prefetch completes
+          S_RC_COUNT: begin
+            fsm_occ_op.valid <= 1'b1;
+            wait_count       <= '0;
+            state            <= S_RC_WAIT;
           end
 
-          S_RC_ISSUE: begin
-            if (issue_index[7]) begin
-              state <= S_RC_WAIT;
-            end else if (loop_free[rc_node[0]]) begin
-              loop_req_valid[rc_node[0]] <= 1'b1;
-              issue_index <= issue_index + 1'b1;
+          // The first step on a node checks the whole prefetched copy. After an injection
+          // the node is read again but only the scan meets a bad entry.
+          S_RC_WAIT: begin
+            if (wait_count != 3'd4) begin
+              wait_count <= wait_count + 1'b1;
+            end else if (rc_staged[rc_index]) begin
+              rc_checked[rc_index] <= 1'b1;
+              rc_slot              <= rc_head_slot[rc_index];
+              if (!rc_checked[rc_index] && rc_head_bad[rc_index]) state <= S_RC_QUARANTINE;
+              else state <= S_RC_LOAD;
             end
-          end
-
-          S_RC_WAIT: if (stage_returned == 10'd128) begin
-            rc_checked[rc_index] <= 1'b1;
-            rc_staged[rc_index]  <= 1'b1;
-            if (rc_first && stage_bad) state <= S_RC_QUARANTINE;
-            else state <= S_RC_LOAD;
           end
 
           S_RC_LOAD: begin
@@ -2237,7 +2296,7 @@ module wcd_update_engine import wcd_pkg::*; #(
             fsm_occ_op.valid           <= 1'b1;
             queue_pop[rc_index]  <= 1'b1;
             rc_checked[rc_index] <= 1'b0;
-            rc_staged[rc_index]  <= 1'b0;
+            rc_unstage[rc_index] <= 1'b1;
             fsm_free_push[list_index(rc_pool, rc_node[0])] <= 1'b1;
             fsm_free_push_data <= rc_node[12:1];
             wait_count <= '0;
@@ -2249,7 +2308,7 @@ module wcd_update_engine import wcd_pkg::*; #(
             fsm_cnt_op.valid           <= 1'b1;
             queue_pop[rc_index]  <= 1'b1;
             rc_checked[rc_index] <= 1'b0;
-            rc_staged[rc_index]  <= 1'b0;
+            rc_unstage[rc_index] <= 1'b1;
             quarantines   <= quarantines + 1'b1;
             reclaim_steps <= reclaim_steps + 1'b1;
             rc_budget     <= rc_budget - 1'b1;
@@ -2277,6 +2336,128 @@ module wcd_update_engine import wcd_pkg::*; #(
 
           default: state <= S_IDLE;
         endcase
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------------------
+  // Reclaim prefetch. Each pool reads its queue head, and then the node behind it, whole
+  // into one of two staging slots, using bank cycles that the loop leaves free. A slot is
+  // known by its node, so the node behind the head keeps its slot when it moves up.
+  // No drain is needed first, because every engine request to a bank is served in order
+  // and the reads see every earlier write. A queued node is written only by reclaim steps
+  // while it is the staged head, and by injections, which empty every slot and make a
+  // prefetch in progress start over.
+
+  logic [POOLS-1:0][1:0]                slot_ready, slot_bad;
+  logic [POOLS-1:0][1:0][NODE_BITS-1:0] slot_node;
+  logic [POOLS-1:0][1:0]                head_in_slot;
+
+  logic                 prefetch_active, prefetch_pool, prefetch_slot, prefetch_bad, prefetch_stale;
+  logic [NODE_BITS-1:0] prefetch_node;
+  logic [7:0]           prefetch_index, prefetch_returned;
+  logic                 prefetch_idle, head_start, head_pool, next_start, next_pool;
+  logic [POOLS-1:0]     peek_request;
+  logic [1:0]           peek_pipe;
+  logic                 peek_pool, peek_slot;
+  logic                 queue_settling;
+
+  always_comb begin
+    for (int p = 0; p < POOLS; p++) begin
+      for (int s = 0; s < 2; s++)
+        head_in_slot[p][s] = slot_ready[p][s] && queue_head_valid[p] &&
+                             slot_node[p][s] == queue_node(queue_head[p], 1'(p));
+      rc_staged[p]    = head_in_slot[p] != '0;
+      rc_head_slot[p] = head_in_slot[p][1];
+      rc_head_bad[p]  = slot_bad[p][rc_head_slot[p]];
+    end
+  end
+
+  assign queue_settling = state == S_RC_FREE || state == S_RC_QUARANTINE || state == S_RC_SETTLE ||
+                          rc_unstage != '0 || rc_flush;
+  assign prefetch_idle  = !prefetch_active && queue_peek == '0 && peek_pipe == '0 && !queue_settling && !filling;
+
+  // an unstaged head first, then the node behind a staged one
+  always_comb begin
+    head_start = 1'b0;
+    head_pool  = 1'b0;
+    next_start = 1'b0;
+    next_pool  = 1'b0;
+    for (int p = POOLS - 1; p >= 0; p--) begin
+      if (queue_head_valid[p] && !rc_staged[p]) begin
+        head_start = 1'b1;
+        head_pool  = 1'(p);
+      end
+      if (rc_staged[p] && !slot_ready[p][!rc_head_slot[p]] && queue_count[p] > 14'd1) begin
+        next_start = 1'b1;
+        next_pool  = 1'(p);
+      end
+    end
+    peek_request = '0;
+    if (prefetch_idle && !head_start && next_start) peek_request[next_pool & IS_D] = 1'b1;
+    for (int b = 0; b < 2; b++)
+      prefetch_want[b] = prefetch_active && !prefetch_index[7] && prefetch_node[0] == 1'(b);
+    prefetch_req = read_req(prefetch_node, prefetch_index[6:0],
+                            {ID_STAGE, 2'b10, prefetch_slot, prefetch_pool});
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefetch_active <= 1'b0;
+      queue_peek      <= '0;
+      peek_pipe       <= '0;
+      slot_ready      <= '0;
+    end else begin
+      for (int p = 0; p < POOLS; p++)
+        if (rc_unstage[p]) slot_ready[p][rc_slot] <= 1'b0;
+      if (rc_flush) begin
+        slot_ready     <= '0;
+        prefetch_stale <= 1'b1;
+      end
+
+      // The peek is registered to keep it off the queue's RAM address path, and the queue
+      // answers it two cycles after that. No pop can land in between, because a pop
+      // follows a settling state.
+      queue_peek <= peek_request;
+      peek_pipe  <= {peek_pipe[0], queue_peek != '0};
+      if (peek_request != '0) begin
+        peek_pool      <= next_pool;
+        peek_slot      <= !rc_head_slot[next_pool & IS_D];
+        prefetch_stale <= 1'b0;
+      end
+
+      if (peek_pipe[1]) begin
+        prefetch_active   <= 1'b1;
+        prefetch_pool     <= peek_pool;
+        prefetch_slot     <= peek_slot;
+        prefetch_node     <= queue_node(queue_peek_data[peek_pool & IS_D], peek_pool);
+        prefetch_index    <= '0;
+        prefetch_returned <= '0;
+        prefetch_bad      <= 1'b0;
+      end else if (prefetch_idle && head_start) begin
+        prefetch_active   <= 1'b1;
+        prefetch_pool     <= head_pool;
+        prefetch_slot     <= slot_ready[head_pool & IS_D][0];
+        prefetch_node     <= queue_node(queue_head[head_pool & IS_D], head_pool);
+        prefetch_index    <= '0;
+        prefetch_returned <= '0;
+        prefetch_bad      <= 1'b0;
+        prefetch_stale    <= 1'b0;
+        slot_ready[head_pool & IS_D][slot_ready[head_pool & IS_D][0]] <= 1'b0;
+      end
+
+      if (prefetch_active) begin
+        if (prefetch_grant != '0) prefetch_index <= prefetch_index + 1'b1;
+        if (rc_fill) prefetch_returned <= prefetch_returned + 1'b1;
+        if (rc_fill && rc_fill_bad) prefetch_bad <= 1'b1;
+        if (prefetch_index[7] && prefetch_returned[7]) begin
+          prefetch_active <= 1'b0;
+          if (!prefetch_stale && !rc_flush) begin
+            slot_ready[prefetch_pool & IS_D][prefetch_slot] <= 1'b1;
+            slot_node[prefetch_pool & IS_D][prefetch_slot]  <= prefetch_node;
+            slot_bad[prefetch_pool & IS_D][prefetch_slot]   <= prefetch_bad;
+          end
+        end
       end
     end
   end

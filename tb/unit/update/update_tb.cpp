@@ -800,8 +800,11 @@ bool run_random(uint64_t seed, unsigned count, std::string& summary) {
     bench.update(r);
     if (pick(0, 99) < 3) bench.wait();
     if (injections && pick(0, 999) < 8) {
-      // a single or double flip in a word of an allocated node
+      // A single or double flip in a word of an allocated node. Half of them go to one of
+      // the first two nodes of a reclaim queue, which the engine may hold staged already.
       unsigned node = pick(1, 8191);
+      std::vector<uint16_t> queue = bench.model().reclaim_queue(kVariant == Variant::D ? pick(0, 1) : 0);
+      if (!queue.empty() && pick(0, 1)) node = queue[pick(0, queue.size() > 1 ? 1 : 0)];
       if (bench.model().node_allocated(node)) {
         unsigned entry = pick(0, 127) & (pick(0, 1) ? 0x7f : 0x0f);
         unsigned half = pick(0, 1);
@@ -874,6 +877,14 @@ bool run_perf(std::string& summary) {
   for (unsigned i = 0; i < 512; i++) bench.update(make(Op::SET, 9, (i / 128) << 7 | (i % 128)));
   bench.update(make(Op::DROP, 9, 0));
   measure("DRAIN of 512 reclaim steps (whole update)", 1, [&](unsigned) { return make(Op::DRAIN, 0, 0); });
+  // the same again, taken back by the trickle of 200 SETs of existing entries
+  for (unsigned i = 0; i < 200; i++) bench.update(make(Op::SET, 0, i << 7));
+  Request again = make(Op::CREATE, 9, 0);
+  again.depth = 2;
+  bench.update(again);
+  for (unsigned i = 0; i < 512; i++) bench.update(make(Op::SET, 9, (i / 128) << 7 | (i % 128)));
+  bench.update(make(Op::DROP, 9, 0));
+  measure("SET, existing entry, two trickle steps each", 200, [&](unsigned i) { return make(Op::SET, 0, i << 7); });
   bench.compare("perf");
   for (const std::string& e : bench.errors()) std::printf("  %s\n", e.c_str());
   summary = text.str();
