@@ -33,7 +33,7 @@ lint-core: core-engine-check
 CORE_TB = tb/unit/core
 
 test-core:
-	@mkdir -p $(CORE_BUILD)
+	@mkdir -p $(CORE_BUILD)/tb
 	@for v in $(VARIANTS); do \
 	    verilator --binary --timing -Wno-fatal -Wno-WIDTH --top-module tb_core -GVARIANT="\"$$v\"" \
 	        -Mdir $(CORE_BUILD)/tb/$$v -j 3 $(CORE_SOURCES) $(CORE_TB)/tb_update_engine.sv $(CORE_TB)/tb_core.sv \

@@ -121,16 +121,33 @@ module wcd_core #(
   response_t                 lookup_rsp;
   logic [2:0]                dispatch_ready;
 
-  assign lookup_ready = dispatch_ready[0];
-  assign step_lookup_ready = dispatch_ready[2:1];
+  // The dispatch arbiter looks at every source valid to form its readies, so each source
+  // goes through a slice and sees a registered ready.
+  logic [2:0]       source_valid;
+  logic [2:0][7:0]  source_tag, source_vol;
+  logic [2:0][27:0] source_seg;
+
+  wcd_core_skid #(.WIDTH(44)) lookup_slice (
+    .clk, .rst,
+    .in_valid(lookup_valid), .in_ready(lookup_ready),
+    .in_data({request.tag, request.vol, request.seg}),
+    .out_valid(source_valid[0]), .out_ready(dispatch_ready[0]),
+    .out_data({source_tag[0], source_vol[0], source_seg[0]})
+  );
+
+  for (genvar s = 0; s < 2; s++) begin : g_step_slice
+    wcd_core_skid #(.WIDTH(44)) step_lookup_slice (
+      .clk, .rst,
+      .in_valid(step_lookup_valid[s]), .in_ready(step_lookup_ready[s]),
+      .in_data({4'd0, step_lookup_index[s], step_lookup_vol[s], step_lookup_seg[s]}),
+      .out_valid(source_valid[s+1]), .out_ready(dispatch_ready[s+1]),
+      .out_data({source_tag[s+1], source_vol[s+1], source_seg[s+1]})
+    );
+  end
 
   wcd_lookup_dispatch #(.PIPES(PIPES), .CONTEXTS(CONTEXTS)) dispatch (
     .clk, .rst,
-    .source_valid({step_lookup_valid, lookup_valid}),
-    .source_ready(dispatch_ready),
-    .source_tag({{4'd0, step_lookup_index[1]}, {4'd0, step_lookup_index[0]}, request.tag}),
-    .source_vol({step_lookup_vol[1], step_lookup_vol[0], request.vol}),
-    .source_seg({step_lookup_seg[1], step_lookup_seg[0], request.seg}),
+    .source_valid, .source_ready(dispatch_ready), .source_tag, .source_vol, .source_seg,
     .pipe_request_valid, .pipe_request_source, .pipe_request_tag, .pipe_request_vol,
     .pipe_request_seg, .pipe_released,
     .pipe_response_valid, .pipe_response_ready, .pipe_response_source, .pipe_response_tag,
@@ -265,9 +282,20 @@ module wcd_core #(
   logic        error_valid;
   logic [31:0] error_entry;
 
+  // The engine's upd_ready is combinational, so requests reach it through a slice to keep
+  // it out of the decoder's dispatch decision.
+  logic     engine_req_valid, engine_req_ready;
+  request_t engine_req;
+
+  wcd_core_skid #(.WIDTH($bits(request_t))) request_slice (
+    .clk, .rst,
+    .in_valid(upd_valid), .in_ready(upd_ready), .in_data(request),
+    .out_valid(engine_req_valid), .out_ready(engine_req_ready), .out_data(engine_req)
+  );
+
   wcd_update_engine #(.VARIANT(VARIANT), .PIPES(PIPES), .VOLUMES(VOLUMES)) update_engine (
     .clk, .rst, .controller_id,
-    .upd_valid, .upd_ready, .upd_req(request),
+    .upd_valid(engine_req_valid), .upd_ready(engine_req_ready), .upd_req(engine_req),
     .upd_rsp_valid, .upd_rsp_ready, .upd_rsp,
     .eng_req_valid, .eng_req_ready, .eng_req, .eng_rsp_valid, .eng_rsp,
     .vt_wr_valid, .vt_wr_vol, .vt_wr_row,
@@ -279,39 +307,55 @@ module wcd_core #(
     .error_valid, .error_entry
   );
 
-  // responses; the engine's pass a register slice so that its ready is a register
-  logic             engine_rsp_valid, engine_rsp_ready;
-  response_t        engine_rsp;
+  // Responses reach the reorder buffer through slices, because its arbiter forms every
+  // ready from all the valids in one cycle.
+  logic [4:0]       source_rsp_valid, source_rsp_ready;
+  response_t [4:0]  source_rsp;
+  logic [4:0]       slice_rsp_valid, response_ready;
+  response_t [4:0]  slice_rsp;
 
-  wcd_core_skid #(.WIDTH($bits(response_t))) response_slice (
-    .clk, .rst,
-    .in_valid(upd_rsp_valid), .in_ready(upd_rsp_ready), .in_data(upd_rsp),
-    .out_valid(engine_rsp_valid), .out_ready(engine_rsp_ready), .out_data(engine_rsp)
-  );
+  assign source_rsp_valid = {step_response_valid, upd_rsp_valid, lookup_rsp_valid, bad_valid};
+  assign source_rsp = {step_response[1], step_response[0], upd_rsp, lookup_rsp, bad_response};
+
+  assign bad_ready           = source_rsp_ready[0];
+  assign lookup_rsp_ready    = source_rsp_ready[1];
+  assign upd_rsp_ready       = source_rsp_ready[2];
+  assign step_response_ready = source_rsp_ready[4:3];
+
+  for (genvar i = 0; i < 5; i++) begin : g_response_slice
+    wcd_core_skid #(.WIDTH($bits(response_t))) response_slice (
+      .clk, .rst,
+      .in_valid(source_rsp_valid[i]), .in_ready(source_rsp_ready[i]), .in_data(source_rsp[i]),
+      .out_valid(slice_rsp_valid[i]), .out_ready(response_ready[i]), .out_data(slice_rsp[i])
+    );
+  end
 
   logic             accepted_valid;
   opcode_e          accepted_op;
   status_e          accepted_status;
-  logic [4:0]       response_ready;
-
-  assign bad_ready           = response_ready[0];
-  assign lookup_rsp_ready    = response_ready[1];
-  assign engine_rsp_ready    = response_ready[2];
-  assign step_response_ready = response_ready[4:3];
 
   wcd_reorder_buffer #(.SOURCES(5)) reorder_buffer (
     .clk, .rst,
-    .in_valid({step_response_valid, engine_rsp_valid, lookup_rsp_valid, bad_valid}),
-    .in_ready(response_ready),
-    .in_response({step_response[1], step_response[0], engine_rsp, lookup_rsp, bad_response}),
+    .in_valid(slice_rsp_valid), .in_ready(response_ready), .in_response(slice_rsp),
     .host_rsp_valid, .host_rsp_ready, .host_rsp_words, .host_rsp_len,
     .release_valid, .release_tag,
     .accepted_valid, .accepted_op, .accepted_status
   );
 
+  // The engine clears its own tables for 8192 cycles after reset and shows it only by
+  // holding its upd_ready low, so the first ready is remembered. Core registers answer
+  // busy until then.
+  logic engine_started, registers_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) engine_started <= 1'b0;
+    else if (engine_req_ready) engine_started <= 1'b1;
+    registers_ready <= !rst && enable && engine_started;
+  end
+
   // registers
   wcd_core_regs #(.PIPES(PIPES)) registers (
-    .clk, .rst,
+    .clk, .rst, .ready(registers_ready),
     .reg_req_valid, .reg_req_write, .reg_req_addr, .reg_req_wdata, .reg_rsp_valid, .reg_rsp_rdata,
     .audit_req_valid, .audit_req_write, .audit_req_addr, .audit_req_wdata,
     .audit_rsp_valid, .audit_rsp_data,

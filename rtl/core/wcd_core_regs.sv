@@ -4,6 +4,7 @@ module wcd_core_regs #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                ready,
 
   input  logic                reg_req_valid,
   input  logic                reg_req_write,
@@ -124,10 +125,13 @@ module wcd_core_regs #(
     log_address = reg_req_addr == 16'h1100;
   end
 
-  assign log_pop = reg_req_valid && !reg_req_write && log_address && log_valid;
+  assign log_pop = ready && reg_req_valid && !reg_req_write && log_address && log_valid;
 
+  // Until the tables are filled and the banks zeroed, every access is answered here with
+  // the busy value and a write goes nowhere. The engine would otherwise answer from tables
+  // it is still clearing.
   always_ff @(posedge clk) begin
-    audit_req_valid <= !rst && reg_req_valid && audit_range;
+    audit_req_valid <= !rst && ready && reg_req_valid && audit_range;
     audit_req_write <= reg_req_write;
     audit_req_addr  <= reg_req_addr;
     audit_req_wdata <= reg_req_wdata;
@@ -139,8 +143,9 @@ module wcd_core_regs #(
   logic [31:0] local_data;
 
   always_ff @(posedge clk) begin
-    local_valid <= !rst && reg_req_valid && !audit_range;
-    if (reg_req_write)      local_data <= '0;
+    local_valid <= !rst && reg_req_valid && (!audit_range || !ready);
+    if (!ready)             local_data <= 32'hDEAD_0000;
+    else if (reg_req_write) local_data <= '0;
     else if (counter_range) local_data <= counter[reg_req_addr[5:0]];
     else if (log_address)   local_data <= log_valid ? log_head : '0;
     else                    local_data <= '0;

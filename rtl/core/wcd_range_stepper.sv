@@ -44,6 +44,7 @@ module wcd_range_stepper (
   logic [31:0]  mask;
   logic [4:0]   first_bad;
   status_e      first_bad_status;
+  logic         out_of_span;
 
   assign start_ready = state == R_IDLE;
   assign lookup_valid = state == R_ISSUE;
@@ -54,11 +55,13 @@ module wcd_range_stepper (
     response = '0;
     response.op = OP_RANGE;
     response.tag = tag;
-    response.map = map;
-    response.data = {32'd0, mask};
-    if (first_bad != 5'd16)    response.status = first_bad_status;
-    else if (in_span != count) response.status = ST_RANGE;
-    else                       response.status = ST_OK;
+    if (out_of_span || in_span != count) begin
+      response.status = ST_RANGE;
+    end else begin
+      response.map = map;
+      response.data = {32'd0, mask};
+      response.status = first_bad != 5'd16 ? first_bad_status : ST_OK;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -81,6 +84,7 @@ module wcd_range_stepper (
             map        <= '0;
             mask       <= '0;
             first_bad  <= 5'd16;
+            out_of_span <= 1'b0;
           end
         R_ISSUE:
           if (lookup_ready) begin
@@ -94,9 +98,12 @@ module wcd_range_stepper (
           if (response_ready) state <= R_IDLE;
       endcase
 
+      // A segment past the span outranks a fault at a lower index.
       if (result_valid) begin
         received <= received + 1'b1;
-        if (result_status == ST_OK) begin
+        if (result_status == ST_RANGE) begin
+          out_of_span <= 1'b1;
+        end else if (result_status == ST_OK) begin
           map[result_index] <= 1'b1;
           mask <= mask | result_mask;
         end else if (result_status != ST_INVALID && 5'(result_index) < first_bad) begin

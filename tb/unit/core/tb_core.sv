@@ -290,7 +290,7 @@ module tb_core;
         logic [63:0] want_data;
         logic [15:0] want_map;
         logic [31:0] want_mask;
-        int          first;
+        int          first, past_span;
         wait_for(tag);
         pending[tag] = 1'b0;
         if (sent_count[tag] == 0) begin
@@ -305,15 +305,23 @@ module tb_core;
           want_mask = '0;
           want = ST_OK;
           first = 1;
+          past_span = 0;
           for (int i = 0; i < sent_count[tag]; i++) begin
             reference_walk(v, 28'(sent_seg[tag] + i), status, want_data);
-            if (status == ST_OK) begin
+            if (status == ST_RANGE) begin
+              past_span = 1;
+            end else if (status == ST_OK) begin
               want_map[i] = 1'b1;
               want_mask = want_mask | want_data[31:0];
             end else if (status != ST_INVALID && first == 1) begin
               want = status;
               first = 0;
             end
+          end
+          if (past_span) begin
+            want = ST_RANGE;
+            want_map = '0;
+            want_mask = '0;
           end
           if (received[tag].status != want || received[tag].map != want_map ||
               received[tag].data != {32'd0, want_mask}) begin
@@ -401,6 +409,9 @@ module tb_core;
   localparam logic [63:0] D1 = 64'hC000_0123_0000_00F0;   // descriptor, slot 0x123, mask 0xF0
   localparam logic [63:0] D2 = 64'hC100_0456_8000_0001;
   localparam logic [63:0] D3 = 64'hC000_0789_0000_0100;
+
+  int audit_requests = 0, audit_before;
+  always @(posedge clk) if (dut.audit_req_valid) audit_requests++;
 
   initial begin
     logic [31:0] value;
@@ -591,6 +602,20 @@ module tb_core;
       failures++;
     end
 
+    // A range that runs past the span answers RANGE with nothing in the map or mask, even
+    // when segments below the end answered OK or faulted.
+    put(44, 126, D1);
+    put(44, 124, D3);
+    fault(44, 124, 2);
+    set_volume(6, volume(1, 44, 2));
+    repeat (4) @(posedge clk);
+    range(60, 6, 120, 8);
+    expect_response(60, OP_RANGE, ST_ECC, {32'd0, 32'hF0}, 16'b0100_0000, 2);
+    range(61, 6, 120, 9);
+    expect_response(61, OP_RANGE, ST_RANGE, 64'd0, 16'd0, 2);
+    range(62, 6, 126, 16);
+    expect_response(62, OP_RANGE, ST_RANGE, 64'd0, 16'd0, 2);
+
     // random lookups and ranges against the reference walk
     build_random_volume(8, 10, 101, 200, 4, 8);
     repeat (4) @(posedge clk);
@@ -600,6 +625,32 @@ module tb_core;
     stress(9, 3000, 8, 16);
 
     rate(1000);
+
+    // Core registers answer busy from a core reset until the tables are cleared, and a
+    // write in that time goes nowhere.
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (2) @(posedge clk);
+    audit_before = audit_requests;
+    expect_register(16'h1000, 32'hDEAD_0000);
+    expect_register(16'h1200, 32'hDEAD_0000);
+    reg_req_valid <= 1'b1;
+    reg_req_write <= 1'b1;
+    reg_req_addr <= 16'h2100;
+    @(posedge clk);
+    reg_req_valid <= 1'b0;
+    while (!reg_rsp_valid) @(posedge clk);
+    @(posedge clk);
+    if (audit_requests != audit_before) begin
+      $display("FAIL: %0d register accesses reached the engine during the core reset",
+               audit_requests - audit_before);
+      failures++;
+    end
+    wait (host_req_ready === 1'b1);
+    repeat (4) @(posedge clk);
+    expect_register(16'h1000, 32'd0);
+    expect_register(16'h1200, 32'hA0D1_1200);
 
     if (failures == 0) $display("PASS: %0d responses", responses);
     else $display("FAILED: %0d failures", failures);

@@ -18,7 +18,8 @@ module tb_core_engine;
   logic [1:0]           sram_req_valid, sram_req_ready, sram_rsp_valid;
   sram_req_t [1:0]      sram_req;
   sram_rsp_t [1:0]      sram_rsp;
-  logic                 reg_rsp_valid, error_pending;
+  logic                 reg_req_valid = 1'b0, reg_rsp_valid, error_pending;
+  logic [15:0]          reg_req_addr = '0;
   logic [31:0]          reg_rsp_rdata;
 
   wcd_core #(.VARIANT(VARIANT)) dut (
@@ -27,7 +28,7 @@ module tb_core_engine;
     .host_req_valid, .host_req_ready, .host_req_words, .host_req_len,
     .host_rsp_valid, .host_rsp_ready, .host_rsp_words, .host_rsp_len,
     .sram_req_valid, .sram_req_ready, .sram_req, .sram_rsp_valid, .sram_rsp,
-    .reg_req_valid(1'b0), .reg_req_write(1'b0), .reg_req_addr(16'd0), .reg_req_wdata(32'd0),
+    .reg_req_valid, .reg_req_write(1'b0), .reg_req_addr, .reg_req_wdata(32'd0),
     .reg_rsp_valid, .reg_rsp_rdata, .error_pending
   );
 
@@ -112,6 +113,15 @@ module tb_core_engine;
                received[tag].data, status, data);
       failures++;
     end
+  endtask
+
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] value);
+    reg_req_valid <= 1'b1;
+    reg_req_addr <= addr;
+    @(posedge clk);
+    reg_req_valid <= 1'b0;
+    while (!reg_rsp_valid) @(posedge clk);
+    value = reg_rsp_rdata;
   endtask
 
   task automatic create(input int tag, input int v, input int depth);
@@ -270,10 +280,24 @@ module tb_core_engine;
 
   initial begin
     logic [63:0] d;
+    logic [31:0] value;
     repeat (20) @(posedge clk);
     rst <= 1'b0;
+
+    // FREE_COUNT of bank 0 reads busy while the engine fills its tables, then full
+    repeat (200) @(posedge clk);
+    read_register(16'h1200, value);
+    if (value != 32'hDEAD_0000) begin
+      $display("FAIL: FREE_COUNT reads %h during the table fill", value);
+      failures++;
+    end
     wait (host_req_ready === 1'b1);
     repeat (100) @(posedge clk);
+    read_register(16'h1200, value);
+    if (value != ((VARIANT == "S") ? 32'd4095 : 32'd2047)) begin
+      $display("FAIL: FREE_COUNT reads %h after the table fill", value);
+      failures++;
+    end
 
     create(1, 3, 2);
     expect_response(1, ST_OK, '0);
