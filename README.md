@@ -52,9 +52,10 @@ when the content of their inputs changes.
 
 ## Status
 
-Figures below come from commit 83e51a6 (place and route, recorded in
-runs/2026-12-20-full-size-pnr.md) and from the testbench runs of the same RTL recorded
-in runs/2026-12-20-top-level-testbench.md.
+Place-and-route figures come from commit 83e51a6 (runs/2026-12-20-full-size-pnr.md).
+Later commits sped up the update engine's reclaim and copies and added registered
+slices between the core's units, and have not been placed and routed at full size.
+Testbench figures come from commit c610446 (runs/2026-12-20-top-level-testbench.md).
 
 | Target | Status |
 |---|---|
@@ -63,9 +64,9 @@ in runs/2026-12-20-top-level-testbench.md.
 | Block RAMs | S 115, D 114 (estimates 132 and 138) |
 | Every clock met with real I/O, committed seed | S met on seed 1 (core 99.6 MHz, SRAM 196.5 MHz, link word clocks 158 MHz, register bus 164 MHz). D misses the core clock at 83.3 MHz. Seeds 2 to 4 not run |
 | Hold | not checked (nextpnr reports no hold figure for this device) |
-| Bit-exact against the reference model | the update engine's unit testbench matches the model on 116 runs. The top-level testbench passes 24 of 30 S streams and 2 of 3 D streams that finished (see Known issues) |
+| Bit-exact against the reference model | the update engine's unit testbench matches the model on 116 runs. Every CI stream of both variants passes the top-level testbench. The results of every stream are in the testbench record, and the failing ones are listed below |
 | 10 M lookups per second | not measured at full length. The core's unit testbench gives 22 M/s all-hit, and 12.2 M/s (S) and 10.3 M/s (D) all-miss with a 22-cycle SRAM model |
-| 2 M updates per second | not met. Simple updates take 39 to 42 core cycles (45 allowed), but updates that allocate or free take 67 to 70, and reclaim reads a node in about 155 cycles |
+| 2 M updates per second | not met. Simple updates take 39 to 42 core cycles (45 allowed), but updates that allocate or free take 67 to 70 |
 | Cache-hit lookup within 1.5 µs | estimated 0.86 µs unloaded (65 core cycles plus the link), not measured at rated load |
 | Service within 100 µs of relock | not measured |
 | Protocol models | `make model` passes: four Murphi models, 25 fix-removed variants each fail (runs/2026-12-20-protocol-models.md) |
@@ -83,25 +84,29 @@ Each item names its cause. Items marked *open* are targets or parts not built.
    table's reset. Out of context the engine reaches 132 MHz, so the full device took
    more than the third of margin it was given.
 3. *Open.* Update throughput. Updates that allocate or free nodes take 67 to 70 core
-   cycles against 45, a depth-4 copy about 1,100 cycles, and each node that reclaim
-   reaches is read in about 155 cycles before its first step. Under the streams
-   `drop_in_loop`, `forced_reclaim_cap`, `random_s_1` and `random_s_2` the queued
-   updates are then answered more than 100 µs after their request, which the
-   testbench reports as a host time-out. The worst single update (512 forced reclaim
-   steps and a depth-4 copy) is about 35 to 40 µs against the specification's 17 µs.
-4. *Open.* A range lookup that runs past the volume's span answers RANGE with a
-   nonzero map and mask, where the specification asks for zeros
-   (`range_lookups`, `random_d_3`).
-5. *Open.* A core register read during the core's table initialization after a core
-   reset returns a partial value instead of 0xDEAD_0000 (`core_reset_clean_nodes`).
-   The nodes themselves are clean after the reset.
+   cycles against 45, because they wait for the publish barrier and for the
+   generation window to close. A CLONE followed by a depth-4 copying SET takes 281
+   cycles per pair. Under the streams `drop_in_loop` and `random_s_2` the queued updates are answered more than 100 µs after their request, which the
+   testbench reports as a host time-out.
+4. *Open.* The forced reclaim cap of 512 steps does not count the whole-node check
+   that each reclaimed node needs before its first step (128 entry reads). Reclaiming
+   512 entries spread over 32 leaves then takes at least 4,096 read cycles of one bank,
+   about 45 µs, so `forced_reclaim_cap` times out and the specification's figure of
+   17 µs for the worst update does not hold. The cap must count node checks, or be a
+   cap on nodes, and the model, engine and streams must follow.
+5. *Open.* A range lookup of a volume that is not valid and that runs past segment
+   2^28 answers RANGE in the hardware and OK with a zero map in the model. No stream
+   exercises it yet.
 6. *Open.* The D streams `node_reuse_stale_entry`, `pool_dry` and
    `protocol_reclaim_reuse_barrier` did not finish within the short run's 700 s wall
    clock, because their audits read thousands of node rows over SPI. Their result on
    the design is unknown. They pass the reference model.
 7. *Open.* The core reaches 102 MHz (S) and 112 MHz (D) out of context against the
-   120 MHz target for units. The limits are in the lookup pipe's context state and
-   entry checks.
+   120 MHz target for units, measured before the registered slices between units were
+   added. A run with the slices reached 90.6 MHz for D on one thread, limited in pipe
+   logic that did not change, so placement noise is suspected but not shown. The
+   limits are in the lookup pipe's context state and entry checks. The update engine
+   reaches 122 MHz (S) and 133 MHz (D) out of context.
 8. *Open.* The SRAM read capture relies on the board's round-trip flight time being
    between about 0.6 and 5.5 ns. The testbench models 1.0 ns each way as an assumed
    figure. With no board delay, the capture falls outside the SRAM's data window.
@@ -125,3 +130,6 @@ Each item names its cause. Items marked *open* are targets or parts not built.
     streams and sizes reach.
 14. Kind 6 of the error log (SRAM reissue) has no path from the SRAM controller to
     the log.
+15. Core register accesses refused during a core's initialization answer
+    0xDEAD_0000 but are not counted in REG_CORE_BUSY, because the shell sees them as
+    normal answers.
