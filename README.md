@@ -52,19 +52,18 @@ when the content of their inputs changes.
 
 ## Status
 
-Place-and-route figures come from commit 83e51a6 (runs/2026-12-20-full-size-pnr.md).
-Later commits sped up the update engine's reclaim and copies and added registered
-slices between the core's units, and have not been placed and routed at full size.
-Testbench figures come from commit c610446 (runs/2026-12-20-top-level-testbench.md).
+Place-and-route and testbench figures come from commit c610446
+(runs/2026-12-20-full-size-pnr.md and runs/2026-12-20-top-level-testbench.md). Later
+commits change only lists, records and documents.
 
 | Target | Status |
 |---|---|
 | Both variants from one source, one pinout | met. S and D build from `rtl/` with `VARIANT`, one LPF, 186 of 259 pins, checked against the Trellis database |
-| Near 50,000 LUTs | S 35,269 LUT4 and 1,460 CCU2C, D 33,376 LUT4 and 1,550 CCU2C, both without the mirror link in D. Neither is padded or cut |
+| Near 50,000 LUTs | S 36,286 LUT4 and 1,474 CCU2C, D 34,638 LUT4 and 1,554 CCU2C, D without its mirror link. Neither is padded or cut |
 | Block RAMs | S 115, D 114 (estimates 132 and 138) |
-| Every clock met with real I/O, committed seed | S met on seed 1 (core 99.6 MHz, SRAM 196.5 MHz, link word clocks 158 MHz, register bus 164 MHz). D misses the core clock at 83.3 MHz. Seeds 2 to 4 not run |
+| Every clock met with real I/O, committed seed | S met on seed 1 (core 102.0 MHz, SRAM 163.3 MHz, link word clocks 145.8 and 165.2 MHz, register bus 181.0 MHz). D misses the core clock at 88.6 MHz. Seeds 2 to 4 not run |
 | Hold | not checked (nextpnr reports no hold figure for this device) |
-| Bit-exact against the reference model | the update engine's unit testbench matches the model on 116 runs. Every CI stream of both variants passes the top-level testbench. The results of every stream are in the testbench record, and the failing ones are listed below |
+| Bit-exact against the reference model | the update engine's unit testbench matches the model on 116 runs. Every CI stream of both variants passes the top-level testbench. Of all streams, S passes 27 of 30 and D 6 of 6; the three S failures are host time-outs (below) |
 | 10 M lookups per second | not measured at full length. The core's unit testbench gives 22 M/s all-hit, and 12.2 M/s (S) and 10.3 M/s (D) all-miss with a 22-cycle SRAM model |
 | 2 M updates per second | not met. Simple updates take 39 to 42 core cycles (45 allowed), but updates that allocate or free take 67 to 70 |
 | Cache-hit lookup within 1.5 µs | estimated 0.86 µs unloaded (65 core cycles plus the link), not measured at rated load |
@@ -79,14 +78,14 @@ Each item names its cause. Items marked *open* are targets or parts not built.
 1. *Open.* The mirror link of D, RESYNC, MIRROR_DOWN and the out-of-sync flags are
    specified but not built. D holds its mirror pins in S's safe state, and RESYNC
    answers its checks but sends nothing.
-2. *Open.* D misses the 90 MHz core clock at 83.3 MHz on seed 1. The worst path is in
-   the update engine, from the response tracking through the head pop to the tracking
-   table's reset. Out of context the engine reaches 132 MHz, so the full device took
-   more than the third of margin it was given.
+2. *Open.* D misses the 90 MHz core clock at 88.6 MHz on seed 1 (83.3 MHz at
+   83e51a6). The worst path starts in the update engine's in-flight table. Out of
+   context the engine reaches 133 MHz, so the full device took more than the third of
+   margin it was given.
 3. *Open.* Update throughput. Updates that allocate or free nodes take 67 to 70 core
    cycles against 45, because they wait for the publish barrier and for the
    generation window to close. A CLONE followed by a depth-4 copying SET takes 281
-   cycles per pair. Under the streams `drop_in_loop` and `random_s_2` the queued updates are answered more than 100 µs after their request, which the
+   cycles per pair. Under the streams `drop_in_loop` and `random_s_2` (S) the queued updates are answered more than 100 µs after their request, which the
    testbench reports as a host time-out.
 4. *Open.* The forced reclaim cap of 512 steps does not count the whole-node check
    that each reclaimed node needs before its first step (128 entry reads). Reclaiming
@@ -97,10 +96,10 @@ Each item names its cause. Items marked *open* are targets or parts not built.
 5. *Open.* A range lookup of a volume that is not valid and that runs past segment
    2^28 answers RANGE in the hardware and OK with a zero map in the model. No stream
    exercises it yet.
-6. *Open.* The D streams `node_reuse_stale_entry`, `pool_dry` and
-   `protocol_reclaim_reuse_barrier` did not finish within the short run's 700 s wall
-   clock, because their audits read thousands of node rows over SPI. Their result on
-   the design is unknown. They pass the reference model.
+6. The D streams `node_reuse_stale_entry`, `pool_dry` and
+   `protocol_reclaim_reuse_barrier` pass, but need `+timeout_us=60000` and about 16
+   minutes each, because their audits read thousands of node rows over SPI. They are
+   not in the CI set.
 7. *Open.* The core reaches 102 MHz (S) and 112 MHz (D) out of context against the
    120 MHz target for units, measured before the registered slices between units were
    added. A run with the slices reached 90.6 MHz for D on one thread, limited in pipe

@@ -137,6 +137,26 @@ The trial's worst core path was a combinational valid and ready chain from the u
 engine's response through the reorder buffer to the decoder. It is gone from the top
 of the list in this run.
 
+## Second run, commit c610446
+
+The same two runs were repeated from a clean checkout of c610446, after the update
+engine learned to read reclaim nodes ahead and the core gained registered slices
+between its units. Synthesis: S 36,286 LUT4, 1,474 CCU2C and 115 DP16KD; D 34,638
+LUT4, 1,554 CCU2C and 114 DP16KD.
+
+| Clock | S, 83e51a6 | S, c610446 | D, 83e51a6 | D, c610446 | Target |
+|---|---|---|---|---|---|
+| core | 99.61 | 102.02 | 83.30 | 88.55 | 90.00 |
+| SRAM | 196.54 | 163.27 | 165.23 | 174.52 | 133.33 |
+| host receive word | 157.65 | 145.77 | 169.15 | 174.00 | 125.00 |
+| host transmit word | 157.93 | 165.23 | 171.70 | 161.45 | 125.00 |
+| register bus | 164.02 | 181.03 | 147.49 | 166.50 | 50.00 |
+
+S again meets every clock. D's core clock comes within 1.6% of its target, and its
+worst path still starts in the update engine (a request register of the in-flight
+table). Pictures: `2026-12-20-pnr-S-seed1-c610446.png` and
+`2026-12-20-pnr-D-seed1-c610446.png`.
+
 ## Not run or not checked
 
 Seeds 2 to 4, the crossing-delay bound, hold, the shell floorplan regions and the
