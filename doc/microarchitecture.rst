@@ -142,3 +142,29 @@ controller_id                   in
 
 The engine makes a generation odd, waits for the two-cycle copy update, and only then
 issues the write that needs it.
+
+Update engine operation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Four in-flight slots walk each SET and CLEAR ahead of the commit loop. The loop takes
+the head, checks the walk's stamps against its issued horizon, reads the path's counts,
+occupancies and group maps, plans, and then runs the update as a sequence of steps. A
+walk read never passes a loop write waiting for its bank, and the reclaim prefetch only
+takes bank cycles that the loop and the walks leave. A stale walk goes back to the walk
+slot once the loop's writes are issued, unless the commit just before left the path
+it needs, which the loop then takes directly. That case is common when a host writes
+and then clears the same segment, or writes it twice.
+
+The even generation of a structural commit is held in one pending slot until the
+commit's writes are through, while the loop goes on. A structural commit of the same
+volume merges into the slot and extends the odd window, and one of another volume waits
+until the slot is written. The slot's row follows any row the loop writes meanwhile.
+
+Each node has a group map of eight bits and an injection flag. The prefetch of a
+reclaim head reads the map first and then only the marked groups, and copy staging does
+the same with the maps read along the path, always including the path entry's group.
+A sparse node is therefore checked in a few tens of cycles instead of the 256 SRAM
+cycles of a whole node.
+
+The loop's cycles per update with a 24-cycle SRAM model are listed in the unit
+testbench's notes.

@@ -126,6 +126,15 @@ horizon, the hold, and answers waiting for their writes (for the horizon, with t
 amendment under Findings). The model added two stalls of its own, also under Findings,
 to make the hold work.
 
+The engine has since dropped some of those stalls, and the models were not run again
+on the new rules. Its walks record the issued horizon instead of the written-through
+one, and its second walk waits only until the loop's writes are issued, because the
+engine's reads queue behind its writes in each bank, which the cycle model's walkers do
+not do. The even generation now trails the commit and a later commit of the same
+volume extends the odd window. A stale walk may take the previous commit's path
+instead of walking again, and node checks and staging read only the groups that a
+node's group map marks. None of these is in a model yet.
+
 Host link messages
 ------------------
 

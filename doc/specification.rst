@@ -51,7 +51,12 @@ Per node the engine keeps on chip:
 
 * the reference count (16 bits): the number of valid pointers and volume roots that
   name the node;
-* the occupancy (8 bits, 0 to 128): the number of valid entries in the node.
+* the occupancy (8 bits, 0 to 128): the number of valid entries in the node;
+* the group map (8 bits and a flag): bit *g* is set once a valid entry has been
+  written into entries 16\ *g* to 16\ *g* + 15 or an injection has hit them, and the
+  flag once any injection has hit the node. The map is cleared when the node goes to a
+  free list, unless the flag is set. A group whose bit is clear holds only the clean
+  invalid entry.
 
 A node is *allocated* from the moment it is popped from a free list until it is pushed
 back. A node with a reference count of zero that is still allocated is waiting in the
@@ -278,8 +283,10 @@ it writes, top-down:
 * the parent entry (or the root) is rewritten to name N', so N's count falls by one
   and N' starts with a count of one and N's occupancy.
 
-After the reservation, every node to be copied is read whole into the staging buffer
-and checked before any write. An uncorrectable entry anywhere in it refuses the update
+After the reservation, every node to be copied is read into the staging buffer and
+checked before any write. The read covers the groups that the node's group map marks
+and the group of the path entry, which is the whole node as far as the result goes,
+because the other groups hold only the clean invalid entry. An uncorrectable entry anywhere in it refuses the update
 with ECC, and the directory does not change, although forced reclaim may have
 advanced.
 
@@ -344,7 +351,8 @@ reaches zero the node is appended to the pool's reclaim queue. DROP does constan
 Reclaim takes the node at the head of a pool's reclaim queue and works one *step* at a
 time:
 
-* The first step that works on a node reads it whole into staging and checks it. If
+* The first step that works on a node reads it into staging, in the groups that its
+  group map marks, and checks it. If
   any entry is uncorrectable, that step quarantines the node: it leaves the queue,
   stays allocated, keeps its children's counts, and is logged in the error log. A
   clean check costs no step of its own. A later step that meets an uncorrectable entry
@@ -415,7 +423,11 @@ the design review.
 1. The commit loop reads every entry, count and occupancy that it changes through
    forwarding from its own writes still in flight. The SRAM path serves each bank's
    engine requests in order, so a read of the loop sees the loop's earlier writes to
-   that bank without waiting for them to drain.
+   that bank without waiting for them to drain. In the same way, an update whose walk
+   is stale (rule 3) takes the path that the commit just before it left, without
+   walking again, when nothing else has committed since, the earlier commit was a SET
+   or CLEAR of the same volume that answered OK and copied nothing, and the segment
+   shares that path down to the level where it ends.
 2. An update is answered only after its own writes and those of every earlier update
    have been written through to the walk cache, that is once the written-through
    horizon has reached it, and in D after the partner's acknowledge. An update that
@@ -424,8 +436,9 @@ the design review.
    steps, the publishing write and its trickle reclaim included. Write-through into
    the walk cache updates an entry that is present and may allocate one.
 3. Walk-ahead validation. An update's walk runs ahead of its commit and records the
-   *written-through horizon*, the sequence number of the last commit whose writes were
-   all written through when the walk began. The loop stamps every entry that a commit
+   *issued horizon*, the sequence number of the last commit whose writes had all been
+   issued to their banks when the walk began. The walk's reads queue behind those
+   writes in each bank (rule 1), so they see them. The loop stamps every entry that a commit
    writes into a node that may be reachable (XOR injections included), and every
    volume whose root it changes, with that commit's sequence number. Writes into fresh
    copies, new nodes and reclaimed nodes need no stamp. Counts and occupancy are read
@@ -433,9 +446,8 @@ the design review.
    of the loop, any stamp on its path (root and every entry it walked, pointers
    installed over null entries included) newer than its horizon sends it back to walk
    again. Stamps may be hashed into a smaller table, because an alias only costs an
-   extra walk. The second walk begins after
-   every earlier commit is written through and nothing can commit ahead of it, so an
-   update walks at most twice.
+   extra walk. The second walk begins after every earlier write of the loop has been
+   issued, and nothing can commit ahead of it, so an update walks at most twice.
 4. Publish barrier. A pointer or root write that makes a new or copied node reachable
    is issued only after every earlier write to both banks has completed and been
    written through, the clears from the node's previous use included. A reused node
@@ -798,8 +810,9 @@ Address       Name            Acc.  Contents
                                     cleared by a core reset)
 0x1010-0x101B UPDATE counters R     update responses by result code, at 0x1010 +
                                     code
-0x1030-0x1034 ENGINE counters R     reclaim steps, scrub steps, quarantines,
-                                    forced-reclaim BUSY results, re-walks
+0x1030-0x1035 ENGINE counters R     reclaim steps, scrub steps, quarantines,
+                                    forced-reclaim BUSY results, re-walks, paths
+                                    taken from the commit before
 0x1100        ERROR_LOG       R     pops one entry: 31:28 kind, 27 bank, 19:0 word
                                     address; 0 when empty
 0x1200        FREE_COUNT      R     per free list, 0x1200 + 2 * pool + bank

@@ -136,6 +136,10 @@ module wcd_update_engine import wcd_pkg::*; #(
     return e[63] && !e[62] && e[12:0] != '0;
   endfunction
 
+  function automatic logic [7:0] group_bit(logic [6:0] index);
+    return 8'd1 << index[6:4];
+  endfunction
+
   function automatic logic out_of_range(logic [SEG_BITS-1:0] seg, logic [1:0] depth_m1);
     case (depth_m1)
       2'd0: return seg[27:7] != '0;
@@ -197,7 +201,8 @@ module wcd_update_engine import wcd_pkg::*; #(
   wcd_update_table #(.WIDTH(CNT_W), .DEPTH(8192), .FIELD(16), .TAG_WIDTH(4)) count_table (
     .clk(clk), .rst(rst),
     .op_valid(cnt_op.valid), .op_addr(cnt_op.addr), .op_write(cnt_op.write),
-    .op_replace(cnt_op.replace), .op_down(cnt_op.down), .op_value(cnt_op.value),
+    .op_replace(cnt_op.replace), .op_down(cnt_op.down), .op_merge(1'b0), .op_vacate(1'b0),
+    .op_value(cnt_op.value),
     .op_zero_set(cnt_op.zero_set), .op_tag(cnt_op.tag),
     .res_valid(cnt_res_valid), .res_write(cnt_res_write), .res_addr(cnt_res_addr),
     .res_old(cnt_res_old), .res_new(cnt_res_new), .res_tag(cnt_res_tag)
@@ -206,11 +211,62 @@ module wcd_update_engine import wcd_pkg::*; #(
   wcd_update_table #(.WIDTH(OCC_W), .DEPTH(8192), .FIELD(8), .TAG_WIDTH(4)) occupancy_table (
     .clk(clk), .rst(rst),
     .op_valid(occ_op.valid), .op_addr(occ_op.addr), .op_write(occ_op.write),
-    .op_replace(occ_op.replace), .op_down(occ_op.down), .op_value(occ_op.value),
+    .op_replace(occ_op.replace), .op_down(occ_op.down), .op_merge(1'b0), .op_vacate(1'b0),
+    .op_value(occ_op.value),
     .op_zero_set('0), .op_tag(occ_op.tag),
     .res_valid(occ_res_valid), .res_write(occ_res_write), .res_addr(occ_res_addr),
     .res_old(occ_res_old), .res_new(occ_res_new), .res_tag(occ_res_tag)
   );
+
+  // Group maps. Node checks and copy staging read only the groups that a map marks, and
+  // the others hold nothing but clean invalid entries.
+  localparam logic [1:0] MAP_READ    = 2'd0;
+  localparam logic [1:0] MAP_SET     = 2'd1;
+  localparam logic [1:0] MAP_RELEASE = 2'd2;
+  localparam logic [1:0] MAP_CLEAR   = 2'd3;
+
+  typedef struct packed {
+    logic                 valid;
+    logic [NODE_BITS-1:0] addr;
+    logic [1:0]           kind;
+    logic [8:0]           bits;
+    logic [3:0]           tag;
+  } map_op_t;
+
+  map_op_t    fsm_map_op, map_op_now, map_op;
+  logic       map_res_valid;
+  logic [8:0] map_res;
+  logic [3:0] map_res_tag;
+  logic       prefetch_map_want;
+  logic [NODE_BITS-1:0] prefetch_map_node;
+
+  always_comb begin
+    if (filling)
+      map_op = '{valid: 1'b1, addr: fill_index, kind: MAP_CLEAR, bits: '0, tag: '0};
+    else if (fsm_map_op.valid)
+      map_op = fsm_map_op;
+    else
+      map_op = '{valid: prefetch_map_want, addr: prefetch_map_node, kind: MAP_READ, bits: '0,
+                 tag: {TAG_RECLAIM, 2'b00}};
+  end
+
+  logic                 map_res_write;
+  logic [NODE_BITS-1:0] map_res_addr;
+  logic [8:0]           map_res_new;
+
+  wcd_update_table #(.WIDTH(9), .DEPTH(8192), .FIELD(8), .TAG_WIDTH(4)) group_map (
+    .clk(clk), .rst(rst),
+    .op_valid(map_op.valid), .op_addr(map_op.addr), .op_write(map_op.kind != MAP_READ),
+    .op_replace(map_op.kind == MAP_CLEAR), .op_down(1'b0), .op_merge(map_op.kind == MAP_SET),
+    .op_vacate(map_op.kind == MAP_RELEASE), .op_value(map_op.bits), .op_zero_set('0),
+    .op_tag(map_op.tag),
+    .res_valid(map_res_valid), .res_write(map_res_write), .res_addr(map_res_addr),
+    .res_old(map_res), .res_new(map_res_new), .res_tag(map_res_tag)
+  );
+
+  function automatic map_op_t map_set(logic [NODE_BITS-1:0] node, logic [8:0] bits);
+    return '{valid: 1'b1, addr: node, kind: MAP_SET, bits: bits, tag: '0};
+  endfunction
 
   // live-node changes and reclaim appends follow from the count writes
   logic count_became_zero, count_became_live, queue_append;
@@ -313,11 +369,24 @@ module wcd_update_engine import wcd_pkg::*; #(
   assign walk_vt_grant = walk_vt_req && !fsm_vt_read && !audit_vt_read && !filling;
   assign vt_read_vol   = audit_vt_read ? audit_vt_vol : fsm_vt_read ? fsm_vt_vol : walk_vt_vol;
 
+  // the loop's own row writes, or the even generation that trails a structural commit
+  logic                row_write;
+  logic [7:0]          row_write_vol;
+  row_t                row_write_data;
+  logic                even_fire, even_pending, even_open, even_settle, even_through, even_block;
+  logic [7:0]          even_vol;
+  row_t                even_row;
+  logic [1:0][15:0]    even_snap;
+
+  assign row_write      = vt_write || even_fire;
+  assign row_write_vol  = vt_write ? vt_write_vol : even_vol;
+  assign row_write_data = vt_write ? vt_write_row : even_row;
+
   wcd_update_ram #(.WIDTH($bits(row_t)), .DEPTH(256)) volume_ram (
     .clk(clk),
-    .wr_en(filling ? fill_index < 13'd256 : vt_write),
-    .wr_addr(filling ? fill_index[7:0] : vt_write_vol),
-    .wr_data(filling ? '0 : vt_write_row),
+    .wr_en(filling ? fill_index < 13'd256 : row_write),
+    .wr_addr(filling ? fill_index[7:0] : row_write_vol),
+    .wr_data(filling ? '0 : row_write_data),
     .rd_en(1'b1), .rd_addr(vt_read_vol), .rd_data(vt_read_row)
   );
 
@@ -335,10 +404,10 @@ module wcd_update_engine import wcd_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (rst) vt_wr_valid <= 1'b0;
-    else vt_wr_valid <= vt_write;
-    vt_wr_vol <= vt_write_vol;
-    vt_wr_row <= full_row(vt_write_row, owner[vt_write_vol[$clog2(VOLUMES)-1:0]],
-                          out_of_sync[vt_write_vol[$clog2(VOLUMES)-1:0]]);
+    else vt_wr_valid <= row_write;
+    vt_wr_vol <= row_write_vol;
+    vt_wr_row <= full_row(row_write_data, owner[row_write_vol[$clog2(VOLUMES)-1:0]],
+                          out_of_sync[row_write_vol[$clog2(VOLUMES)-1:0]]);
   end
 
   // --------------------------------------------------------------------------------------
@@ -492,7 +561,7 @@ module wcd_update_engine import wcd_pkg::*; #(
   logic [1:0]                 head_stop;
   logic [15:0]                head_horizon;
   logic                       head_pop, head_rewalk;
-  logic [15:0]                horizon;
+  logic [15:0]                issued_horizon;
   logic [1:0]                 walk_rd_valid, walk_rd_grant;
   logic [1:0][EADDR_BITS-1:0] walk_rd_addr;
   logic [1:0][SRAM_ID_BITS-1:0] walk_rd_id;
@@ -505,7 +574,7 @@ module wcd_update_engine import wcd_pkg::*; #(
     .head_node(head_node), .head_read_level(head_read_level), .head_entry(head_entry),
     .head_bad(head_bad),
     .head_stop(head_stop), .head_walked(walk_head_walked), .head_horizon(head_horizon),
-    .head_pop(head_pop), .head_rewalk(head_rewalk), .horizon(horizon),
+    .head_pop(head_pop), .head_rewalk(head_rewalk), .horizon(issued_horizon),
     .vt_req(walk_vt_req), .vt_vol(walk_vt_vol), .vt_grant(walk_vt_grant),
     .vt_row_valid(vt_read_row.valid), .vt_row_depth_m1(vt_read_row.depth_m1),
     .vt_row_root(vt_read_row.root),
@@ -525,8 +594,9 @@ module wcd_update_engine import wcd_pkg::*; #(
   end
 
   // --------------------------------------------------------------------------------------
-  // SRAM requests. The loop holds its request until taken, and the walks use a bank only
-  // while the loop does not.
+  // SRAM requests. The loop holds its request until taken, the walks use a bank only while
+  // the loop does not, and the reclaim prefetch takes what is left. A walk read never passes
+  // a loop write that is waiting for its bank, which the walk horizon relies on.
 
   logic [1:0]       loop_req_valid;
   sram_req_t [1:0]  loop_req;
@@ -537,18 +607,18 @@ module wcd_update_engine import wcd_pkg::*; #(
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       loop_free[b]      = !loop_req_valid[b] || eng_req_ready[b];
-      prefetch_grant[b] = prefetch_want[b] && !loop_req_valid[b] && eng_req_ready[b];
-      walk_rd_grant[b]  = walk_rd_valid[b] && !loop_req_valid[b] && !prefetch_want[b] && eng_req_ready[b];
-      eng_req_valid[b]  = loop_req_valid[b] || prefetch_want[b] || walk_rd_valid[b];
+      walk_rd_grant[b]  = walk_rd_valid[b] && !loop_req_valid[b] && eng_req_ready[b];
+      prefetch_grant[b] = prefetch_want[b] && !loop_req_valid[b] && !walk_rd_valid[b] && eng_req_ready[b];
+      eng_req_valid[b]  = loop_req_valid[b] || walk_rd_valid[b] || prefetch_want[b];
       if (loop_req_valid[b]) begin
         eng_req[b] = loop_req[b];
-      end else if (prefetch_want[b]) begin
-        eng_req[b] = prefetch_req;
-      end else begin
+      end else if (walk_rd_valid[b]) begin
         eng_req[b].kind  = SRAM_READ;
         eng_req[b].addr  = walk_rd_addr[b];
         eng_req[b].wdata = '0;
         eng_req[b].id    = walk_rd_id[b];
+      end else begin
+        eng_req[b] = prefetch_req;
       end
     end
   end
@@ -578,8 +648,8 @@ module wcd_update_engine import wcd_pkg::*; #(
   assign drained      = &bank_drained;
 
   // --------------------------------------------------------------------------------------
-  // Commit tracking: each commit waits here until its writes are written through, which
-  // moves the horizon, and then its response leaves in commit order.
+  // Commit tracking: each commit waits here until its writes are written through, and then
+  // its response leaves in commit order.
 
   localparam int TRACK = 8;
 
@@ -596,7 +666,6 @@ module wcd_update_engine import wcd_pkg::*; #(
   } track_rsp_t;
 
   typedef struct packed {
-    logic [15:0]       seq;
     logic [1:0][15:0]  snap;
   } track_snap_t;
 
@@ -609,10 +678,8 @@ module wcd_update_engine import wcd_pkg::*; #(
   logic        track_push;
   track_t      track_new;
   logic        track_full;
-  logic        track_idle;
 
   assign track_full      = (track_wr - track_sent) == 4'(TRACK);
-  assign track_idle      = track_through == track_wr;
   assign track_rsp_head  = track_rsp_mem[track_sent[2:0]];
   assign track_snap_head = track_snap_mem[track_through[2:0]];
 
@@ -628,7 +695,7 @@ module wcd_update_engine import wcd_pkg::*; #(
   always_ff @(posedge clk) begin
     if (track_push) begin
       track_rsp_mem[track_wr[2:0]]  <= '{has_rsp: track_new.has_rsp, rsp: track_new.rsp};
-      track_snap_mem[track_wr[2:0]] <= '{seq: track_new.seq, snap: track_new.snap};
+      track_snap_mem[track_wr[2:0]] <= '{snap: track_new.snap};
     end
   end
 
@@ -637,16 +704,21 @@ module wcd_update_engine import wcd_pkg::*; #(
       track_wr      <= '0;
       track_through <= '0;
       track_sent    <= '0;
-      horizon       <= '0;
     end else begin
       if (track_push) track_wr <= track_wr + 1'b1;
       if (track_through != track_wr && written(track_snap_head.snap, writes_done)) begin
-        horizon       <= track_snap_head.seq;
         track_through <= track_through + 1'b1;
       end
       if (track_sent != track_through && (!track_rsp_head.has_rsp || upd_rsp_ready))
         track_sent <= track_sent + 1'b1;
     end
+  end
+
+  // A commit's writes are all issued by the time it is pushed here, so a walk that starts
+  // later reads them through the bank order and needs no stamp check against them.
+  always_ff @(posedge clk) begin
+    if (rst) issued_horizon <= '0;
+    else if (track_push) issued_horizon <= track_new.seq;
   end
 
   assign upd_rsp_valid = track_sent != track_through && track_rsp_head.has_rsp;
@@ -663,7 +735,7 @@ module wcd_update_engine import wcd_pkg::*; #(
   logic        freeze;
   logic [31:0] audit_ram_data, audit_result;
 
-  logic [31:0] reclaim_steps, scrub_steps, quarantines, forced_busy, rewalks;
+  logic [31:0] reclaim_steps, scrub_steps, quarantines, forced_busy, rewalks, forwards;
   logic [19:0] inject_word;
   logic        inject_bank;
   logic [35:0] inject_mask;
@@ -761,6 +833,7 @@ module wcd_update_engine import wcd_pkg::*; #(
           16'h1032: audit_result <= quarantines;
           16'h1033: audit_result <= forced_busy;
           16'h1034: audit_result <= rewalks;
+          16'h1035: audit_result <= forwards;
           16'h1220: audit_result <= quarantines;
           16'h1230: audit_result <= {4'd0, inject_bank, 7'd0, inject_word};
           16'h1231: audit_result <= inject_mask[31:0];
@@ -825,11 +898,12 @@ module wcd_update_engine import wcd_pkg::*; #(
     S_EVAL_FLAGS, S_EVAL_PLAN, S_EVAL_COPY, S_EVAL, S_RESERVE, S_COPY_LEVEL,
     S_STAGE_START, S_STAGE_ISSUE, S_STAGE_WAIT,
     S_ALLOC, S_COPY, S_COPY_FLUSH, S_NEW,
-    S_PUB_DRAIN, S_PUB_HOLD, S_PUB_WAIT, S_PUB_WRITE, S_PUB_THROUGH, S_EVEN,
+    S_ODD_HOLD, S_ODD_WAIT,
+    S_PUB_DRAIN, S_PUB_WRITE, S_PUB_THROUGH, S_EVEN,
     S_BOTTOM_DRAIN, S_BOTTOM,
-    S_CLR_HOLD, S_CLR_WAIT, S_CLR_WRITE, S_CASCADE, S_CLR_THROUGH,
+    S_CLR_WRITE, S_CASCADE, S_CLR_THROUGH,
     S_CREATE_ALLOC, S_CREATE_DRAIN, S_CREATE_ROOT,
-    S_VOL_HOLD, S_VOL_WAIT, S_VOL_BODY, S_VOL_SETTLE,
+    S_VOL_BODY, S_VOL_SETTLE,
     S_DRAIN_LOOP, S_TRICKLE, S_RESPOND, S_SETTLE,
     S_RC_START, S_RC_COUNT, S_RC_WAIT, S_RC_LOAD, S_RC_SCAN, S_RC_READ, S_RC_ACT,
     S_RC_FREE, S_RC_QUARANTINE, S_RC_SETTLE, S_FORCED_BACK
@@ -839,6 +913,7 @@ module wcd_update_engine import wcd_pkg::*; #(
 
   // one-hot, so that every state test and the state-selected request data stay shallow
   (* fsm_encoding = "one-hot" *) state_e state;
+  state_e odd_next;
 
   // current update, with its walk as the walk table gave it
   request_t    req;
@@ -865,6 +940,15 @@ module wcd_update_engine import wcd_pkg::*; #(
   logic [3:0]       stamp_pipe;
   logic [15:0]      stamp_age, horizon_age;
   logic             stale;
+
+  // the path left by the last SET or CLEAR, for a stale walk that follows it
+  logic                      fwd_valid, fwd_hit;
+  logic [15:0]               fwd_seq;
+  logic [7:0]                fwd_vol;
+  logic [SEG_BITS-1:0]       fwd_seg;
+  logic [1:0]                fwd_stop;
+  logic [3:0][NODE_BITS-1:0] fwd_node;
+  entry_t                    fwd_entry;
 
   // plan
   logic [1:0]  lowest;
@@ -894,7 +978,7 @@ module wcd_update_engine import wcd_pkg::*; #(
   // staging reads, with a flag per group of sixteen entries that holds a nonzero entry
   logic [9:0]  stage_returned, stage_expected;
   logic        stage_bad;
-  logic [3:0][7:0] stage_groups;
+  logic [3:0][7:0] stage_groups, path_map, stage_mask;
   logic [7:0]  copy_groups;
   logic        copy_skip;
 
@@ -907,6 +991,7 @@ module wcd_update_engine import wcd_pkg::*; #(
   logic                    rc_path_hit;
   logic [NODE_BITS-1:0]    rc_node;
   logic [POOLS-1:0]        rc_checked, rc_staged, rc_unstage, rc_head_bad, rc_head_slot;
+  logic [POOLS-1:0][1:0][7:0] slot_groups;
   logic                    rc_flush;
   logic [POOLS-1:0][7:0]   rc_remaining;
   logic [2:0]              rc_group, rc_group_next;
@@ -995,7 +1080,7 @@ module wcd_update_engine import wcd_pkg::*; #(
     rc_fill_word[{1'b1, rc_fill_entry[3:0]}] = rc_fill_bad;
 
     rc_scan_addr  = state == S_RC_LOAD ? {rc_index, rc_slot, 3'd0} : {rc_index, rc_slot, rc_group_next};
-    rc_map_group  = rc_map[rc_scan_addr];
+    rc_map_group  = slot_groups[rc_index][rc_slot][rc_scan_addr[2:0]] ? rc_map[rc_scan_addr] : '0;
     rc_scan_write = state == S_RC_SCAN && !freeze && rc_pick_fresh && rc_remaining[rc_index] != '0 &&
                     rc_pick_any && !rc_pick_bad;
 
@@ -1294,6 +1379,10 @@ module wcd_update_engine import wcd_pkg::*; #(
     return n;
   endfunction
 
+  always_comb begin
+    for (int k = 0; k < 4; k++) stage_mask[k] = path_map[k] | group_bit(seg_index(req.seg, 2'(k)));
+  end
+
   // The table operations each state issues, chosen by the state alone
   cnt_op_t cnt_op_now;
   occ_op_t occ_op_now;
@@ -1345,6 +1434,30 @@ module wcd_update_engine import wcd_pkg::*; #(
       end
       S_RC_QUARANTINE:
         cnt_op_now = count_set(rc_node, CNT_QUARANTINED);
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    logic [1:0] l;
+    l = d1 - 2'(path_index);
+    map_op_now = '0;
+    case (state)
+      S_PATH_READ:
+        map_op_now = '{valid: 1'b1, addr: walk_node[l], kind: MAP_READ, bits: '0, tag: {TAG_PATH, l}};
+      S_NEW:
+        map_op_now = map_set(new_node[level], {1'b0, group_bit(seg_index(req.seg, level))});
+      S_BOTTOM:
+        map_op_now = map_set(walk_node[lowest], {1'b0, group_bit(seg_index(req.seg, lowest))});
+      S_COPY_LEVEL:
+        map_op_now = map_set(new_node[level], {1'b0, stage_groups[level] | group_bit(seg_index(req.seg, level))});
+      S_INJECT:
+        map_op_now = map_set({inject_word[19:8], inject_bank}, {1'b1, group_bit(inject_word[7:1])});
+      S_CASCADE:
+        if (level != 2'd3 && level >= cascade_low)
+          map_op_now = '{valid: 1'b1, addr: walk_node[level], kind: MAP_RELEASE, bits: '0, tag: '0};
+      S_RC_FREE:
+        map_op_now = '{valid: 1'b1, addr: rc_node, kind: MAP_RELEASE, bits: '0, tag: '0};
       default: ;
     endcase
   end
@@ -1432,6 +1545,7 @@ module wcd_update_engine import wcd_pkg::*; #(
       writes_done    <= '0;
       fsm_cnt_op     <= '0;
       fsm_occ_op     <= '0;
+      fsm_map_op     <= '0;
       fsm_free_push  <= '0;
       free_pop       <= '0;
       queue_pop      <= '0;
@@ -1458,11 +1572,18 @@ module wcd_update_engine import wcd_pkg::*; #(
       scrub_back     <= 1'b0;
       pipe1_valid    <= 1'b0;
       pipe2_valid    <= 1'b0;
+      even_pending   <= 1'b0;
+      even_open      <= 1'b0;
+      fwd_valid      <= 1'b0;
+      forwards       <= '0;
+      even_settle    <= 1'b0;
     end else begin
       fsm_cnt_op    <= cnt_op_now;
       fsm_occ_op    <= occ_op_now;
       fsm_cnt_op.valid <= 1'b0;
       fsm_occ_op.valid <= 1'b0;
+      fsm_map_op    <= map_op_now;
+      fsm_map_op.valid <= 1'b0;
       issued_now    <= '0;
       fsm_free_push <= '0;
       free_pop      <= '0;
@@ -1476,8 +1597,18 @@ module wcd_update_engine import wcd_pkg::*; #(
       head_pop      <= 1'b0;
       head_rewalk   <= 1'b0;
       error_valid   <= 1'b0;
+      even_settle   <= 1'b0;
 
       if (inject_go) inject_pending <= 1'b1;
+
+      // a row the loop writes while an even generation is pending goes into it
+      if (even_fire) even_pending <= 1'b0;
+      if (vt_write && even_pending && vt_write_vol == even_vol) begin
+        even_row.valid    <= vt_write_row.valid;
+        even_row.depth_m1 <= vt_write_row.depth_m1;
+        even_row.root     <= vt_write_row.root;
+        even_row.pool     <= vt_write_row.pool;
+      end
 
       // The request data follows the state whenever the bank's output is free, and only the
       // valid bit carries the conditions of the state.
@@ -1506,6 +1637,7 @@ module wcd_update_engine import wcd_pkg::*; #(
 
       if (cnt_res_valid && cnt_res_tag[3:2] == TAG_PATH) path_count[cnt_res_tag[1:0]] <= cnt_res_new[15:0];
       if (occ_res_valid && occ_res_tag[3:2] == TAG_PATH) path_occ[occ_res_tag[1:0]] <= occ_res_new[7:0];
+      if (map_res_valid && map_res_tag[3:2] == TAG_PATH) path_map[map_res_tag[1:0]] <= map_res[7:0];
       if (occ_res_valid && occ_res_tag[3:2] == TAG_RECLAIM) rc_remaining[rc_index] <= occ_res_new[7:0];
 
       // Stamp reads come back three cycles after they are issued. A stamp is newer than the
@@ -1550,6 +1682,7 @@ module wcd_update_engine import wcd_pkg::*; #(
             if (loop_free[inject_bank] && !track_full) begin
               loop_req_valid[inject_bank] <= 1'b1;
               issued_now[inject_bank] <= 1'b1;
+              fsm_map_op.valid <= 1'b1;
               stamp_write      <= 1'b1;
               // every reclaim head is read again before its next step
               rc_flush          <= 1'b1;
@@ -1646,7 +1779,8 @@ module wcd_update_engine import wcd_pkg::*; #(
                     status <= ST_CONFLICT;
                     state  <= S_RESPOND;
                   end else begin
-                    state <= S_VOL_HOLD;
+                    odd_next <= S_VOL_BODY;
+                    state    <= S_ODD_HOLD;
                   end
                 end
                 OP_DRAIN: begin
@@ -1696,19 +1830,39 @@ module wcd_update_engine import wcd_pkg::*; #(
             if (path_index <= 3'(d1 - walk_stop)) begin
               fsm_cnt_op.valid <= 1'b1;
               fsm_occ_op.valid <= 1'b1;
+              fsm_map_op.valid <= 1'b1;
             end
             path_index <= path_index + 1'b1;
             wait_count <= '0;
             if (path_index == 3'(d1 - walk_stop) + 3'd1) state <= S_PATH_WAIT;
           end
 
+          // A stale walk on the path of the commit just before takes that commit's path and
+          // reads the counts again, instead of walking again.
           S_PATH_WAIT: begin
             wait_count <= wait_count + 1'b1;
-            if (wait_count == 3'd4) state <= stale && !counts_only ? S_REWALK_DRAIN : S_EVAL_FLAGS;
+            if (wait_count == 3'd4) begin
+              if (!stale || counts_only) begin
+                state <= S_EVAL_FLAGS;
+              end else if (fwd_hit) begin
+                forwards    <= forwards + 1'b1;
+                second_walk <= 1'b1;
+                counts_only <= 1'b1;
+                walk_node   <= fwd_node;
+                walk_stop   <= fwd_stop;
+                walk_bad    <= '0;
+                for (int k = 0; k < 4; k++)
+                  walk_entry[k] <= 2'(k) > fwd_stop ? make_pointer(2'(k), fwd_node[k - 1]) : fwd_entry;
+                path_index  <= '0;
+                state       <= S_PATH_READ;
+              end else begin
+                state <= S_REWALK_DRAIN;
+              end
+            end
           end
 
-          // the second walk starts once every earlier commit is written through
-          S_REWALK_DRAIN: if (drained && track_idle && !track_push) begin
+          // the second walk reads behind every write the loop has issued
+          S_REWALK_DRAIN: if (loop_req_valid == '0) begin
             rewalks     <= rewalks + 1'b1;
             head_rewalk <= 1'b1;
             second_walk <= 1'b1;
@@ -1821,21 +1975,33 @@ module wcd_update_engine import wcd_pkg::*; #(
 
           // read every node to be copied and check it before any write
           S_STAGE_START: begin
+            logic [9:0] groups;
+            groups = '0;
+            for (int k = 0; k < 4; k++)
+              if (2'(k) >= lowest && 2'(k) <= copy_top)
+                for (int g = 0; g < 8; g++) groups = groups + 10'(stage_mask[k][g]);
             issue_index    <= '0;
             stage_returned <= '0;
             stage_groups   <= '0;
-            stage_expected <= {{1'b0, copy_top} - {1'b0, lowest} + 3'd1, 7'd0};
+            stage_expected <= {groups[5:0], 4'd0};
             state          <= S_STAGE_ISSUE;
           end
 
+          // marked groups only, with the path's own group always read
           S_STAGE_ISSUE: begin
+            logic upper_on, lower_on;
+            upper_on = stage_mask[level][issue_index[6:4]];
+            lower_on = stage_pair && stage_mask[level - 2'd1][issue_index[6:4]];
             if (issue_index[7]) begin
               issue_index <= '0;
               level       <= stage_pair ? level - 2'd2 : level - 2'd1;
               if (level == lowest || level - 2'd1 == lowest) state <= S_STAGE_WAIT;
-            end else if (stage_pair ? &loop_free : loop_free[walk_node[level][0]]) begin
-              loop_req_valid[walk_node[level][0]] <= 1'b1;
-              if (stage_pair) loop_req_valid[!walk_node[level][0]] <= 1'b1;
+            end else if (!upper_on && !lower_on) begin
+              issue_index <= issue_index + 8'd16;
+            end else if ((!upper_on || loop_free[walk_node[level][0]]) &&
+                         (!lower_on || loop_free[!walk_node[level][0]])) begin
+              if (upper_on) loop_req_valid[walk_node[level][0]] <= 1'b1;
+              if (lower_on) loop_req_valid[!walk_node[level][0]] <= 1'b1;
               issue_index <= issue_index + 1'b1;
             end
           end
@@ -1887,6 +2053,7 @@ module wcd_update_engine import wcd_pkg::*; #(
             path = seg_index(req.seg, level);
             copy_node   <= new_node[level];
             copy_index  <= path;
+            fsm_map_op.valid <= 1'b1;
             copy_groups <= stage_groups[level] | (8'd1 << path[6:4]);
             issue_index <= '0;
             pipe1_valid <= 1'b0;
@@ -1931,26 +2098,15 @@ module wcd_update_engine import wcd_pkg::*; #(
             end else if (loop_free[new_node[level][0]]) begin
               loop_req_valid[new_node[level][0]] <= 1'b1;
               issued_now[new_node[level][0]] <= 1'b1;
+              fsm_map_op.valid <= 1'b1;
               level <= level - 2'd1;
             end
           end
 
           // publish the copies with one root or parent write inside an odd generation
-          S_PUB_DRAIN: if (drained) state <= S_PUB_HOLD;
-
-          S_PUB_HOLD: if (!held) begin
-            vt_write     <= 1'b1;
-            vt_write_vol <= req.vol;
-            vt_write_row <= with_generation(row);
-            row          <= with_generation(row);
-            wait_count   <= '0;
-            state        <= S_PUB_WAIT;
-          end
-
-          // the pipes take two cycles to see the odd generation
-          S_PUB_WAIT: begin
-            wait_count <= wait_count + 1'b1;
-            if (wait_count == 3'd3) state <= S_PUB_WRITE;
+          S_PUB_DRAIN: if (drained) begin
+            odd_next <= S_PUB_WRITE;
+            state    <= S_ODD_HOLD;
           end
 
           S_PUB_WRITE: begin
@@ -1977,20 +2133,23 @@ module wcd_update_engine import wcd_pkg::*; #(
           end
 
           S_PUB_THROUGH: begin
-            if (wait_count != 3'd3) wait_count <= wait_count + 1'b1;
-            else if (drained) state <= S_EVEN;
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 3'd3) state <= S_EVEN;
           end
 
+          // The even generation is written once this commit's writes are through, while the
+          // loop goes on. A later commit of the same volume extends the odd window instead.
           S_EVEN: begin
-            vt_write     <= 1'b1;
-            vt_write_vol <= hold_check_vol;
-            if (req.op == OP_CLONE) begin
-              vt_write_row <= with_generation(row2);
-              row2         <= with_generation(row2);
-            end else begin
-              vt_write_row <= with_generation(row);
-              row          <= with_generation(row);
-            end
+            row_t current;
+            current = req.op == OP_CLONE ? row2 : row;
+            even_pending    <= 1'b1;
+            even_open       <= 1'b0;
+            even_settle     <= 1'b1;
+            even_vol        <= hold_check_vol;
+            even_row        <= current;
+            even_row.generation <= even_pending ? even_row.generation + GEN_BITS'(2) : current.generation + 1'b1;
+            even_snap[0]    <= writes_issued[0] + 16'(issued_now[0]);
+            even_snap[1]    <= writes_issued[1] + 16'(issued_now[1]);
             rc_mode   <= RC_TRICKLE;
             rc_budget <= 10'(TRICKLE_STEPS);
             state     <= S_TRICKLE;
@@ -1998,7 +2157,10 @@ module wcd_update_engine import wcd_pkg::*; #(
 
           // the one write into a reachable node when nothing was copied
           S_BOTTOM_DRAIN: begin
-            if (req.op == OP_CLEAR && frees) state <= S_CLR_HOLD;
+            if (req.op == OP_CLEAR && frees) begin
+              odd_next <= S_CLR_WRITE;
+              state    <= S_ODD_HOLD;
+            end
             else if (req.op != OP_SET || lowest == 2'd0 || drained) state <= S_BOTTOM;
           end
 
@@ -2009,6 +2171,7 @@ module wcd_update_engine import wcd_pkg::*; #(
               loop_req_valid[node_bank] <= 1'b1;
               issued_now[node_bank] <= 1'b1;
               stamp_write      <= 1'b1;
+              fsm_map_op.valid <= 1'b1;
               if (req.op == OP_SET && entry_zero) fsm_occ_op.valid <= 1'b1;
               if (bottom_zero) begin
                 fsm_occ_op.valid <= 1'b1;
@@ -2021,19 +2184,6 @@ module wcd_update_engine import wcd_pkg::*; #(
           end
 
           // a CLEAR that frees nodes runs inside an odd generation
-          S_CLR_HOLD: if (!held) begin
-            vt_write     <= 1'b1;
-            vt_write_vol <= req.vol;
-            vt_write_row <= with_generation(row);
-            row          <= with_generation(row);
-            wait_count   <= '0;
-            state        <= S_CLR_WAIT;
-          end
-
-          S_CLR_WAIT: begin
-            wait_count <= wait_count + 1'b1;
-            if (wait_count == 3'd3) state <= S_CLR_WRITE;
-          end
 
           S_CLR_WRITE: begin
             logic node_bank;
@@ -2062,6 +2212,7 @@ module wcd_update_engine import wcd_pkg::*; #(
               stamp_write      <= 1'b1;
               fsm_cnt_op.valid <= 1'b1;
               fsm_occ_op.valid <= 1'b1;
+              fsm_map_op.valid <= 1'b1;
               fsm_free_push[list_index(rsp_pool, node[0])] <= 1'b1;
               fsm_free_push_data <= node[12:1];
               level <= level - 2'd1;
@@ -2069,8 +2220,8 @@ module wcd_update_engine import wcd_pkg::*; #(
           end
 
           S_CLR_THROUGH: begin
-            if (wait_count != 3'd4) wait_count <= wait_count + 1'b1;
-            else if (drained) state <= S_EVEN;
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 3'd4) state <= S_EVEN;
           end
 
           // CREATE: the root is installed once the node's bank is written through
@@ -2101,24 +2252,30 @@ module wcd_update_engine import wcd_pkg::*; #(
             state            <= S_TRICKLE;
           end
 
-          // CLONE and DROP change a root inside an odd generation
-          S_VOL_HOLD: if (!held) begin
-            vt_write     <= 1'b1;
-            vt_write_vol <= hold_check_vol;
-            if (req.op == OP_CLONE) begin
-              vt_write_row <= with_generation(row2);
-              row2         <= with_generation(row2);
+          // Publishing copies, freeing nodes, CLONE and DROP run inside an odd generation,
+          // which an even generation still pending for the volume already gives.
+          S_ODD_HOLD: if (!held && (!even_pending || even_vol == hold_check_vol)) begin
+            if (even_pending) begin
+              even_open <= 1'b1;
             end else begin
-              vt_write_row <= with_generation(row);
-              row          <= with_generation(row);
+              vt_write     <= 1'b1;
+              vt_write_vol <= hold_check_vol;
+              if (req.op == OP_CLONE) begin
+                vt_write_row <= with_generation(row2);
+                row2         <= with_generation(row2);
+              end else begin
+                vt_write_row <= with_generation(row);
+                row          <= with_generation(row);
+              end
             end
             wait_count <= '0;
-            state      <= S_VOL_WAIT;
+            state      <= S_ODD_WAIT;
           end
 
-          S_VOL_WAIT: begin
+          // the pipes take two cycles to see the odd generation
+          S_ODD_WAIT: begin
             wait_count <= wait_count + 1'b1;
-            if (wait_count == 3'd3) state <= S_VOL_BODY;
+            if (wait_count == 3'd3) state <= odd_next;
           end
 
           S_VOL_BODY: begin
@@ -2169,6 +2326,14 @@ module wcd_update_engine import wcd_pkg::*; #(
           end
 
           S_RESPOND: begin
+            fwd_valid <= status == ST_OK && (req.op == OP_SET || req.op == OP_CLEAR) && !has_copy;
+            fwd_seq   <= seq;
+            fwd_vol   <= req.vol;
+            fwd_seg   <= req.seg;
+            fwd_stop  <= req.op == OP_SET ? 2'd0 : lowest;
+            fwd_entry <= bottom_value;
+            for (int k = 0; k < 4; k++)
+              fwd_node[k] <= req.op == OP_SET && 2'(k) < lowest ? new_node[k] : walk_node[k];
             track_new.has_rsp    <= 1'b1;
             track_new.rsp.op     <= req.op;
             track_new.rsp.tag    <= req.tag;
@@ -2294,6 +2459,7 @@ module wcd_update_engine import wcd_pkg::*; #(
           S_RC_FREE: begin
             fsm_cnt_op.valid           <= 1'b1;
             fsm_occ_op.valid           <= 1'b1;
+            fsm_map_op.valid           <= 1'b1;
             queue_pop[rc_index]  <= 1'b1;
             rc_checked[rc_index] <= 1'b0;
             rc_unstage[rc_index] <= 1'b1;
@@ -2337,8 +2503,43 @@ module wcd_update_engine import wcd_pkg::*; #(
           default: state <= S_IDLE;
         endcase
       end
+
+      // the loop's copies of the rows follow the even generation
+      if (even_fire && req.vol == even_vol) row.generation <= even_row.generation;
+      if (even_fire && req.vol2 == even_vol) row2.generation <= even_row.generation;
     end
   end
+
+  // The last commit's path serves a walk when nothing has committed since, on the same
+  // volume, for a segment that shares the path down to where that path ends.
+  always_ff @(posedge clk) begin
+    logic [SEG_BITS-1:0] differ;
+    logic                prefix;
+    differ = req.seg ^ fwd_seg;
+    case (fwd_stop)
+      2'd0: prefix = differ == '0;
+      2'd1: prefix = differ[27:7] == '0;
+      2'd2: prefix = differ[27:14] == '0;
+      default: prefix = differ[27:21] == '0;
+    endcase
+    fwd_hit <= fwd_valid && fwd_seq + 16'd1 == seq && fwd_vol == req.vol && prefix &&
+               fwd_node[row.depth_m1] == row.root;
+  end
+
+  // The pending even generation waits for its writes, for the settling cycle after it was
+  // set, and for any loop step about to write the same row from its own copy.
+  always_ff @(posedge clk) even_through <= written(even_snap, writes_done);
+
+  always_comb begin
+    case (state)
+      S_ROW_READ, S_ROW_WAIT:             even_block = 1'b1;
+      S_ODD_HOLD:                         even_block = !held && even_vol == hold_check_vol;
+      S_CREATE_ROOT:                      even_block = even_vol == req.vol;
+      default:                            even_block = 1'b0;
+    endcase
+  end
+
+  assign even_fire = even_pending && !even_open && !even_settle && even_through && !vt_write && !even_block;
 
   // --------------------------------------------------------------------------------------
   // Reclaim prefetch. Each pool reads its queue head, and then the node behind it, whole
@@ -2355,7 +2556,9 @@ module wcd_update_engine import wcd_pkg::*; #(
 
   logic                 prefetch_active, prefetch_pool, prefetch_slot, prefetch_bad, prefetch_stale;
   logic [NODE_BITS-1:0] prefetch_node;
-  logic [7:0]           prefetch_index, prefetch_returned;
+  logic [7:0]           prefetch_index, prefetch_returned, prefetch_issued;
+  logic [7:0]           prefetch_groups;
+  logic                 prefetch_map_asked, prefetch_map_ready;
   logic                 prefetch_idle, head_start, head_pool, next_start, next_pool;
   logic [POOLS-1:0]     peek_request;
   logic [1:0]           peek_pipe;
@@ -2396,7 +2599,10 @@ module wcd_update_engine import wcd_pkg::*; #(
     peek_request = '0;
     if (prefetch_idle && !head_start && next_start) peek_request[next_pool & IS_D] = 1'b1;
     for (int b = 0; b < 2; b++)
-      prefetch_want[b] = prefetch_active && !prefetch_index[7] && prefetch_node[0] == 1'(b);
+      prefetch_want[b] = prefetch_active && prefetch_map_ready && !prefetch_index[7] &&
+                         prefetch_groups[prefetch_index[6:4]] && prefetch_node[0] == 1'(b);
+    prefetch_map_want = prefetch_active && !prefetch_map_asked;
+    prefetch_map_node = prefetch_node;
     prefetch_req = read_req(prefetch_node, prefetch_index[6:0],
                             {ID_STAGE, 2'b10, prefetch_slot, prefetch_pool});
   end
@@ -2433,6 +2639,9 @@ module wcd_update_engine import wcd_pkg::*; #(
         prefetch_node     <= queue_node(queue_peek_data[peek_pool & IS_D], peek_pool);
         prefetch_index    <= '0;
         prefetch_returned <= '0;
+        prefetch_issued   <= '0;
+        prefetch_map_asked <= 1'b0;
+        prefetch_map_ready <= 1'b0;
         prefetch_bad      <= 1'b0;
       end else if (prefetch_idle && head_start) begin
         prefetch_active   <= 1'b1;
@@ -2441,21 +2650,38 @@ module wcd_update_engine import wcd_pkg::*; #(
         prefetch_node     <= queue_node(queue_head[head_pool & IS_D], head_pool);
         prefetch_index    <= '0;
         prefetch_returned <= '0;
+        prefetch_issued   <= '0;
+        prefetch_map_asked <= 1'b0;
+        prefetch_map_ready <= 1'b0;
         prefetch_bad      <= 1'b0;
         prefetch_stale    <= 1'b0;
         slot_ready[head_pool & IS_D][slot_ready[head_pool & IS_D][0]] <= 1'b0;
       end
 
+      // the map first, then the marked groups, an unmarked one passed over in a cycle
       if (prefetch_active) begin
-        if (prefetch_grant != '0) prefetch_index <= prefetch_index + 1'b1;
+        if (prefetch_map_want && !filling && !fsm_map_op.valid) prefetch_map_asked <= 1'b1;
+        if (map_res_valid && map_res_tag[3:2] == TAG_RECLAIM) begin
+          prefetch_groups    <= map_res[7:0];
+          prefetch_map_ready <= 1'b1;
+        end
+        if (prefetch_map_ready && !prefetch_index[7]) begin
+          if (!prefetch_groups[prefetch_index[6:4]]) begin
+            prefetch_index <= prefetch_index + 8'd16;
+          end else if (prefetch_grant != '0) begin
+            prefetch_index  <= prefetch_index + 1'b1;
+            prefetch_issued <= prefetch_issued + 1'b1;
+          end
+        end
         if (rc_fill) prefetch_returned <= prefetch_returned + 1'b1;
         if (rc_fill && rc_fill_bad) prefetch_bad <= 1'b1;
-        if (prefetch_index[7] && prefetch_returned[7]) begin
+        if (prefetch_index[7] && prefetch_returned == prefetch_issued) begin
           prefetch_active <= 1'b0;
           if (!prefetch_stale && !rc_flush) begin
-            slot_ready[prefetch_pool & IS_D][prefetch_slot] <= 1'b1;
-            slot_node[prefetch_pool & IS_D][prefetch_slot]  <= prefetch_node;
-            slot_bad[prefetch_pool & IS_D][prefetch_slot]   <= prefetch_bad;
+            slot_ready[prefetch_pool & IS_D][prefetch_slot]  <= 1'b1;
+            slot_node[prefetch_pool & IS_D][prefetch_slot]   <= prefetch_node;
+            slot_bad[prefetch_pool & IS_D][prefetch_slot]    <= prefetch_bad;
+            slot_groups[prefetch_pool & IS_D][prefetch_slot] <= prefetch_groups;
           end
         end
       end
@@ -2464,7 +2690,8 @@ module wcd_update_engine import wcd_pkg::*; #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = &{1'b0, cnt_res_new[17], occ_res_write, occ_res_addr, occ_res_new[8], free_peek_index};
+  assign unused = &{1'b0, cnt_res_new[17], occ_res_write, occ_res_addr, occ_res_new[8], free_peek_index, map_res[8],
+                          map_res_write, map_res_addr, map_res_new};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

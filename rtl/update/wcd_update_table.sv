@@ -3,7 +3,8 @@
 // replaces the word, and writes it back three cycles after issue. The modify stage takes
 // the newest of the three writes that the RAM read may have missed, so back-to-back
 // operations on one node see each other's results. A decrement stops at zero, and
-// zero_set is merged in only when a decrement reaches zero.
+// zero_set is merged in only when a decrement reaches zero. A merge ORs the value in, and
+// a vacate clears the word unless its top bit is set.
 module wcd_update_table #(
   parameter int WIDTH = 18,
   parameter int DEPTH = 8192,
@@ -18,6 +19,8 @@ module wcd_update_table #(
   input  logic                     op_write,
   input  logic                     op_replace,
   input  logic                     op_down,
+  input  logic                     op_merge,
+  input  logic                     op_vacate,
   input  logic [WIDTH-1:0]         op_value,
   input  logic [WIDTH-1:0]         op_zero_set,
   input  logic [TAG_WIDTH-1:0]     op_tag,
@@ -38,6 +41,8 @@ module wcd_update_table #(
     logic                 write;
     logic                 replace;
     logic                 down;
+    logic                 merge;
+    logic                 vacate;
     logic [WIDTH-1:0]     value;
     logic [WIDTH-1:0]     zero_set;
     logic [TAG_WIDTH-1:0] tag;
@@ -70,7 +75,8 @@ module wcd_update_table #(
       use_hist2  <= 1'b0;
     end else begin
       stage1 <= '{valid: op_valid, addr: op_addr, write: op_write, replace: op_replace,
-                  down: op_down, value: op_value, zero_set: op_zero_set, tag: op_tag};
+                  down: op_down, merge: op_merge, vacate: op_vacate, value: op_value,
+                  zero_set: op_zero_set, tag: op_tag};
       stage2 <= stage1;
       use_result <= stage1.valid && stage2.valid && stage2.write && stage2.addr == stage1.addr;
       use_hist1  <= stage1.valid && res_valid && res_write && res_addr == stage1.addr;
@@ -95,6 +101,10 @@ module wcd_update_table #(
     updated  = current;
     if (stage2.replace) begin
       updated = stage2.value;
+    end else if (stage2.merge) begin
+      updated = current | stage2.value;
+    end else if (stage2.vacate) begin
+      if (!current[WIDTH-1]) updated = '0;
     end else if (stage2.write && !(stage2.down && was_zero)) begin
       updated[FIELD-1:0] = field;
       if (stage2.down && was_one) updated = updated | stage2.zero_set;

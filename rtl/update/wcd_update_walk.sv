@@ -1,7 +1,7 @@
 // In-flight update table with walk-ahead.
 // Every SET and CLEAR walks its path from the volume table down as soon as it is taken,
 // one read in flight per slot, and keeps each entry read with its ECC outcome and the
-// written-through horizon seen when the walk began. The commit loop takes the slots in
+// issued horizon seen when the walk began. The commit loop takes the slots in
 // order from the head, reads the head's entries one level at a time, and may send the
 // head back to walk again.
 module wcd_update_walk import wcd_pkg::*; #(

@@ -205,6 +205,7 @@ class Bench {
   uint64_t drift_period_ps_ = 150 * kUs;
   uint64_t timeout_ps_ = 0;
   uint64_t response_timeout_ps_ = 100 * kUs;
+  bool latency_trace_ = false;
 
   // state
   std::unique_ptr<wcd::Model> model_;
@@ -380,6 +381,7 @@ void Bench::init(const std::string& variant, unsigned zero_words) {
   faults.freeze_permille = unsigned(plusarg_number("freeze_permille", 0));
   link_->set_faults(faults);
   link_->set_trace(plusarg_number("link_trace", 0) != 0);
+  latency_trace_ = plusarg_number("latency_trace", 0) != 0;
   link_->on_data = [this](const std::vector<uint32_t>& words, uint64_t now) { on_response(words, now); };
   link_->on_link_up = [this](const LinkEndpoint::InitInfo& info, uint64_t now) { on_link_up(info, now); };
   link_->on_link_down = [this](uint64_t) { note("host link down"); };
@@ -793,6 +795,9 @@ void Bench::on_response(const std::vector<uint32_t>& words, uint64_t now) {
     if (sent.decoded && !sent.orphan) answered_max_ = std::max(answered_max_, sent.index);
   }
 
+  if (latency_trace_)
+    std::printf("tb: %.3f us: line %u tag %u answered %.3f us after it was sent\n", double(now) / kUs, sent.line, tag,
+                double(now - sent.sent_ps) / kUs);
   sent.answered = true;
   sent.got = decode_response(words);
   for (const Expectation& expect : sent.expects) check_expect(sent, expect);

@@ -248,12 +248,12 @@ class Bench {
     for (int i = 0; i < 200; i++) tick();
   }
 
-  // engine counters: reclaim steps, scrub steps, quarantines, forced BUSY, re-walks
+  // engine counters: reclaim steps, scrub steps, quarantines, forced BUSY, re-walks, forwarded paths
   std::string counters() {
     std::ostringstream text;
     text << "reclaim steps " << audit(false, 0x1030) << ", scrubs " << audit(false, 0x1031) << ", quarantines "
          << audit(false, 0x1032) << ", forced BUSY " << audit(false, 0x1033) << ", re-walks "
-         << audit(false, 0x1034);
+         << audit(false, 0x1034) << ", forwarded " << audit(false, 0x1035);
     return text.str();
   }
 
