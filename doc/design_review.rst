@@ -160,6 +160,7 @@ is listed in the README.
      - Forced reclaim clears 16,384 entries before it can answer NO_SPACE and stalls
        every update past 100 µs. DRAIN is worse.
      - serious
-     - Forced reclaim stops after 512 steps with BUSY and no change, and DRAIN runs in
-       512-step slices.
-     - stream forced_reclaim_cap
+     - Forced reclaim stops with BUSY and no change once 512 steps have been counted,
+       and DRAIN runs in slices of the same count. The step that checks a node counts
+       65, so sparse nodes cannot stretch the slice.
+     - streams forced_reclaim_cap, drop_reclaim_drain, ecc_during_reclaim

@@ -355,8 +355,8 @@ time:
   group map marks, and checks it. If
   any entry is uncorrectable, that step quarantines the node: it leaves the queue,
   stays allocated, keeps its children's counts, and is logged in the error log. A
-  clean check costs no step of its own. A later step that meets an uncorrectable entry
-  (injected after the check) quarantines the node in the same way.
+  later step that meets an uncorrectable entry (injected after the check) quarantines
+  the node in the same way.
 * Otherwise each step clears the lowest-indexed valid entry of the node. A pointer's
   child loses one count, and a child whose count reaches zero is appended to the queue.
   The node's occupancy falls by one.
@@ -370,15 +370,27 @@ stream alone:
   source's pool) and DROP that returns OK, in the pool of its volume (the *trickle*).
   DRAIN and RESYNC do not trickle;
 * before an allocation that the free lists cannot supply (*forced reclaim*), step by
-  step until the shortfall is gone, the queue is empty, or 512 steps have run in this
-  update. The nodes needed are recomputed after every step, because reclaim can lower
-  the counts of nodes on the update's path;
-* DRAIN runs up to 512 steps on the controller's own pool, and answers OK if the queue
-  is then empty and BUSY otherwise. The host repeats DRAIN until it gets OK.
+  step until the shortfall is gone, the queue is empty, or the update's step count has
+  reached 512 (below). The nodes needed are recomputed after every step, because
+  reclaim can lower the counts of nodes on the update's path;
+* DRAIN runs steps on the controller's own pool until the queue is empty or the step
+  count has reached 512, and answers OK if the queue is then empty and BUSY otherwise.
+  The host repeats DRAIN until it gets OK.
 
-The 512-step cap bounds the time an update holds the commit loop (see Budgets). Reclaim
-steps never run on idle cycles, but the staging reads of queued nodes may, because
-they change nothing.
+Forced reclaim and DRAIN count their steps against a cap of 512 in each update. The
+step that checks a node counts 65, one for the step and 64 for the check, whether the
+check passes, quarantines the node or finds it already empty. Any other step counts
+one. A step may begin only while fewer than 512 have been counted, so one update
+counts at most 512 + 64 = 576. Forced reclaim that reaches the cap with the shortfall
+still there and work left in the queue answers BUSY, and so does DRAIN when its queue
+is not empty. For example, a DRAIN on a queue of nodes that hold one entry each frees
+eight of them: seven checks count 455, and the eighth begins and takes the count up
+to 520. The count does not depend on timing, so a check counts 65 even when the node
+was read ahead. The trickle is not counted and stays at two steps, checks included.
+
+The cap bounds the time an update holds the commit loop (see Budgets). Reclaim steps
+never run on idle cycles, but the staging reads of queued nodes may, because they
+change nothing.
 
 Generation counter
 ~~~~~~~~~~~~~~~~~~
@@ -896,18 +908,29 @@ Lookup rate                    10 M single-segment lookups per second
 Update rate                    2 M per second per controller
 Cache-hit lookup latency       1.5 µs, last bit in to first bit out
 Service after relock           100 µs
-Longest loop occupancy         one update with a full 512-step forced reclaim and
-                               a depth-4 copy, about 17 µs (see below)
+Longest loop occupancy         one update with a forced reclaim that reaches its
+                               cap and a depth-4 copy, about 30 µs (see below)
 Mirror backlog                 256 records
 =============================  ================================================
 
-The commit loop runs one step per core cycle at 90 MHz. A depth-4 path copy takes 512
+The commit loop runs one step per core cycle at 90 MHz, and each SRAM bank moves one
+word per cycle at 133.33 MHz. A depth-4 path copy reads its four nodes into staging
+and writes four copies. The nodes alternate between the banks, so each bank sees
+2 x 128 x 2 = 512 reads and as many writes, 3.8 µs for each. The copy also takes 512
 steps of count updates (5.7 µs), but these are not inside the generation window, so
-lookups are not held by them. The forced reclaim cap of 512 steps takes at least 5.7
-µs of loop time, and the SRAM traffic of one reclaim step, one entry cleared in one
-bank, is 2 word writes, so 512 steps need about 7.7 µs of one bank at 133.33 MHz.
-The worst update therefore holds the loop for about 17 µs, well inside the host's
-100 µs timeout.
+lookups are not held by them.
+
+Reclaim time is set by node checks. A check reads 128 entries of two words, 256 reads
+or 1.9 µs of one bank, while a plain step clears one entry with 2 word writes. The
+longest reclaim in one update is seven checks and 56 plain steps, which count 511, and
+then an eighth check, which takes the count to 576. With every node in one bank that
+is 8 x 256 reads and 64 x 2 writes, 2,176 words or about 16.3 µs. A reclaim of 512
+plain steps needs only 1,024 writes (7.7 µs), and the loop time of 64 steps (0.7 µs)
+is hidden behind the reads.
+
+Taking every part one after the other, the worst update holds the loop for about
+3.8 + 3.8 + 5.7 + 16.3 = 30 µs, close to a third of the host's 100 µs timeout. The
+remaining 70 µs cover two more updates of this kind queued ahead of it, but not three.
 
 
 Open points

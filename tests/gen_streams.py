@@ -74,10 +74,15 @@ def forced_reclaim_cap(stream):
     stream.comment("126 forced steps free the top node into bank 1, which ends the shortfall")
     stream.request("SET", 62, 127 << 7, 0x1, 127, status="OK", data=descriptor(0x1, 127))
 
-    stream.comment("2046 steps of bank-0 leaves remain, so 512 forced steps free nothing in bank 1")
+    stream.comment("2046 steps of bank-0 leaves remain, and a fresh leaf counts 65 + 15 = 80 towards the cap,")
+    stream.line("# so the forced reclaim stops at a count of 559 and frees nothing in bank 1")
     stream.request("SET", 64, 0, 0x1, status="BUSY")
-    stream.request("DRAIN", status="BUSY")
-    stream.request("DRAIN", status="BUSY")
+
+    stream.comment("every DRAIN frees seven leaves, and the 18th empties the queue. The host repeats")
+    stream.line("# DRAIN only after the BUSY answer, as a host would")
+    for _ in range(17):
+        stream.request("DRAIN", status="BUSY")
+        stream.line("WAIT")
     stream.request("DRAIN", status="OK")
     stream.request("SET", 64, 0, 0x1, status="NO_SPACE")
 
@@ -136,19 +141,20 @@ def full_depth_one(stream, volumes, entries=128):
 
 
 def drop_reclaim_drain(stream):
-    stream.comment("five full depth-1 volumes on nodes 2 to 10, 640 reclaim steps")
-    volumes = [0, 2, 4, 6, 8]
-    full_depth_one(stream, volumes)
+    stream.comment("five full depth-1 volumes on nodes 2 to 10 and two entries on node 12, 642 reclaim steps")
+    volumes = [0, 2, 4, 6, 8, 10]
+    full_depth_one(stream, volumes, entries={0: 128, 2: 128, 4: 128, 6: 128, 8: 128, 10: 2})
     stream.request("CREATE", 30, 1, status="OK")
     stream.request("SET", 30, 0, 0x1, status="OK", data=descriptor(0x1))
     for volume in volumes:
         stream.request("DROP", volume, status="OK")
 
-    stream.comment("the drops trickled 10 steps and 59 CLEARs without change trickle 118")
-    for _ in range(59):
+    stream.comment("the drops trickled 12 steps and 155 CLEARs without change trickle 310")
+    for _ in range(155):
         stream.request("CLEAR", 30, 0, 0x2, status="OK", data=descriptor(0x1))
 
-    stream.comment("exactly 512 steps remain, so one DRAIN empties the queue")
+    stream.comment("node 6 has 62 steps left, nodes 8 and 10 count 65 + 127 each and node 12 counts")
+    stream.line("# 65 + 1, so one DRAIN empties the queue exactly at a count of 512")
     stream.request("DRAIN", status="OK")
     stream.request("DRAIN", status="OK")
     stream.line("AUDIT")
@@ -166,6 +172,9 @@ def drop_reclaim_drain(stream):
     stream.request("LOOKUP", 20, 7 << 7 | 27, status="INVALID")
     stream.line("WAIT")
     stream.request("DROP", 21, status="OK")
+
+    stream.comment("the checks of the eight leaves alone count 520, so the queue takes two DRAINs")
+    stream.request("DRAIN", status="BUSY")
     stream.request("DRAIN", status="OK")
     stream.line("WAIT")
     stream.request("LOOKUP", 21, 7 << 7 | 27, status="INVALID")
@@ -194,7 +203,7 @@ def drop_in_loop(stream):
             stream.request("LOOKUP", 0, k, status="INVALID")
         stream.request("CLEAR", 1, segment, 0xFFFFFFFF, status="OK", data=0)
 
-    stream.comment("630 steps remain")
+    stream.comment("630 steps remain, four of them checks of leaves, so the first DRAIN stops at 567")
     stream.request("DRAIN", status="BUSY")
     stream.request("DRAIN", status="OK")
     stream.line("AUDIT")
@@ -233,19 +242,20 @@ def pool_dry(stream):
 
 
 def ecc_during_reclaim(stream):
-    stream.comment("nodes 2 to 10 full, node 12 with 12 entries, node 4 gets a double-bit error")
-    volumes = [0, 2, 4, 6, 8, 10]
-    full_depth_one(stream, volumes, entries={0: 128, 2: 128, 4: 128, 6: 128, 8: 128, 10: 12})
+    stream.comment("nodes 2 to 6 full, node 8 with 72 entries, node 4 gets a double-bit error")
+    volumes = [0, 2, 4, 6]
+    full_depth_one(stream, volumes, entries={0: 128, 2: 128, 4: 128, 6: 72})
     stream.line("INJECT 0 0x2FE 0x6")
     for volume in volumes:
         stream.request("DROP", volume, status="OK")
 
-    stream.comment("510 clearing steps and one quarantine step leave one entry of node 12")
+    stream.comment("node 2 has 120 steps left and the check that quarantines node 4 counts 65, so with")
+    stream.line("# 65 + 127 for node 6 the count reaches 512 one entry before the end of node 8")
     stream.request("DRAIN", status="BUSY")
     stream.request("DRAIN", status="OK")
     stream.line("AUDIT")
 
-    stream.comment("depth 3: top 14, middle 1 (bad entry 10), leaf 16")
+    stream.comment("depth 3: top 10, middle 1 (bad entry 10), leaf 12")
     stream.request("CREATE", 20, 3, status="OK")
     stream.request("SET", 20, 0, 0x1, status="OK", data=descriptor(0x1))
     stream.request("SET", 20, 1, 0x2, status="OK", data=descriptor(0x2))

@@ -33,6 +33,8 @@ MUTATIONS = [
      "relational"),
     ("trickle_one_step", "src/state.h", "kTrickleSteps = 2;", "= 2", "= 1", "wrong_constant"),
     ("step_cap_513", "src/state.h", "kStepCap = 512;", "512", "513", "off_by_one"),
+    ("node_check_not_counted", "src/update.cpp", "unsigned counted = head_checked[pool] ? 1 : 1 + kCheckSteps;",
+     "1 + kCheckSteps", "1", "skip_increment"),
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")

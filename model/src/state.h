@@ -21,6 +21,7 @@ constexpr uint32_t kBankWords = 1u << 20;
 constexpr uint64_t kWordMask = (uint64_t(1) << 36) - 1;
 constexpr uint64_t kSegmentLimit = uint64_t(1) << 28;
 constexpr unsigned kStepCap = 512;
+constexpr unsigned kCheckSteps = 64;    // added to the cap count by the step that checks a node
 constexpr unsigned kTrickleSteps = 2;
 constexpr unsigned kRecordWords = 6;   // an 8-word frame less header and CRC
 constexpr uint64_t kNever = std::numeric_limits<uint64_t>::max();
@@ -246,7 +247,7 @@ struct ModelState {
   std::array<uint16_t, 4> copy_path(const Path& path, unsigned lowest, const std::vector<bool>& shared, unsigned pool,
                                     unsigned vol);
   void publish(const Path& path, unsigned level, unsigned node, unsigned vol);
-  bool reclaim_step(unsigned pool);
+  unsigned reclaim_step(unsigned pool);
   void trickle(unsigned pool);
   void structural_commit(unsigned vol);
 

@@ -106,14 +106,16 @@ bool ModelState::node_uncorrectable(unsigned node) const {
 }
 
 // One reclaim step on the head of the pool's queue. The whole node is checked
-// by the first step that works on it. A later step that meets an uncorrectable
-// entry (injected after that check) quarantines the node too, because reclaim
-// never clears an entry it cannot read.
-bool ModelState::reclaim_step(unsigned pool) {
+// by the first step that works on it, and that step adds 1 + kCheckSteps to the
+// cap count whether the node is clean, bad or already empty. A later step that
+// meets an uncorrectable entry (injected after that check) quarantines the node
+// too, because reclaim never clears an entry it cannot read.
+unsigned ModelState::reclaim_step(unsigned pool) {
   std::deque<uint16_t>& queue = reclaim[pool];
-  if (queue.empty()) return false;
+  if (queue.empty()) return 0;
   unsigned node = queue.front();
 
+  unsigned counted = head_checked[pool] ? 1 : 1 + kCheckSteps;
   bool bad = !head_checked[pool] && node_uncorrectable(node);
   head_checked[pool] = true;
 
@@ -134,7 +136,7 @@ bool ModelState::reclaim_step(unsigned pool) {
     head_checked[pool] = false;
     queued[node] = false;
     quarantined[node] = true;
-    return true;
+    return counted;
   }
 
   if (found >= 0) {
@@ -147,7 +149,7 @@ bool ModelState::reclaim_step(unsigned pool) {
       }
     }
     occupancy[node]--;
-    if (occupancy[node] > 0) return true;
+    if (occupancy[node] > 0) return counted;
   }
 
   // emptied in this step, or already empty
@@ -155,7 +157,7 @@ bool ModelState::reclaim_step(unsigned pool) {
   head_checked[pool] = false;
   queued[node] = false;
   release(node);
-  return true;
+  return counted;
 }
 
 // Frees, published copies and rewritten or cleared roots
@@ -170,9 +172,9 @@ void ModelState::trickle(unsigned pool) {
 }
 
 // Reservation. Forced reclaim runs while a needed free list is short, the
-// queue has work and the update has run fewer than 512 steps. The plan is
-// made again after every step, because reclaim can lower the counts on the
-// update's path.
+// queue has work and fewer than 512 steps have been counted in this update,
+// checks included. The plan is made again after every step, because reclaim
+// can lower the counts on the update's path.
 bool ModelState::short_of(const std::vector<Allocation>& plan, unsigned pool) const {
   std::array<size_t, 2> needed{};
   for (const Allocation& allocation : plan) needed[allocation.bank]++;
@@ -182,12 +184,11 @@ bool ModelState::short_of(const std::vector<Allocation>& plan, unsigned pool) co
 }
 
 Status ModelState::reserve(unsigned pool, const std::function<std::vector<Allocation>()>& plan) {
-  unsigned steps = 0;
+  unsigned counted = 0;
   while (short_of(plan(), pool)) {
     if (reclaim[pool].empty()) return Status::NO_SPACE;
-    if (steps == kStepCap) return Status::BUSY;
-    reclaim_step(pool);
-    steps++;
+    if (counted >= kStepCap) return Status::BUSY;
+    counted += reclaim_step(pool);
   }
   return Status::OK;
 }
@@ -440,7 +441,8 @@ Response ModelState::drop(const Request& request) {
 }
 
 Response ModelState::drain(const Request& request, unsigned pool) {
-  for (unsigned step = 0; step < kStepCap && !reclaim[pool].empty(); step++) reclaim_step(pool);
+  unsigned counted = 0;
+  while (counted < kStepCap && !reclaim[pool].empty()) counted += reclaim_step(pool);
   return make_response(request, reclaim[pool].empty() ? Status::OK : Status::BUSY);
 }
 

@@ -147,9 +147,10 @@ TEST(reclaim_quarantines_node_with_uncorrectable_entry) {
   CHECK(m.audit().empty());
 }
 
-// Queue of full nodes 2, 4 (bad), 6, 8, 10 and node 12 with 12 entries: 510 clearing
-// steps remain after the trickles, so DRAIN ends one step short only if the quarantine
-// costs exactly one step
+// Queue of full nodes 2, 4 (bad), 6, 8, 10 and node 12 with 12 entries. Node 2 was
+// checked by a trickle, so DRAIN counts 116, then 65 for the quarantine, 65 + 127 for
+// node 6 and 65 + 74 for node 8. It stops with 53 entries left in node 8 only if the
+// quarantine is one step counted like any other check
 TEST(quarantine_takes_one_reclaim_step) {
   Model& m = new_model(Variant::S);
   const unsigned volumes[] = {0, 2, 4, 6, 8, 10};
@@ -166,8 +167,8 @@ TEST(quarantine_takes_one_reclaim_step) {
 
   CHECK_EQ(m.execute(request::drain(4)), response(Op::DRAIN, 4, Status::BUSY));
   CHECK(m.node_quarantined(4));
-  CHECK_EQ(m.reclaim_queue(0), (std::vector<uint16_t>{12}));
-  CHECK_EQ(unsigned(m.node_occupancy(12)), 1u);
+  CHECK_EQ(m.reclaim_queue(0), (std::vector<uint16_t>{8, 10, 12}));
+  CHECK_EQ(unsigned(m.node_occupancy(8)), 53u);
   CHECK_EQ(m.execute(request::drain(5)), response(Op::DRAIN, 5, Status::OK));
   CHECK_EQ(tail(m.free_list(0, 0), 5), (std::vector<uint16_t>{2, 6, 8, 10, 12}));
 }

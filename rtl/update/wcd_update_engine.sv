@@ -60,6 +60,7 @@ module wcd_update_engine import wcd_pkg::*; #(
   localparam int QUEUE_DEPTH   = IS_D ? 4096 : 8192;
   localparam int QUEUE_WIDTH   = IS_D ? 12 : 13;
   localparam int STEP_CAP      = 512;
+  localparam int CHECK_STEPS   = 64;
   localparam int TRICKLE_STEPS = 2;
   localparam int HOLD_SLOTS    = 4;
 
@@ -913,7 +914,8 @@ module wcd_update_engine import wcd_pkg::*; #(
 
   // one-hot, so that every state test and the state-selected request data stay shallow
   (* fsm_encoding = "one-hot" *) state_e state;
-  state_e odd_next;
+  // the step after the odd generation: 0 publish, 1 CLEAR write, 2 CLONE or DROP body
+  logic [1:0] odd_next;
 
   // current update, with its walk as the walk table gave it
   request_t    req;
@@ -1779,7 +1781,7 @@ module wcd_update_engine import wcd_pkg::*; #(
                     status <= ST_CONFLICT;
                     state  <= S_RESPOND;
                   end else begin
-                    odd_next <= S_VOL_BODY;
+                    odd_next <= 2'd2;
                     state    <= S_ODD_HOLD;
                   end
                 end
@@ -1960,7 +1962,7 @@ module wcd_update_engine import wcd_pkg::*; #(
             end else if (reserve_queue_empty) begin
               status <= ST_NO_SPACE;
               state  <= S_RESPOND;
-            end else if (forced_steps == 10'(STEP_CAP)) begin
+            end else if (forced_steps >= 10'(STEP_CAP)) begin
               status      <= ST_BUSY;
               forced_busy <= forced_busy + 1'b1;
               state       <= S_RESPOND;
@@ -2105,7 +2107,7 @@ module wcd_update_engine import wcd_pkg::*; #(
 
           // publish the copies with one root or parent write inside an odd generation
           S_PUB_DRAIN: if (drained) begin
-            odd_next <= S_PUB_WRITE;
+            odd_next <= 2'd0;
             state    <= S_ODD_HOLD;
           end
 
@@ -2158,7 +2160,7 @@ module wcd_update_engine import wcd_pkg::*; #(
           // the one write into a reachable node when nothing was copied
           S_BOTTOM_DRAIN: begin
             if (req.op == OP_CLEAR && frees) begin
-              odd_next <= S_CLR_WRITE;
+              odd_next <= 2'd1;
               state    <= S_ODD_HOLD;
             end
             else if (req.op != OP_SET || lowest == 2'd0 || drained) state <= S_BOTTOM;
@@ -2275,7 +2277,13 @@ module wcd_update_engine import wcd_pkg::*; #(
           // the pipes take two cycles to see the odd generation
           S_ODD_WAIT: begin
             wait_count <= wait_count + 1'b1;
-            if (wait_count == 3'd3) state <= odd_next;
+            if (wait_count == 3'd3) begin
+              case (odd_next)
+                2'd0:    state <= S_PUB_WRITE;
+                2'd1:    state <= S_CLR_WRITE;
+                default: state <= S_VOL_BODY;
+              endcase
+            end
           end
 
           S_VOL_BODY: begin
@@ -2308,7 +2316,7 @@ module wcd_update_engine import wcd_pkg::*; #(
             if (queue_count[rsp_pool & IS_D] == '0) begin
               status <= ST_OK;
               state  <= S_RESPOND;
-            end else if (drain_steps == 10'(STEP_CAP)) begin
+            end else if (drain_steps >= 10'(STEP_CAP)) begin
               status <= ST_BUSY;
               state  <= S_RESPOND;
             end else begin
@@ -2388,6 +2396,13 @@ module wcd_update_engine import wcd_pkg::*; #(
               wait_count <= wait_count + 1'b1;
             end else if (rc_staged[rc_index]) begin
               rc_checked[rc_index] <= 1'b1;
+              // the check counts towards the cap of forced reclaim and DRAIN, and the step
+              // it belongs to still runs when the cap is passed
+              if (!rc_checked[rc_index] && rc_mode != RC_TRICKLE) begin
+                rc_budget <= rc_budget > 10'(CHECK_STEPS) ? rc_budget - 10'(CHECK_STEPS) : 10'd1;
+                if (rc_mode == RC_FORCED) forced_steps <= forced_steps + 10'(CHECK_STEPS);
+                if (rc_mode == RC_DRAIN) drain_steps <= drain_steps + 10'(CHECK_STEPS);
+              end
               rc_slot              <= rc_head_slot[rc_index];
               if (!rc_checked[rc_index] && rc_head_bad[rc_index]) state <= S_RC_QUARANTINE;
               else state <= S_RC_LOAD;

@@ -82,17 +82,17 @@ Each item names its cause. Items marked *open* are targets or parts not built.
    83e51a6). The worst path starts in the update engine's in-flight table. Out of
    context the engine reaches 133 MHz, so the full device took more than the third of
    margin it was given.
-3. *Open.* Update throughput. Updates that allocate or free nodes take 67 to 70 core
-   cycles against 45, because they wait for the publish barrier and for the
-   generation window to close. A CLONE followed by a depth-4 copying SET takes 281
-   cycles per pair. Under the streams `drop_in_loop` and `random_s_2` (S) the queued updates are answered more than 100 µs after their request, which the
-   testbench reports as a host time-out.
-4. *Open.* The forced reclaim cap of 512 steps does not count the whole-node check
-   that each reclaimed node needs before its first step (128 entry reads). Reclaiming
-   512 entries spread over 32 leaves then takes at least 4,096 read cycles of one bank,
-   about 45 µs, so `forced_reclaim_cap` times out and the specification's figure of
-   17 µs for the worst update does not hold. The cap must count node checks, or be a
-   cap on nodes, and the model, engine and streams must follow.
+3. *Open.* Update throughput. With a 24-cycle SRAM model, simple updates take 38 to
+   40 core cycles, a freeing CLEAR 48 and a SET that adds a leaf 65 (45 allowed),
+   because the new leaf waits for the publish barrier. A CLONE followed by a depth-4
+   copying SET takes 178 cycles per pair. On the top-level testbench, where an SRAM
+   read takes about 36 core cycles, `drop_in_loop` and `random_s_2` answer every
+   update within 94 µs of its request, close to the host's 100 µs.
+4. The step that checks a reclaimed node counts 65 towards the 512-step cap of forced
+   reclaim and DRAIN, so the worst update holds the loop for about 30 µs by the
+   specification's figures. A host that sends many such updates at once can still
+   see answers after 100 µs, because they queue behind each other. The stream
+   `forced_reclaim_cap` therefore repeats DRAIN only after the BUSY answer.
 5. *Open.* A range lookup of a volume that is not valid and that runs past segment
    2^28 answers RANGE in the hardware and OK with a zero map in the model. No stream
    exercises it yet.
