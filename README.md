@@ -46,6 +46,13 @@ streams for each variant, and synthesizes and packs both variants.
 | `make pnr-S SEED=n` | full-size place and route of one variant on one seed, outside CI |
 | `make test-link`, `make test-update` | unit testbenches of the link endpoint and the update engine |
 | `make ooc-link`, `make ooc-core`, `make ooc-update`, `make ooc-sram` | out-of-context timing of one unit |
+| `make -j2 coverage` | line coverage of rtl/ under every stream of both variants, outside CI (below) |
+
+Line coverage builds both testbenches with Verilator's line counters, runs every
+stream of `tests/cases` through each, merges the data and prints the coverage of each
+rtl/ file per variant and for both together, with the streams that failed. It fails
+when the total is below 90% or when an instrumented file has no data. The annotated
+sources are left in `build/coverage/annotated`.
 
 `build/` may be a link to a cache folder. Synthesis and place and route are redone
 when the content of their inputs changes.
