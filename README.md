@@ -47,12 +47,25 @@ streams for each variant, and synthesizes and packs both variants.
 | `make test-link`, `make test-update` | unit testbenches of the link endpoint and the update engine |
 | `make ooc-link`, `make ooc-core`, `make ooc-update`, `make ooc-sram` | out-of-context timing of one unit |
 | `make -j2 coverage` | line coverage of rtl/ under every stream of both variants, outside CI (below) |
+| `make xcheck-S`, `make xcheck-D` | four-state run of the whole top level in Icarus after reset, outside CI (below) |
 
 Line coverage builds both testbenches with Verilator's line counters, runs every
 stream of `tests/cases` through each, merges the data and prints the coverage of each
 rtl/ file per variant and for both together, with the streams that failed. It fails
 when the total is below 90% or when an instrumented file has no data. The annotated
 sources are left in `build/coverage/annotated`.
+
+The four-state run needs Yosys first, because Icarus cannot parse the core and the
+update engine. Yosys elaborates the design with read_slang and runs only hierarchy and
+proc, with no optimization and no setundef, so registers without an initial value in
+the RTL start at x. Icarus then runs the result with the primitive models of
+`rtl/prim` and the shell's SRAM model while the host sends TS1. From the release of the
+2 µs board reset, with every PLL locked, the bench samples the SRAM strobes and
+addresses, the host transmit lanes, `spi_miso`, `irq_n` and the clock and mirror pins
+for 6 µs. An x or z sample, a nearly empty sample group, a missing lock or a time-out
+fails the run. `make xcheck-selftest` removes the reset of the MISO register from a
+copy of the S netlist and passes only if the run then fails. Each variant takes about
+four minutes, most of it in the Icarus compile.
 
 `build/` may be a link to a cache folder. Synthesis and place and route are redone
 when the content of their inputs changes.
