@@ -155,6 +155,10 @@ slot once the loop's writes are issued, unless the commit just before left the p
 it needs, which the loop then takes directly. That case is common when a host writes
 and then clears the same segment, or writes it twice.
 
+A SET that only adds new nodes, and CREATE, publish them once the writes issued up to
+the latest push onto a free list are written through, instead of waiting for every
+earlier write. This takes a new leaf from 65 to 39 cycles.
+
 The even generation of a structural commit is held in one pending slot until the
 commit's writes are through, while the loop goes on. A structural commit of the same
 volume merges into the slot and extends the odd window, and one of another volume waits

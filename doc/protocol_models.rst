@@ -133,7 +133,9 @@ engine's reads queue behind its writes in each bank, which the cycle model's wal
 not do. The even generation now trails the commit and a later commit of the same
 volume extends the odd window. A stale walk may take the previous commit's path
 instead of walking again, and node checks and staging read only the groups that a
-node's group map marks. None of these is in a model yet.
+node's group map marks. The publish barrier of a SET that only adds new nodes, and of
+CREATE, waits for the clears of freed nodes rather than for every earlier write. None
+of these is in a model yet.
 
 Host link messages
 ------------------

@@ -460,11 +460,15 @@ the design review.
    again. Stamps may be hashed into a smaller table, because an alias only costs an
    extra walk. The second walk begins after every earlier write of the loop has been
    issued, and nothing can commit ahead of it, so an update walks at most twice.
-4. Publish barrier. A pointer or root write that makes a new or copied node reachable
-   is issued only after every earlier write to both banks has completed and been
-   written through, the clears from the node's previous use included. A reused node
-   therefore never shows its previous contents. Pointers written inside nodes that are
-   still unreachable are not held back.
+4. Publish barrier. A pointer or root write that makes a copied node reachable is
+   issued only after every earlier write to both banks has completed and been written
+   through. One that makes only newly allocated nodes reachable (a SET below the end of
+   its path, or CREATE) is issued once every write issued up to the latest push onto a
+   free list has been written through, which covers the clears from the nodes'
+   previous use. A reused node therefore never shows its previous contents. Until its
+   own writes land, a new node reads as the clean invalid entry, so a walk that meets it
+   early answers as it would have before the update. Pointers written inside nodes that
+   are still unreachable are not held back.
 5. Fill data from SRAM reads and write-through data from the loop's writes enter the
    walk cache on one write port, in each bank's completion order.
 6. A corrected single-bit error seen by a lookup's walker is written back by the loop

@@ -379,6 +379,11 @@ module wcd_update_engine import wcd_pkg::*; #(
   row_t                even_row;
   logic [1:0][15:0]    even_snap;
 
+  // writes issued up to the latest push onto a free list, which covers every clear of a
+  // free node's previous use
+  logic [1:0][15:0]    free_snap;
+  logic                free_through, free_settle;
+
   assign row_write      = vt_write || even_fire;
   assign row_write_vol  = vt_write ? vt_write_vol : even_vol;
   assign row_write_data = vt_write ? vt_write_row : even_row;
@@ -1381,8 +1386,20 @@ module wcd_update_engine import wcd_pkg::*; #(
     return n;
   endfunction
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) stage_mask[k] = path_map[k] | group_bit(seg_index(req.seg, 2'(k)));
+  // Staging masks and their read count, registered in turn. The plan settles at least
+  // four cycles before staging starts.
+  logic [3:0][3:0] stage_count;
+  logic [5:0]      stage_groups_total;
+
+  always_ff @(posedge clk) begin
+    logic [5:0] total;
+    total = '0;
+    for (int k = 0; k < 4; k++) begin
+      stage_mask[k]  <= path_map[k] | group_bit(seg_index(req.seg, 2'(k)));
+      stage_count[k] <= 4'($countones(stage_mask[k]));
+      if (2'(k) >= lowest && 2'(k) <= copy_top) total = total + 6'(stage_count[k]);
+    end
+    stage_groups_total <= total;
   end
 
   // The table operations each state issues, chosen by the state alone
@@ -1977,15 +1994,10 @@ module wcd_update_engine import wcd_pkg::*; #(
 
           // read every node to be copied and check it before any write
           S_STAGE_START: begin
-            logic [9:0] groups;
-            groups = '0;
-            for (int k = 0; k < 4; k++)
-              if (2'(k) >= lowest && 2'(k) <= copy_top)
-                for (int g = 0; g < 8; g++) groups = groups + 10'(stage_mask[k][g]);
             issue_index    <= '0;
             stage_returned <= '0;
             stage_groups   <= '0;
-            stage_expected <= {groups[5:0], 4'd0};
+            stage_expected <= {stage_groups_total, 4'd0};
             state          <= S_STAGE_ISSUE;
           end
 
@@ -2157,13 +2169,16 @@ module wcd_update_engine import wcd_pkg::*; #(
             state     <= S_TRICKLE;
           end
 
-          // the one write into a reachable node when nothing was copied
+          // The one write into a reachable node when nothing was copied. New nodes below it
+          // need only the clears of their previous use written through, because until
+          // their own writes land they read as the invalid entry that was there before.
           S_BOTTOM_DRAIN: begin
             if (req.op == OP_CLEAR && frees) begin
               odd_next <= 2'd1;
               state    <= S_ODD_HOLD;
+            end else if (req.op != OP_SET || lowest == 2'd0 || (free_through && !free_settle)) begin
+              state <= S_BOTTOM;
             end
-            else if (req.op != OP_SET || lowest == 2'd0 || drained) state <= S_BOTTOM;
           end
 
           S_BOTTOM: begin
@@ -2226,7 +2241,7 @@ module wcd_update_engine import wcd_pkg::*; #(
             if (wait_count == 3'd4) state <= S_EVEN;
           end
 
-          // CREATE: the root is installed once the node's bank is written through
+          // CREATE: the root is installed once the node's previous clears are written through
           S_CREATE_ALLOC: begin
             logic [LW-1:0] list;
             list = list_index(rsp_pool, req.vol[0]);
@@ -2241,7 +2256,7 @@ module wcd_update_engine import wcd_pkg::*; #(
             end
           end
 
-          S_CREATE_DRAIN: if (bank_drained[new_node[0][0]]) state <= S_CREATE_ROOT;
+          S_CREATE_DRAIN: if (free_through && !free_settle) state <= S_CREATE_ROOT;
 
           S_CREATE_ROOT: begin
             vt_write         <= 1'b1;
@@ -2270,11 +2285,11 @@ module wcd_update_engine import wcd_pkg::*; #(
                 row          <= with_generation(row);
               end
             end
-            wait_count <= '0;
+            wait_count <= even_pending ? 3'd3 : 3'd0;
             state      <= S_ODD_WAIT;
           end
 
-          // the pipes take two cycles to see the odd generation
+          // the pipes take two cycles to see the odd generation, unless it was odd already
           S_ODD_WAIT: begin
             wait_count <= wait_count + 1'b1;
             if (wait_count == 3'd3) begin
@@ -2544,6 +2559,20 @@ module wcd_update_engine import wcd_pkg::*; #(
   // The pending even generation waits for its writes, for the settling cycle after it was
   // set, and for any loop step about to write the same row from its own copy.
   always_ff @(posedge clk) even_through <= written(even_snap, writes_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_snap   <= '0;
+      free_settle <= 1'b0;
+    end else begin
+      free_settle <= fsm_free_push != '0;
+      if (fsm_free_push != '0) begin
+        free_snap[0] <= writes_issued[0] + 16'(issued_now[0]);
+        free_snap[1] <= writes_issued[1] + 16'(issued_now[1]);
+      end
+    end
+    free_through <= written(free_snap, writes_done);
+  end
 
   always_comb begin
     case (state)

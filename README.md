@@ -102,10 +102,11 @@ Each item names its cause. Items marked *open* are targets or parts not built.
    83e51a6). The worst path starts in the update engine's in-flight table. Out of
    context the engine reaches 133 MHz, so the full device took more than the third of
    margin it was given.
-3. *Open.* Update throughput. With a 24-cycle SRAM model, simple updates take 38 to
-   40 core cycles, a freeing CLEAR 48 and a SET that adds a leaf 65 (45 allowed),
-   because the new leaf waits for the publish barrier. A CLONE followed by a depth-4
-   copying SET takes 178 cycles per pair. On the top-level testbench, where an SRAM
+3. *Open.* Update throughput. With a 24-cycle SRAM model, simple updates and a SET
+   that adds a leaf take 38 to 40 core cycles and a freeing CLEAR 48 (45 allowed). A
+   CLONE followed by a depth-4 copying SET takes 178 cycles per pair. Most of an
+   update's cycles are the row and path reads and the plan, which the loop does not
+   overlap with the update before. On the top-level testbench, where an SRAM
    read takes about 36 core cycles, `drop_in_loop` and `random_s_2` answer every
    update within 94 µs of its request, close to the host's 100 µs.
 4. The step that checks a reclaimed node counts 65 towards the 512-step cap of forced
