@@ -110,6 +110,26 @@ def fill_leaves(stream, first_volume, leaves, step=2):
     return volume
 
 
+def copy_bank_dry(stream):
+    stream.comment("volume 40 is one leaf in bank 0, which a clone will share")
+    stream.request("CREATE", 40, 1, status="OK")
+    stream.request("SET", 40, 3, 0x1, 3, status="OK", data=descriptor(0x1, 3))
+
+    stream.comment("every node of bank 1 in pool 0 goes to volumes 2 to 32, while bank 0 keeps most of its own")
+    fill_leaves(stream, first_volume=2, leaves=2048)
+    stream.request("CREATE", 42, 2, status="OK")
+    stream.request("SET", 42, 0, 0x1, status="NO_SPACE")
+
+    stream.comment("the copy of the shared leaf comes from bank 0, so the SET goes ahead")
+    stream.request("CLONE", 40, 44, status="OK")
+    stream.request("SET", 40, 3, 0x2, 3, status="OK", data=descriptor(0x3, 3))
+    stream.line("WAIT")
+    stream.request("LOOKUP", 40, 3, status="OK", data=descriptor(0x3, 3))
+    stream.request("LOOKUP", 44, 3, status="OK", data=descriptor(0x1, 3))
+    stream.line("WAIT")
+    stream.line("AUDIT")
+
+
 def node_reuse_stale_entry(stream):
     stream.comment("leaf 1 of pool 0 holds segment 5 of volume 0")
     stream.request("CREATE", 0, 2, status="OK")
@@ -293,12 +313,120 @@ def restart_progress(stream):
 DIRECTED = {
     "forced_reclaim_cap": ("S", None, forced_reclaim_cap),
     "node_reuse_stale_entry": ("D", None, node_reuse_stale_entry),
+    "copy_bank_dry": ("D", None, copy_bank_dry),
     "drop_reclaim_drain": ("S", None, drop_reclaim_drain),
     "drop_in_loop": ("S", None, drop_in_loop),
     "pool_dry": ("D", 1, pool_dry),
     "ecc_during_reclaim": ("S", None, ecc_during_reclaim),
     "restart_progress": ("S", None, restart_progress),
 }
+
+
+# Full-length rate streams. Set-up and warm-up end in a WAIT, and the testbench's
+# rate report measures only the requests after it.
+
+RATE_DEPTHS = [4, 4, 4, 4, 3, 3, 2, 1]
+RATE_PATH_VOLUMES_MAX = 16
+RATE_FLUSH_VOLUMES = 112
+
+
+def random_mask(rng):
+    return rng.getrandbits(32) & rng.getrandbits(32) or 0x2
+
+
+def working_set(stream, rng):
+    stream.comment("eight volumes of depths " + ", ".join(map(str, RATE_DEPTHS)) + ", 64 segments each in up to")
+    stream.line("# 8 leaves. Every segment keeps dirty bit 0, so no CLEAR empties an entry")
+    for volume, depth in enumerate(RATE_DEPTHS):
+        stream.request("CREATE", volume, depth)
+    segments = []
+    for volume, depth in enumerate(RATE_DEPTHS):
+        leaves = rng.sample(range(SPAN[depth] >> 7), 8) if depth > 1 else [0]
+        for leaf in leaves:
+            for entry in sorted(rng.sample(range(128), 64 // len(leaves))):
+                segments.append((volume, leaf << 7 | entry))
+    for number, (volume, segment) in enumerate(segments):
+        if number % 32 == 0:
+            stream.line("WAIT")
+        stream.request("SET", volume, segment, 1 | random_mask(rng), rng.getrandbits(24), rng.getrandbits(4))
+    stream.line("WAIT")
+
+    stream.comment("warm-up: one lookup of every segment, so the walk cache holds the working set")
+    for volume, segment in rng.sample(segments, len(segments)):
+        stream.request("LOOKUP", volume, segment)
+    stream.line("WAIT")
+    return segments
+
+
+def rounds(rng, items):
+    """Shuffled passes over items, so a segment comes back within two passes."""
+    while True:
+        yield from rng.sample(items, len(items))
+
+
+def rate_hit(stream, rng, length):
+    segments = working_set(stream, rng)
+    stream.comment(f"measured part: {length} lookups of the working set, every one a cache hit")
+    order = rounds(rng, segments)
+    for _ in range(length):
+        stream.request("LOOKUP", *next(order))
+
+
+def rate_mixed(stream, rng, length):
+    segments = working_set(stream, rng)
+    stream.comment(f"measured part: {length} requests, one update in every six, so 2 updates to 10 lookups.")
+    stream.line("# Updates are SETs and CLEARs of mapped segments, which neither allocate nor free nodes")
+    order = rounds(rng, segments)
+    for block in range(0, length, 6):
+        update = rng.randrange(6)
+        for position in range(min(6, length - block)):
+            if position != update:
+                stream.request("LOOKUP", *next(order))
+                continue
+            volume, segment = rng.choice(segments)
+            if rng.random() < 0.6:
+                stream.request("SET", volume, segment, random_mask(rng), rng.getrandbits(24), rng.getrandbits(4))
+            else:
+                stream.request("CLEAR", volume, segment, random_mask(rng) & ~1 or 0x2)
+
+
+def rate_miss(stream, rng, length):
+    path_volumes = -(-length // 128)
+    if path_volumes > RATE_PATH_VOLUMES_MAX:
+        raise ValueError(f"a miss stream takes at most {128 * RATE_PATH_VOLUMES_MAX} lookups")
+    flush = range(path_volumes, path_volumes + RATE_FLUSH_VOLUMES)
+
+    stream.comment(f"{length} depth-4 paths with their own nodes at every level, one per top entry of")
+    stream.line(f"# volumes 0 to {path_volumes - 1}, so every lookup below reads four entries no other lookup reads")
+    for volume in range(path_volumes):
+        stream.request("CREATE", volume, 4)
+    paths = []
+    for number in range(length):
+        volume, top = divmod(number, 128)
+        segment = top << 21 | rng.randrange(128) << 14 | rng.randrange(128) << 7 | rng.randrange(128)
+        if number % 16 == 0:
+            stream.line("WAIT")
+        stream.request("SET", volume, segment, 1 | random_mask(rng), rng.getrandbits(24), rng.getrandbits(4))
+        paths.append((volume, segment))
+    stream.line("WAIT")
+
+    stream.comment(f"flush: {128 * len(flush)} lookups of the empty top entries of {len(flush)} depth-1 volumes "
+                   "evict the")
+    stream.line("# entries that the set-up wrote through to the walk cache")
+    for volume in flush:
+        stream.request("CREATE", volume, 1)
+    stream.line("WAIT")
+    for entry in range(128):
+        for volume in flush:
+            stream.request("LOOKUP", volume, entry)
+    stream.line("WAIT")
+
+    stream.comment("measured part: the segment of each path once, in random order")
+    for volume, segment in rng.sample(paths, len(paths)):
+        stream.request("LOOKUP", volume, segment)
+
+
+RATE = {"hit": rate_hit, "miss": rate_miss, "mixed": rate_mixed}
 
 
 # Random streams
@@ -447,6 +575,8 @@ def random_stream(args):
 def command_text(args):
     if args.command == "directed":
         return f"directed {args.name}"
+    if args.command == "rate":
+        return f"rate --variant {args.variant} --kind {args.kind} --seed {args.seed} --length {args.length}"
     words = ["random", "--variant", args.variant, "--seed", str(args.seed), "--length", str(args.length),
              "--volumes", str(args.volumes), "--depths", args.depths, "--mix", args.mix]
     if args.variant == "D":
@@ -457,6 +587,8 @@ def command_text(args):
 def default_name(args):
     if args.command == "directed":
         return f"{args.name}.stream"
+    if args.command == "rate":
+        return f"rate_{args.kind}_{args.variant.lower()}.stream"
     return f"random_{args.variant.lower()}_{args.seed}.stream"
 
 
@@ -465,6 +597,10 @@ def build(args):
         variant, controller, recipe = DIRECTED[args.name]
         stream = Stream(variant, command_text(args), controller)
         recipe(stream)
+        return stream
+    if args.command == "rate":
+        stream = Stream(args.variant, command_text(args))
+        RATE[args.kind](stream, random.Random(args.seed), args.length)
         return stream
     return random_stream(args)
 
@@ -486,6 +622,13 @@ def make_parser():
     generated.add_argument("--mix", default=DEFAULT_MIX, help="relative weights per kind of line")
     generated.add_argument("--controller", type=int, choices=[0, 1], default=0)
     generated.add_argument("--out", type=pathlib.Path)
+
+    rate = commands.add_parser("rate", help="write a full-length rate stream")
+    rate.add_argument("--variant", choices=["S", "D"], required=True)
+    rate.add_argument("--kind", choices=sorted(RATE), required=True)
+    rate.add_argument("--seed", type=int, default=1)
+    rate.add_argument("--length", type=int, required=True, help="requests in the measured part")
+    rate.add_argument("--out", type=pathlib.Path)
 
     check = commands.add_parser("check", help="regenerate every generated stream and compare")
     check.add_argument("--scratch", type=pathlib.Path, required=True)
@@ -534,6 +677,9 @@ def main():
                 raise ValueError("depths must be 1 to 4")
         except ValueError as error:
             parser.error(str(error))
+    if args.command == "rate" and not 40 <= args.length <= (128 * RATE_PATH_VOLUMES_MAX if args.kind == "miss"
+                                                             else 100000):
+        parser.error("length out of range")
     out = args.out or CASES / default_name(args)
     out.write_text(build(args).text())
     return 0

@@ -31,8 +31,18 @@ The test command, which CI runs through `.ci/run`:
     make -j12 test
 
 It lints both variants, builds and runs the reference model's unit tests and the
-stream files against the model, runs the top-level testbench on a short set of
-streams for each variant, and synthesizes and packs both variants.
+stream files against the model, runs the unit testbenches of the link and the update
+engine, plants the faults of `tests/faults/table.csv`, runs the top-level testbench on
+a short set of streams for each variant, and synthesizes and packs both variants.
+
+`make test-faults` plants each live row of `tests/faults/table.csv` in its own copy of
+the repository and requires the row's check to fail, after checking that the same
+check passes on an unchanged copy. `scripts/plant_faults.py draw --seed N` adds rows,
+each a line drawn from the update engine, the link, the core, the LPF or the flow
+settings with a fault from a fixed list of operators. A row leaves the table only
+through `prune`, when its line is gone or the mutant does not build, and an
+equivalent row stays, marked with its reason. At least three live rows are required,
+one of them in the constraints or flow settings. The run refuses an uncommitted table.
 
 | Command | What it does |
 |---|---|
