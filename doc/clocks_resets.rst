@@ -100,26 +100,114 @@ core reset ends, so the first value after power-up is 1.
 Crossings
 ---------
 
-==========================  ====================  ===============================================
-Crossing                    Clocks                Method
-==========================  ====================  ===============================================
-SRAM issue FIFO             core to sram          16 entries of LUT RAM, Gray-coded pointers
-SRAM response FIFO          sram to core          16 entries of LUT RAM, Gray-coded pointers
-zeroing request and done    core and sram         level handshake, two flops each way
-register access             reg and core          toggle handshake with held address and data
-status and counters         core to reg           held-data handshake (``wcd_cdc_hold``)
-MIRROR_TIMEOUT              reg to core           held-data handshake
-host receive soft reset     reg to core           toggle, pulse on change
-soft reset requests         reg to each domain    asynchronous assert of the reset synchronizer
-reset seen                  each domain to reg    two flops
-PLL locks, link up, errors  to reg                two flops
-``ctrl_id`` strap           pin to core and reg   two flops
-SPI pins                    pins to reg           two flops, oversampled
-==========================  ====================  ===============================================
+==========================  =======================  ===============================================  ========
+Crossing                    Clocks                   Method                                           Variants
+==========================  =======================  ===============================================  ========
+SRAM issue FIFO             core to sram             16 entries of LUT RAM, Gray-coded pointers       S, D
+SRAM response FIFO          sram to core             16 entries of LUT RAM, Gray-coded pointers       S, D
+zeroing request and done    core and sram            level handshake, two flops each way              S, D
+register access             reg and core             toggle handshake with held address and data      S, D
+status and counters         core to reg              held-data handshake (``wcd_cdc_hold``)           S, D
+MIRROR_TIMEOUT              reg to core              held-data handshake                              neither
+host receive soft reset     reg to core              toggle, pulse on change                          S, D
+host transmit soft reset    reg to core              toggle, pulse on change                          S, D
+soft reset requests         reg to each domain       asynchronous assert of the reset synchronizer    S, D
+crossing resets             each half to the other   asynchronous assert of both halves, two flops    S, D
+                                                     for the seen flags
+reset seen                  each domain to reg       two flops                                        S, D
+PLL locks, link up, errors  to reg                   two flops                                        S, D
+``ctrl_id`` strap           pin to core and reg      two flops                                        D
+SPI pins                    pins to reg              two flops, oversampled                           S, D
+board reset and PLL locks   pin to every domain      asynchronous assert of the reset synchronizers   S, D
+host link                   receive, transmit, core  listed in Host link endpoint, Clock crossings    S, D
+==========================  =======================  ===============================================  ========
 
 A held-data handshake copies its value only after the request toggle has crossed,
 so the value has been still for at least two destination edges. Status and
 counters reach the registers within about ten register cycles.
+
+The core does not read MIRROR_TIMEOUT yet, so synthesis removes that crossing
+in both variants. The strap is synchronized in D only, because S ties
+``controller_id`` to 0. The crossing resets are the ``wcd_reset_bridge`` of
+every crossing (see Crossing resets above).
+
+Delay bounds
+~~~~~~~~~~~~
+
+nextpnr times a crossing like any other path between unrelated clocks and only
+reports its delay. We bound that delay ourselves. It is measured from the
+launching clock edge to the capture pin of the first flop on the far side, and
+it includes the clock-to-out time, the logic, the routing and the setup time of
+that pin.
+
+A Gray-coded pointer or count may step on every edge of its source clock. The
+far side sees each step early or late but never a mix of two steps, provided
+the bits arrive within one step of each other. The skew between the bits (the
+latest slow-corner arrival of any bit less the earliest fast-corner arrival of
+any bit) must therefore
+stay under one period of the faster of the two clocks, which is 7.5 ns for the
+SRAM FIFOs and 8.0 ns for the host link counters.
+
+A level through two flops, a toggle and the asserting edge of a reset need no
+delay bound to be correct. The handshakes and the latencies above count on
+each of them taking two to three destination edges, though, so we bound the
+delay to one destination period.
+
+A held value is launched with its request toggle or before it. If the toggle
+reaches the first flop just before edge *n*, the second flop shows it after
+edge *n* + 1 and the value is copied on edge *n* + 2, two destination periods
+after the toggle arrived. The value must be there by then, less the setup time
+and the skew inside the destination clock tree. nextpnr treats every global
+clock as ideal and gives no skew, so we allow 1 ns for both and bound the
+delay to two destination periods less 1 ns.
+
+The gearing controls of the host link (STOP and the divider reset) change only
+while the gearing is stopped, and the start-up sequence waits 8 core cycles
+between its steps. They must settle within 8 core periods, 88.9 ns.
+
+=============================================  ========================  =================================
+Method                                         Bounded                   Bound
+=============================================  ========================  =================================
+Gray-coded pointer or count                    skew between the bits     one period of the faster clock
+two flops, toggle, level handshake             delay                     one destination period
+asynchronous assert of a reset synchronizer    delay                     one destination period
+held data (handshake, mailbox)                 delay                     two destination periods less 1 ns
+static gearing controls                        delay                     8 core periods
+RAM written on one clock and read on another   no routed path            none
+pins and PLL lock outputs                      no launching clock        none
+=============================================  ========================  =================================
+
+=================  ==========  =====================
+Destination clock  One period  Two periods less 1 ns
+=================  ==========  =====================
+clk_core           11.1 ns     21.2 ns
+clk_reg            20.0 ns     39.0 ns
+clk_sram           7.5 ns      14.0 ns
+receive, transmit  8.0 ns      15.0 ns
+=================  ==========  =====================
+
+Inside a RAM the crossing has no routed path. nextpnr has no timing arc from
+the write clock to the read data of a LUT RAM or a block RAM, so we can only
+confirm that each RAM of the list is there with its two clocks. The reading
+side uses an entry only after the write pointer has crossed, at least one
+reading period after the write. A pin or a PLL lock output has no launching
+clock, so its paths are listed with their delay but without a bound.
+
+Checking the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make crossing-S`` and ``make crossing-D`` check the routed netlist of one
+seed (``SEED``, default 1) against this list. nextpnr writes an SDF from the
+routed netlist, with the delay of every cell and every routed connection, and
+``scripts/crossing_bound.py`` follows every path from a flop or RAM on one clock
+to a flop or RAM on another. It prints one line per crossing and direction with
+the number of paths (of RAM cells for a RAM), the worst delay, the bound and the
+margin. The check fails on a path that matches no crossing of the list, on a
+listed crossing that is missing from the variant it names or present in one it
+does not name, on a bound that is exceeded, on an SDF line it cannot read, and
+when its worst path between two clocks differs from the one in nextpnr's
+report. The host link crossings are those of Host link endpoint, Clock
+crossings.
 
 Register bus timing
 -------------------

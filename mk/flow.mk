@@ -40,4 +40,4 @@ $(addprefix pack-,$(VARIANTS)): pack-%: $(BUILD)/synth/%/wcd_top.json
 .PHONY: $(addprefix pnr-,$(VARIANTS)) pnr
 pnr: $(addprefix pnr-,$(VARIANTS))
 $(addprefix pnr-,$(VARIANTS)): pnr-%: $(BUILD)/synth/%/wcd_top.json
-	scripts/pnr.sh $* $(SEED) $(BUILD)/pnr/$*-seed$(SEED)
+	scripts/pnr.sh $* $(SEED) $(BUILD)/pnr/$*-seed$(SEED) $<

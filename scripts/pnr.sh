@@ -4,7 +4,7 @@ set -euo pipefail
 variant=$1
 seed=$2
 out=$3
-json=build/synth/$variant/wcd_top.json
+json=$4
 lpf=constraints/wcd.lpf
 mkdir -p "$out"
 

@@ -58,6 +58,7 @@ one of them in the constraints or flow settings. The run refuses an uncommitted 
 | `make ooc-link`, `make ooc-core`, `make ooc-update`, `make ooc-sram` | out-of-context timing of one unit |
 | `make -j2 coverage` | line coverage of rtl/ under every stream of both variants, outside CI (below) |
 | `make xcheck-S`, `make xcheck-D` | four-state run of the whole top level in Icarus after reset, outside CI (below) |
+| `make crossing-S SEED=n` | clock crossings of a routed run against their list and delay bounds in doc/clocks_resets.rst |
 
 Line coverage builds both testbenches with Verilator's line counters, runs every
 stream of `tests/cases` through each, merges the data and prints the coverage of each
@@ -76,6 +77,12 @@ for 6 µs. An x or z sample, a nearly empty sample group, a missing lock or a ti
 fails the run. `make xcheck-selftest` removes the reset of the MISO register from a
 copy of the S netlist and passes only if the run then fails. Each variant takes about
 four minutes, most of it in the Icarus compile.
+
+The crossing check has nextpnr reload the routed netlist of `make pnr-S SEED=n` and
+write its delays as SDF, then follows every path between two clocks. It fails on a
+crossing path missing from the list in the clocks and resets document, on a listed
+crossing that is missing, on an exceeded bound, or on a worst path that disagrees with
+nextpnr's own report. It takes about two minutes per variant.
 
 `build/` may be a link to a cache folder. Synthesis and place and route are redone
 when the content of their inputs changes.
