@@ -1001,6 +1001,7 @@ module wcd_update_engine import wcd_pkg::*; #(
   logic [POOLS-1:0][1:0][7:0] slot_groups;
   logic                    rc_flush;
   logic [POOLS-1:0][7:0]   rc_remaining;
+  logic [POOLS-1:0]        rc_empty, rc_last;
   logic [2:0]              rc_group, rc_group_next;
   logic [15:0]             rc_group_valid, rc_group_bad;
   logic [6:0]              rc_entry;
@@ -1088,7 +1089,7 @@ module wcd_update_engine import wcd_pkg::*; #(
 
     rc_scan_addr  = state == S_RC_LOAD ? {rc_index, rc_slot, 3'd0} : {rc_index, rc_slot, rc_group_next};
     rc_map_group  = slot_groups[rc_index][rc_slot][rc_scan_addr[2:0]] ? rc_map[rc_scan_addr] : '0;
-    rc_scan_write = state == S_RC_SCAN && !freeze && rc_pick_fresh && rc_remaining[rc_index] != '0 &&
+    rc_scan_write = state == S_RC_SCAN && !freeze && rc_pick_fresh && !rc_empty[rc_index] &&
                     rc_pick_any && !rc_pick_bad;
 
     rc_map_write      = rc_scan_write || rc_pending || rc_fill_last;
@@ -1657,7 +1658,12 @@ module wcd_update_engine import wcd_pkg::*; #(
       if (cnt_res_valid && cnt_res_tag[3:2] == TAG_PATH) path_count[cnt_res_tag[1:0]] <= cnt_res_new[15:0];
       if (occ_res_valid && occ_res_tag[3:2] == TAG_PATH) path_occ[occ_res_tag[1:0]] <= occ_res_new[7:0];
       if (map_res_valid && map_res_tag[3:2] == TAG_PATH) path_map[map_res_tag[1:0]] <= map_res[7:0];
-      if (occ_res_valid && occ_res_tag[3:2] == TAG_RECLAIM) rc_remaining[rc_index] <= occ_res_new[7:0];
+      // the zero and one tests of the remaining count are kept beside it, off the scan's path
+      if (occ_res_valid && occ_res_tag[3:2] == TAG_RECLAIM) begin
+        rc_remaining[rc_index] <= occ_res_new[7:0];
+        rc_empty[rc_index]     <= occ_res_new[7:0] == 8'd0;
+        rc_last[rc_index]      <= occ_res_new[7:0] == 8'd1;
+      end
 
       // Stamp reads come back three cycles after they are issued. A stamp is newer than the
       // walk's horizon when it is younger, counted back from this commit.
@@ -2437,7 +2443,7 @@ module wcd_update_engine import wcd_pkg::*; #(
             rc_pick_fresh <= 1'b1;
             if (!rc_pick_fresh) begin
               // wait for the pick of the group just loaded or changed
-            end else if (rc_remaining[rc_index] == '0 || (!rc_pick_any && rc_group == 3'd7)) begin
+            end else if (rc_empty[rc_index] || (!rc_pick_any && rc_group == 3'd7)) begin
               // an empty node takes one step of its own
               reclaim_steps <= reclaim_steps + 1'b1;
               rc_budget     <= rc_budget - 1'b1;
@@ -2473,9 +2479,11 @@ module wcd_update_engine import wcd_pkg::*; #(
             if (rc_mode == RC_FORCED) forced_steps <= forced_steps + 1'b1;
             if (rc_mode == RC_DRAIN) drain_steps <= drain_steps + 1'b1;
             rc_remaining[rc_index] <= rc_remaining[rc_index] - 1'b1;
+            rc_empty[rc_index]     <= rc_last[rc_index];
+            rc_last[rc_index]      <= rc_remaining[rc_index] == 8'd2;
             if (reclaim_rd_data[13]) fsm_cnt_op.valid <= 1'b1;
             if (rc_child_on_path) rc_path_hit <= 1'b1;
-            if (rc_remaining[rc_index] == 8'd1) begin
+            if (rc_last[rc_index]) begin
               state <= S_RC_FREE;
             end else begin
               fsm_occ_op.valid <= 1'b1;
