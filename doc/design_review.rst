@@ -126,15 +126,18 @@ is listed in the README.
        writes the leaf that now belongs only to the clone.
      - serious
      - Walk-ahead validation against node and root stamps, with one re-walk at the
-       head of the loop (specification, Ordering, rule 3).
-     - streams walk_ahead_stale_path, protocol_walk_ahead_lost_mask and protocol_walk_ahead_new_leaf; Murphi message_directory and commit_loop
+       head of the loop or the path left by the commit just before (specification,
+       Ordering, rules 1 and 3).
+     - streams walk_ahead_stale_path, protocol_walk_ahead_lost_mask and protocol_walk_ahead_new_leaf; Murphi message_directory and commit_loop, which model the written-through horizon and no forwarded path
    * - 17
      - A node emptied by CLEAR is reused by another volume before its clear reaches the
        walk cache, and a lookup of the new volume sees the old descriptor.
      - serious
-     - Publish barrier: a pointer to a node is written only after every earlier write
-       to that node's bank is written through (rule 4).
-     - streams node_reuse_stale_entry and protocol_reclaim_reuse_barrier; Murphi message_directory
+     - Publish barrier: a pointer to a new node is written only after the clears of
+       its previous use are written through, and a pointer to a copy only after every
+       earlier write (rule 4).
+     - streams node_reuse_stale_entry and protocol_reclaim_reuse_barrier; Murphi
+       message_directory, which models the stricter barrier of every earlier write
    * - 18
      - After a core reset the free nodes still hold old entries, so a new volume shows
        descriptors it never set.

@@ -665,8 +665,10 @@ others      1
 
 A range lookup's result code is that of the lowest-indexed segment whose code is
 neither OK nor INVALID, and OK when there is none. A range that runs past the volume's
-span answers RANGE with a zero map and mask, whatever faults its lower segments show, and a range of a volume that is not valid
-answers OK with a zero map. Each segment of a range may observe a different state.
+span answers RANGE with a zero map and mask, whatever faults its lower segments show. So
+does a range that runs past segment 2^28 - 1, which no span reaches, even on a volume
+that is not valid. Any other range of a volume that is not valid answers OK with a
+zero map. Each segment of a range may observe a different state.
 
 An unknown opcode (0, 10 to 15) is answered with opcode 0 in the response. RESYNC in S
 is answered BAD_REQUEST with its own opcode. RESYNC needs word 0 bits 3:2 zero, mode 0

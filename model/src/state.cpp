@@ -164,6 +164,12 @@ Path ModelState::walk(Reader& reader, unsigned vol, uint64_t segment, WalkFor pu
     path.status = Status::BAD_REQUEST;
     return path;
   }
+  // no span reaches past the segment field, so a range that does is out of span
+  // even on a volume that is not valid
+  if (segment >= kSegmentLimit) {
+    path.status = Status::RANGE;
+    return path;
+  }
   VolumeShape row = reader.volume(vol);
   if (!row.valid) {
     path.status = Status::INVALID;

@@ -107,6 +107,13 @@ TEST(walk_invalid_volume_before_range) {
   CHECK_EQ(m.execute(request::lookup(3, 0, (1u << 14) - 1)), response(Op::LOOKUP, 3, Status::INVALID));
 }
 
+TEST(range_past_segment_field_of_invalid_volume) {
+  Model& m = small_volume();
+  CHECK_EQ(m.execute(request::range(1, 7, 0x0FFFFFF0, 16)).status, Status::OK);
+  CHECK_EQ(m.execute(request::range(2, 7, 0x0FFFFFF1, 16)), response(Op::RANGE, 2, Status::RANGE));
+  CHECK_EQ(m.execute(request::range(3, 7, 0x0FFFFFFF, 2)), response(Op::RANGE, 3, Status::RANGE));
+}
+
 // Segments 120 and 125 sit in the first leaf, 130 and 135 in the second
 TEST(range_lookup_map_and_mask) {
   Model& m = new_model(Variant::S);

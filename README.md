@@ -131,9 +131,9 @@ Each item names its cause. Items marked *open* are targets or parts not built.
    specification's figures. A host that sends many such updates at once can still
    see answers after 100 µs, because they queue behind each other. The stream
    `forced_reclaim_cap` therefore repeats DRAIN only after the BUSY answer.
-5. *Open.* A range lookup of a volume that is not valid and that runs past segment
-   2^28 answers RANGE in the hardware and OK with a zero map in the model. No stream
-   exercises it yet.
+5. A range lookup that runs past segment 2^28 - 1 answers RANGE even on a volume that
+   is not valid. The specification now says so and the model follows the hardware;
+   `range_lookups` covers both sides of the limit.
 6. The D streams `node_reuse_stale_entry`, `pool_dry` and
    `protocol_reclaim_reuse_barrier` pass, but need `+timeout_us=60000` and about 16
    minutes each, because their audits read thousands of node rows over SPI. They are
