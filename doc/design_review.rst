@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it. E
 below is a fault that the review showed with a failing case, the fix that went into the
 specification, and the test or run that must show the fix working. Rows 1 to 15 come
 from the first review of the plan, rows 16 to 21 from a second reading of the plan and
-the requirements. Severity is *serious* when a response, the directory or a stated
+the requirements, and rows 22 to 25 from a review of the revised ordering rules (issued
+horizon, forwarded paths, trailing even generation, new-node barrier, group maps and
+the counted check), worked from the documents alone. Severity is *serious* when a response, the directory or a stated
 target would be wrong, and *minor* when only a rate margin is lost.
 
 A covering test named here exists in the repository: streams are in ``tests/cases``,
@@ -167,3 +169,32 @@ is listed in the README.
        and DRAIN runs in slices of the same count. The step that checks a node counts
        65, so sparse nodes cannot stretch the slice.
      - streams forced_reclaim_cap, drop_reclaim_drain, ecc_during_reclaim
+   * - 22
+     - A restarted lookup's hold stops the trailing step back to even, which the rule
+       as written counted as a generation change, so the retried walk and every later
+       structural commit wait for ever.
+     - serious as written
+     - The rule names the steps to odd only. The step back to even is never held, and
+       the engine never held it.
+     - streams restart_progress and lookup_order_window; the unit testbench's holds
+   * - 23
+     - The group map's bit was set when a write was done, not when it was issued, so
+       a copy staged right after a SET and a CLONE could skip the group the SET wrote.
+     - serious as written
+     - The bit is set when the loop issues the write, and later engine reads see the
+       write through the bank order. The engine set it at issue already.
+     - streams cow_depth, walk_ahead_stale_path and the random streams; unit testbench
+   * - 24
+     - The worst update's budget left out the two trickle steps after it, so three such
+       updates in a row pass 100 µs.
+     - minor
+     - Budgets adds the trickle, 34 µs, and claims one more such update queued ahead,
+       not two.
+     - planned: full-length run of forced reclaim at the cap
+   * - 25
+     - A check read ahead before an injection into the same node used the stale read
+       and cleared a word it could not read.
+     - serious as written
+     - An injection makes every read-ahead be read again, map included, before the next
+       step that uses it, as the engine already did.
+     - stream ecc_during_reclaim; unit testbench runs with injections into queued nodes

@@ -52,11 +52,12 @@ Per node the engine keeps on chip:
 * the reference count (16 bits): the number of valid pointers and volume roots that
   name the node;
 * the occupancy (8 bits, 0 to 128): the number of valid entries in the node;
-* the group map (8 bits and a flag): bit *g* is set once a valid entry has been
-  written into entries 16\ *g* to 16\ *g* + 15 or an injection has hit them, and the
-  flag once any injection has hit the node. The map is cleared when the node goes to a
-  free list, unless the flag is set. A group whose bit is clear holds only the clean
-  invalid entry.
+* the group map (8 bits and a flag): bit *g* is set when the loop issues a write of a
+  valid entry into entries 16\ *g* to 16\ *g* + 15, or an injection into them, and the
+  flag when it issues any injection into the node. The map is cleared when the node
+  goes to a free list, unless the flag is set. A group whose bit is clear holds only
+  the clean invalid entry, and a read that the loop issues later sees every write that
+  set a bit, because each bank serves the engine's requests in order.
 
 A node is *allocated* from the moment it is popped from a free list until it is pushed
 back. A node with a reference count of zero that is still allocated is waiting in the
@@ -390,7 +391,8 @@ was read ahead. The trickle is not counted and stays at two steps, checks includ
 
 The cap bounds the time an update holds the commit loop (see Budgets). Reclaim steps
 never run on idle cycles, but the staging reads of queued nodes may, because they
-change nothing.
+change nothing. An injection makes every such read-ahead be read again, group map
+included, before the next step that uses it.
 
 Generation counter
 ~~~~~~~~~~~~~~~~~~
@@ -412,9 +414,11 @@ update is in flight.
 The odd row reaches the pipes' copies of the volume table at least four cycles before
 the write that needs it. A lookup keeps its walk's result, faults included, only if the
 generation was even at the start of the walk and unchanged at its end, and otherwise
-restarts once. A hold placed in cycle *t* stops every generation change that the loop
-decides after *t* (the odd-generation step itself, not only the start of a commit), so a retried walk starts only once it sees an even generation and
-no sooner than five cycles after placing the hold. A restarted
+restarts once. A hold placed in cycle *t* stops every step to an odd generation that the
+loop decides after *t*: a new odd window, and a structural commit that would join a
+window still open, not only the start of a commit. The step back to even is never held.
+So a retried walk starts only once it sees an even generation and no sooner than five
+cycles after placing the hold. A restarted
 lookup places a hold on its volume. While the hold is set, structural commits of that
 volume wait, so the retried walk always keeps its result.
 
@@ -449,8 +453,9 @@ the design review.
    the walk cache updates an entry that is present and may allocate one.
 3. Walk-ahead validation. An update's walk runs ahead of its commit and records the
    *issued horizon*, the sequence number of the last commit whose writes had all been
-   issued to their banks when the walk began. The walk's reads queue behind those
-   writes in each bank (rule 1), so they see them. The loop stamps every entry that a commit
+   issued to their banks when the walk began. The engine's walks read the SRAM, never
+   the walk cache, so their reads queue behind those writes in each bank (rule 1) and
+   see them. The loop stamps every entry that a commit
    writes into a node that may be reachable (XOR injections included), and every
    volume whose root it changes, with that commit's sequence number. Writes into fresh
    copies, new nodes and reclaimed nodes need no stamp. Counts and occupancy are read
@@ -934,9 +939,11 @@ is 8 x 256 reads and 64 x 2 writes, 2,176 words or about 16.3 µs. A reclaim of 
 plain steps needs only 1,024 writes (7.7 µs), and the loop time of 64 steps (0.7 µs)
 is hidden behind the reads.
 
+An update that answers OK then trickles two steps, and both may be checks of nodes
+whose maps mark every group, another 2 x 256 reads and 4 writes or about 3.9 µs.
 Taking every part one after the other, the worst update holds the loop for about
-3.8 + 3.8 + 5.7 + 16.3 = 30 µs, close to a third of the host's 100 µs timeout. The
-remaining 70 µs cover two more updates of this kind queued ahead of it, but not three.
+3.8 + 3.8 + 5.7 + 16.3 + 3.9 = 34 µs, about a third of the host's 100 µs timeout. The
+remaining 66 µs cover one more update of this kind queued ahead of it, but not two.
 
 
 Open points
