@@ -6,8 +6,8 @@ COVERAGE_MINIMUM ?= 90
 COVERAGE_VARIANT_MINIMUM ?= $(COVERAGE_MINIMUM)
 COVERAGE_REPORT := tb/top/coverage_report.py
 
-# three D streams audit thousands of node rows over SPI and need the longer limit
-COVERAGE_EXTRA_S :=
+# streams that audit thousands of node rows over SPI need the longer limit
+COVERAGE_EXTRA_S := +timeout_us=60000
 COVERAGE_EXTRA_D := +timeout_us=60000
 
 .PHONY: coverage $(addprefix coverage-,$(VARIANTS)) $(addprefix coverage-build-,$(VARIANTS))

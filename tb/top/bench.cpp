@@ -131,6 +131,11 @@ struct Sent {
   uint64_t index = 0;       // updates: state index after this one
   uint64_t first = 0;       // lookups: oldest state it may see
   uint64_t sent_ps = 0;
+  uint64_t last_in_ps = 0;     // rate report: last request beat, first response beat, response
+  uint64_t first_out_ps = 0;
+  uint64_t answered_ps = 0;
+  size_t response_words = 0;
+  bool hit = false;
   bool orphan = false;
   bool answered = false;
   wcd::Response got;
@@ -142,12 +147,17 @@ class Bench {
   void init(const std::string& variant, unsigned zero_words);
   uint32_t host_tx_word(uint64_t now, int& stop_ps, double& half_ps);
   void host_rx_beat(uint64_t now, uint8_t lanes) {
+    rx_beat_ps_[rx_beats_++ % kBeatRing] = now;
     if (link_) link_->rx_beat(lanes, now);
   }
   int control(uint64_t now, uint32_t& addr, uint32_t& data);
   void spi_done(uint64_t now, uint32_t rdata, uint32_t stray);
-  uint64_t sram_read(unsigned bank, uint32_t addr) const { return store_[bank & 1][addr & (kBankWords - 1)]; }
+  uint64_t sram_read(unsigned bank, uint32_t addr) {
+    sram_reads_[bank & 1]++;
+    return store_[bank & 1][addr & (kBankWords - 1)];
+  }
   void sram_write(unsigned bank, uint32_t addr, uint64_t data) {
+    sram_writes_[bank & 1]++;
     store_[bank & 1][addr & (kBankWords - 1)] = data & kWordMask;
   }
   void error(const std::string& text);
@@ -191,6 +201,16 @@ class Bench {
   void check_zeroed(uint64_t now);
   bool quiescent() const { return outstanding_.empty(); }
   uint64_t zeroing_ps() const { return uint64_t(zero_words_) * 8 * kNs; }
+
+  // rate report
+  enum SendState { kSendReady, kSendWire, kSendCredit, kSendPace, kSendTag, kSendDown, kSendDone, kSendStates };
+  SendState blocked_state() const;
+  void send_state(SendState state);
+  void track_tx_word(uint32_t word, bool frame_start, uint64_t now, double half_ps);
+  void classify_request(Sent& sent);
+  void note_answer(size_t serial, size_t words, uint64_t now);
+  void note_relock(uint64_t now);
+  void report_rates();
 
   // configuration
   std::string stream_path_;
@@ -254,6 +274,38 @@ class Bench {
   unsigned unchecked_orphans_ = 0;
   bool irq_masked_ = true;
   bool irq_reported_ = false;
+
+  // rate report
+  static constexpr unsigned kBeatRing = 64;
+  static constexpr uint64_t kHitReach = 1024;   // lookups since the same segment was last looked up
+  struct SramSample {
+    uint64_t ps;
+    uint64_t reads[2];
+    uint64_t writes[2];
+  };
+  struct Relock {
+    uint64_t up_ps = 0;
+    std::set<size_t> pending;
+    bool new_served = false;
+    uint64_t served_ps = 0;
+    bool cut = false;
+  };
+  bool rate_report_ = false;
+  uint64_t pace_ps_ = 0;
+  uint64_t next_send_ps_ = 0;
+  uint64_t rx_beat_ps_[kBeatRing] = {};
+  uint64_t rx_beats_ = 0;
+  unsigned tx_words_left_ = 0;
+  bool tx_tag_next_ = false;
+  size_t tx_serial_ = SIZE_MAX;
+  uint64_t sram_reads_[2] = {0, 0};
+  uint64_t sram_writes_[2] = {0, 0};
+  std::vector<SramSample> sram_samples_;
+  std::vector<std::pair<uint64_t, SendState>> send_states_;
+  std::map<uint64_t, std::pair<size_t, uint64_t>> lookups_by_segment_;   // to sent_ index and lookup count
+  std::map<unsigned, uint64_t> restructured_;                          // volume to lookup count
+  uint64_t lookups_sent_ = 0;
+  std::vector<Relock> relocks_;
 };
 
 Bench* bench = nullptr;
@@ -382,6 +434,8 @@ void Bench::init(const std::string& variant, unsigned zero_words) {
   link_->set_faults(faults);
   link_->set_trace(plusarg_number("link_trace", 0) != 0);
   latency_trace_ = plusarg_number("latency_trace", 0) != 0;
+  rate_report_ = plusarg_number("rate_report", 0) != 0;
+  pace_ps_ = plusarg_number("pace_ps", 0);
   link_->on_data = [this](const std::vector<uint32_t>& words, uint64_t now) { on_response(words, now); };
   link_->on_link_up = [this](const LinkEndpoint::InitInfo& info, uint64_t now) { on_link_up(info, now); };
   link_->on_link_down = [this](uint64_t) { note("host link down"); };
@@ -515,6 +569,7 @@ void Bench::on_link_up(const LinkEndpoint::InitInfo& info, uint64_t now) {
   }
   expect_fresh_ = false;
   last_up_ps_ = now;
+  if (rate_report_ && link_->stats.link_ups > 1) note_relock(now);
 }
 
 // The engine sends INIT only after zeroing, so every zeroed word must be zero
@@ -605,6 +660,7 @@ bool Bench::can_send(const StreamLine& line) const {
   unsigned tag = (line.words[0] >> 20) & 0xff;
   if (outstanding_.count(tag)) return false;
   if (orphans_.count(tag) && now_ < orphan_deadline_) return false;
+  if (pace_ps_ && now_ < next_send_ps_) return false;
   return true;
 }
 
@@ -632,6 +688,9 @@ void Bench::send(const StreamLine& line) {
     return;
   }
 
+  if (rate_report_ && sent.decoded) classify_request(sent);
+  if (pace_ps_) next_send_ps_ = std::max(next_send_ps_ + pace_ps_, now_);
+
   orphans_.erase(sent.wire_tag);
   size_t serial = sent_.size();
   sent_.push_back(sent);
@@ -640,6 +699,7 @@ void Bench::send(const StreamLine& line) {
   link_->push(line.words);
   requests_sent_++;
   last_progress_ps_ = now_;
+  if (rate_report_) send_state(kSendReady);
 
   // induced events due after this request
   auto range = events_.equal_range(requests_sent_);
@@ -669,13 +729,17 @@ bool Bench::advance_stream() {
   }
   if (pc_ >= stream_.lines.size()) {
     stream_done_ = true;
+    if (rate_report_) send_state(kSendDone);
     return true;
   }
 
   const StreamLine& line = stream_.lines[pc_];
   switch (line.kind) {
     case LineKind::REQUEST:
-      if (!can_send(line)) return false;
+      if (!can_send(line)) {
+        if (rate_report_) send_state(blocked_state());
+        return false;
+      }
       send(line);
       break;
     case LineKind::WAIT:
@@ -799,6 +863,7 @@ void Bench::on_response(const std::vector<uint32_t>& words, uint64_t now) {
     std::printf("tb: %.3f us: line %u tag %u answered %.3f us after it was sent\n", double(now) / kUs, sent.line, tag,
                 double(now - sent.sent_ps) / kUs);
   sent.answered = true;
+  if (rate_report_) note_answer(serial, words.size(), now);
   sent.got = decode_response(words);
   for (const Expectation& expect : sent.expects) check_expect(sent, expect);
   sent.expects.clear();
@@ -984,6 +1049,8 @@ void Bench::compare_images(const std::string& where) {
 void Bench::periodic(uint64_t now) {
   if (now < last_periodic_ + kUs) return;
   last_periodic_ = now;
+  if (rate_report_)
+    sram_samples_.push_back({now, {sram_reads_[0], sram_reads_[1]}, {sram_writes_[0], sram_writes_[1]}});
 
   if (now > timeout_ps_) {
     error("simulation time limit of " + std::to_string(timeout_ps_ / kUs) + " us reached");
@@ -1034,6 +1101,7 @@ void Bench::abort_run(const std::string& why) {
 void Bench::finish_run() {
   finishing_ = true;
   const char* verdict = errors_ == 0 && requests_sent_ > 0 ? "PASS" : "FAIL";
+  if (rate_report_) report_rates();
   if (link_) {
     const LinkEndpoint::Stats& s = link_->stats;
     std::printf("tb: link: %u frames out (%u DATA), %u in (%u DATA), %u link-ups, %u losses, CRC/drop injected %u/%u, "
@@ -1053,6 +1121,204 @@ void Bench::finish_run() {
   finished_ = true;
 }
 
+// Rate report: rates over the steady part of the run, latency by class, and
+// where the sender and the SRAM banks spent that time
+
+Bench::SendState Bench::blocked_state() const {
+  if (!link_->up() || expect_fresh_) return kSendDown;
+  if (link_->unsent() >= 2) return kSendWire;
+  if (!link_->ready_for_data()) return kSendCredit;
+  if (pace_ps_ && now_ < next_send_ps_) return kSendPace;
+  return kSendTag;
+}
+
+void Bench::send_state(SendState state) {
+  if (send_states_.empty() || send_states_.back().second != state) send_states_.emplace_back(now_, state);
+}
+
+// Words of a DATA frame follow its header back to back, so the request is
+// found by the tag in the first payload word.
+void Bench::track_tx_word(uint32_t word, bool frame_start, uint64_t now, double half_ps) {
+  if (frame_start) {
+    tx_words_left_ = ((word >> 24) & 0xf) + 1;
+    tx_serial_ = SIZE_MAX;
+    tx_tag_next_ = true;
+    return;
+  }
+  if (tx_words_left_ == 0) return;
+  if (tx_tag_next_) {
+    tx_tag_next_ = false;
+    auto found = outstanding_.find((word >> 20) & 0xff);
+    if (found != outstanding_.end() && sent_[found->second].words[0] == word) tx_serial_ = found->second;
+  }
+  // the word goes out on the next four edges of hrx_clk, the last of which takes its last beat
+  if (--tx_words_left_ == 0 && tx_serial_ != SIZE_MAX) sent_[tx_serial_].last_in_ps = now + uint64_t(4 * half_ps);
+}
+
+// A lookup counts as a cache hit when the same segment was answered not long
+// before, with no core reset and no change of the volume's root since.
+void Bench::classify_request(Sent& sent) {
+  const wcd::Request& request = sent.request;
+  switch (request.op) {
+    case wcd::Op::LOOKUP: {
+      lookups_sent_++;
+      uint64_t key = uint64_t(request.vol) << 32 | request.seg;
+      auto found = lookups_by_segment_.find(key);
+      if (found != lookups_by_segment_.end()) {
+        const Sent& before = sent_[found->second.first];
+        uint64_t ordinal = found->second.second;
+        sent.hit = before.answered && before.sent_ps >= reset_ps_ && lookups_sent_ - ordinal <= kHitReach &&
+                   restructured_[request.vol] < ordinal;
+      }
+      lookups_by_segment_[key] = {sent_.size(), lookups_sent_};
+      break;
+    }
+    case wcd::Op::CREATE:
+    case wcd::Op::DROP:
+    case wcd::Op::RESYNC:
+      restructured_[request.vol] = lookups_sent_;
+      break;
+    case wcd::Op::CLONE:
+      restructured_[request.vol] = lookups_sent_;
+      restructured_[request.vol2] = lookups_sent_;
+      break;
+    default:
+      break;
+  }
+}
+
+void Bench::note_answer(size_t serial, size_t words, uint64_t now) {
+  Sent& sent = sent_[serial];
+  sent.answered_ps = now;
+  sent.response_words = words;
+  // the response's CRC word ends with this beat, so its header began a frame earlier
+  uint64_t beats = (words + 2) * 4;
+  if (beats <= kBeatRing && rx_beats_ >= beats) sent.first_out_ps = rx_beat_ps_[(rx_beats_ - beats) % kBeatRing];
+
+  if (relocks_.empty() || relocks_.back().served_ps) return;
+  Relock& relock = relocks_.back();
+  relock.pending.erase(serial);
+  if (sent.sent_ps >= relock.up_ps) relock.new_served = true;
+  if (relock.new_served && relock.pending.empty()) relock.served_ps = now;
+}
+
+void Bench::note_relock(uint64_t now) {
+  if (!relocks_.empty() && !relocks_.back().served_ps) relocks_.back().cut = true;
+  Relock relock;
+  relock.up_ps = now;
+  for (const auto& entry : outstanding_) relock.pending.insert(entry.second);
+  relocks_.push_back(relock);
+}
+
+void Bench::report_rates() {
+  // The measured part is every request after the last fence line that
+  // comes before the last request, so set-up and warm-up stay out.
+  unsigned last_request = 0, from_line = 0;
+  for (const StreamLine& line : stream_.lines)
+    if (line.kind == LineKind::REQUEST) last_request = line.number;
+  for (const StreamLine& line : stream_.lines)
+    if (line.number < last_request && line.kind != LineKind::REQUEST && line.kind != LineKind::EXPECT)
+      from_line = line.number;
+
+  std::vector<std::pair<uint64_t, size_t>> answers;
+  for (size_t serial = 0; serial < sent_.size(); serial++)
+    if (sent_[serial].line > from_line && sent_[serial].answered && !sent_[serial].orphan)
+      answers.emplace_back(sent_[serial].answered_ps, serial);
+  std::sort(answers.begin(), answers.end());
+  size_t trim = answers.size() / 20;
+  if (answers.size() < 40 || answers[answers.size() - 1 - trim].first <= answers[trim].first) {
+    std::printf("tb: rate: %zu responses after line %u, too few for a window\n", answers.size(), from_line);
+  } else {
+    uint64_t start = answers[trim].first, end = answers[answers.size() - 1 - trim].first;
+    double window_us = double(end - start) / kUs;
+    std::printf("tb: rate window %.3f us, from %.3f to %.3f us, %zu responses after line %u, 5%% left out at each "
+                "end\n",
+                window_us, double(start) / kUs, double(end) / kUs, answers.size(), from_line);
+
+    // classes: cache-hit lookups, other lookups, updates
+    const char* names[3] = {"hit lookups", "other lookups", "updates"};
+    std::vector<double> latency[3];
+    unsigned counts[3] = {0, 0, 0}, untimed[3] = {0, 0, 0};
+    uint64_t words_in = 0, words_out = 0;
+    for (const auto& answer : answers) {
+      if (answer.first <= start || answer.first > end) continue;
+      const Sent& sent = sent_[answer.second];
+      int kind = sent.lookup ? (sent.hit ? 0 : 1) : 2;
+      counts[kind]++;
+      words_in += sent.words.size() + 2;
+      words_out += sent.response_words + 2;
+      if (sent.last_in_ps && sent.first_out_ps > sent.last_in_ps)
+        latency[kind].push_back(double(sent.first_out_ps - sent.last_in_ps) / kUs);
+      else
+        untimed[kind]++;
+    }
+    std::printf("tb: rate lookups %.3f M/s (%u), updates %.3f M/s (%u)\n", (counts[0] + counts[1]) / window_us,
+                counts[0] + counts[1], counts[2] / window_us, counts[2]);
+    for (int kind = 0; kind < 3; kind++) {
+      std::vector<double>& values = latency[kind];
+      std::sort(values.begin(), values.end());
+      if (values.empty()) {
+        std::printf("tb: latency %s: 0 timed, %u untimed\n", names[kind], untimed[kind]);
+        continue;
+      }
+      size_t p99 = (values.size() * 99 + 99) / 100 - 1;
+      std::printf("tb: latency %s: %zu timed, %u untimed, median %.3f us, p99 %.3f us, max %.3f us\n", names[kind],
+                  values.size(), untimed[kind], values[values.size() / 2], values[p99], values.back());
+    }
+
+    // a link word takes 8 ns
+    std::printf("tb: link over the window: DATA frames fill %.1f%% of the words to the engine and %.1f%% of those "
+                "from it\n",
+                100.0 * double(words_in) * 8 * kNs / double(end - start),
+                100.0 * double(words_out) * 8 * kNs / double(end - start));
+
+    // sender states over the window
+    uint64_t spent[kSendStates] = {};
+    for (size_t i = 0; i < send_states_.size(); i++) {
+      uint64_t from = std::max(send_states_[i].first, start);
+      uint64_t to = std::min(i + 1 < send_states_.size() ? send_states_[i + 1].first : end, end);
+      if (to > from) spent[send_states_[i].second] += to - from;
+    }
+    auto share = [&](SendState state) { return 100.0 * double(spent[state]) / double(end - start); };
+    std::printf("tb: sender over the window: ready %.1f%%, waiting for the wire %.1f%%, for credit %.1f%%, for pacing "
+                "%.1f%%, for a tag %.1f%%, link down %.1f%%, stream sent %.1f%%\n",
+                share(kSendReady), share(kSendWire), share(kSendCredit), share(kSendPace), share(kSendTag),
+                share(kSendDown), share(kSendDone));
+
+    // SRAM words over the samples inside the window, at one word per 7.5 ns
+    auto first = std::lower_bound(sram_samples_.begin(), sram_samples_.end(), start,
+                                  [](const SramSample& sample, uint64_t ps) { return sample.ps < ps; });
+    auto last = std::upper_bound(sram_samples_.begin(), sram_samples_.end(), end,
+                                 [](uint64_t ps, const SramSample& sample) { return ps < sample.ps; });
+    if (first != sram_samples_.end() && last != sram_samples_.begin() && (last - 1)->ps > first->ps) {
+      const SramSample& to = *(last - 1);
+      double slots = double(to.ps - first->ps) / 7500.0;
+      double requests = double(counts[0] + counts[1] + counts[2]) * double(to.ps - first->ps) / double(end - start);
+      uint64_t reads = to.reads[0] - first->reads[0] + to.reads[1] - first->reads[1];
+      std::printf("tb: sram over the window: A %" PRIu64 " reads %" PRIu64 " writes (%.1f%% busy), B %" PRIu64
+                  " reads %" PRIu64 " writes (%.1f%% busy), %.2f words read per request\n",
+                  to.reads[0] - first->reads[0], to.writes[0] - first->writes[0],
+                  100.0 * double(to.reads[0] - first->reads[0] + to.writes[0] - first->writes[0]) / slots,
+                  to.reads[1] - first->reads[1], to.writes[1] - first->writes[1],
+                  100.0 * double(to.reads[1] - first->reads[1] + to.writes[1] - first->writes[1]) / slots,
+                  requests > 0 ? double(reads) / requests : 0.0);
+    }
+  }
+
+  unsigned served = 0, cut = 0;
+  uint64_t longest = 0;
+  for (const Relock& relock : relocks_) {
+    if (relock.served_ps) {
+      served++;
+      longest = std::max(longest, relock.served_ps - relock.up_ps);
+    }
+    cut += relock.cut;
+  }
+  std::printf("tb: relock: %zu link-ups after a loss, %u served, %u cut short by another loss, longest %.3f us to "
+              "answer every request outstanding at link-up and one sent after it\n",
+              relocks_.size(), served, cut, double(longest) / kUs);
+}
+
 // Calls from the SystemVerilog side
 
 uint32_t Bench::host_tx_word(uint64_t now, int& stop_ps, double& half_ps) {
@@ -1065,7 +1331,11 @@ uint32_t Bench::host_tx_word(uint64_t now, int& stop_ps, double& half_ps) {
     pending_stop_ps_ = 0;
     return 0;
   }
-  return link_ ? link_->tx_word(now) : kWordIdle;
+  if (!link_) return kWordIdle;
+  unsigned data_frames = link_->stats.data_out;
+  uint32_t word = link_->tx_word(now);
+  if (rate_report_) track_tx_word(word, link_->stats.data_out != data_frames, now, half_ps);
+  return word;
 }
 
 int Bench::control(uint64_t now, uint32_t& addr, uint32_t& data) {

@@ -1,0 +1,22 @@
+# Full-length rate and latency runs of the rate_* streams on the testbench, outside CI
+
+RATE_CHECK := tb/top/rate_check.py
+
+# budgets of the specification: M lookups/s, M updates/s, us, us
+RATE_LOOKUP_MIN ?= 10
+RATE_UPDATE_MIN ?= 2
+RATE_HIT_LATENCY_MAX ?= 1.5
+RATE_RELOCK_MAX ?= 100
+
+# shortest steady window in us, and further options (--runs, --check-only)
+RATE_WINDOW_MIN ?= 100
+RATE_OPTIONS ?=
+
+.PHONY: $(addprefix rate-,$(VARIANTS))
+
+$(addprefix rate-,$(VARIANTS)): rate-%: tb-%
+	python3 $(RATE_CHECK) --sim $(TB_OUT)/$*/short/tb_$* --variant $* --cases tests/cases \
+	    --logs $(TB_OUT)/$*/short/rate --jobs $(TB_JOBS) \
+	    --lookup-min $(RATE_LOOKUP_MIN) --update-min $(RATE_UPDATE_MIN) \
+	    --latency-max $(RATE_HIT_LATENCY_MAX) --relock-max $(RATE_RELOCK_MAX) \
+	    --window-min $(RATE_WINDOW_MIN) $(RATE_OPTIONS)

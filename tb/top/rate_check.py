@@ -1,0 +1,204 @@
+#!/usr/bin/env python3
+"""Run the rate streams on the top-level testbench and check them against the budgets."""
+
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+NUMBER = r'([0-9.]+)'
+PATTERNS = {
+    'window': re.compile(rf'tb: rate window {NUMBER} us'),
+    'rates': re.compile(rf'tb: rate lookups {NUMBER} M/s \((\d+)\), updates {NUMBER} M/s \((\d+)\)'),
+    'latency': re.compile(rf'tb: latency (hit lookups|other lookups|updates): (\d+) timed, (\d+) untimed'
+                          rf'(?:, median {NUMBER} us, p99 {NUMBER} us, max {NUMBER} us)?$'),
+    'sender': re.compile(r'tb: sender over the window: (.*)'),
+    'sram': re.compile(r'tb: sram over the window: (.*)'),
+    'link': re.compile(r'tb: link over the window: (.*)'),
+    'relock': re.compile(rf'tb: relock: (\d+) link-ups after a loss, (\d+) served, (\d+) cut short by another '
+                         rf'loss, longest {NUMBER} us'),
+    'result': re.compile(r'RESULT (PASS|FAIL) (\S+): (.*)'),
+}
+
+
+def runs(args):
+    """Each run: name, stream kind, extra plusargs, checks.
+
+    The miss stream holds one lookup per path of three nodes, and a D pool has 4096
+    nodes, so its unpaced run lasts about 100 us at most. The rate is therefore judged
+    on a run paced at the stated rate, and the unpaced run gives only the peak figure.
+    """
+    lookup_pace = round(1e6 / args.lookup_min)
+    mixed_pace = round(1e6 / (args.lookup_min + args.update_min))
+    return [
+        ('hit', 'hit', [], ['window', 'lookups']),
+        ('mixed', 'mixed', [], ['window', 'lookups', 'updates']),
+        ('miss', 'miss', [f'+pace_ps={lookup_pace}'], ['window', 'load']),
+        ('miss-peak', 'miss', [], ['lookups']),
+        ('hit-paced', 'hit', [f'+pace_ps={lookup_pace}'], ['window', 'load', 'latency']),
+        ('mixed-paced', 'mixed', [f'+pace_ps={mixed_pace}'], ['window', 'load', 'latency']),
+        ('relock', 'hit', [f'+pace_ps={lookup_pace}', '+ts1_bursts=2', '+clock_stops=2', '+seed=11'], ['relock']),
+    ]
+
+
+def parse(log_path):
+    found = {'latency': {}}
+    with open(log_path, errors='replace') as log:
+        for line in log:
+            line = line.rstrip('\n')
+            for key, pattern in PATTERNS.items():
+                match = pattern.match(line)
+                if not match:
+                    continue
+                if key == 'latency':
+                    found['latency'][match.group(1)] = match.groups()[1:]
+                else:
+                    found[key] = match.groups()
+    return found
+
+
+def judge(args, checks, found, code):
+    """Returns the list of (passed, text) for one run."""
+    verdicts = []
+    result = found.get('result')
+    if result is None:
+        return [(False, f'no RESULT line, exit code {code}')]
+    verdicts.append((result[0] == 'PASS' and code == 0, f'testbench {result[0]}, exit code {code}'))
+
+    if any(check != 'relock' for check in checks):
+        if 'window' not in found or 'rates' not in found:
+            return verdicts + [(False, 'no rate window in the log')]
+        window = float(found['window'][0])
+        lookups, updates = float(found['rates'][0]), float(found['rates'][2])
+        if 'window' not in checks:
+            verdicts.append((True, f'window {window:.1f} us, not judged'))
+
+    for check in checks:
+        if check == 'window':
+            verdicts.append((window >= args.window_min, f'window {window:.1f} us, at least {args.window_min:g}'))
+        elif check == 'lookups':
+            verdicts.append((lookups >= args.lookup_min, f'lookups {lookups:.2f} M/s, at least {args.lookup_min:g}'))
+        elif check == 'updates':
+            verdicts.append((updates >= args.update_min, f'updates {updates:.2f} M/s, at least {args.update_min:g}'))
+        elif check == 'load':
+            # the engine kept up with the pacing, so latency was taken at the stated load
+            wanted = args.lookup_min * 0.995
+            verdicts.append((lookups >= wanted, f'paced lookups {lookups:.3f} M/s, at least {wanted:.3f}'))
+        elif check == 'latency':
+            hit = found['latency'].get('hit lookups')
+            if hit is None or hit[2] is None or int(hit[0]) == 0:
+                verdicts.append((False, 'no timed cache-hit lookup'))
+                continue
+            timed, untimed, worst = int(hit[0]), int(hit[1]), float(hit[4])
+            verdicts.append((untimed == 0, f'{timed} cache-hit lookups timed, {untimed} not'))
+            verdicts.append((worst <= args.latency_max,
+                             f'cache-hit latency max {worst:.3f} us, at most {args.latency_max:g}'))
+        elif check == 'relock':
+            relock = found.get('relock')
+            if relock is None:
+                verdicts.append((False, 'no relock line in the log'))
+                continue
+            total, served, cut, longest = int(relock[0]), int(relock[1]), int(relock[2]), float(relock[3])
+            verdicts.append((served > 0 and served + cut == total,
+                             f'{total} relocks, {served} served, {cut} cut short'))
+            verdicts.append((served > 0 and longest <= args.relock_max,
+                             f'service after relock {longest:.1f} us, at most {args.relock_max:g}'))
+    return verdicts
+
+
+def run_one(args, stream, options, log_path):
+    command = [args.sim, f'+stream={stream}', '+rate_report=1', f'+timeout_us={args.timeout_us}'] + options
+    started = time.time()
+    try:
+        with open(log_path, 'w') as log:
+            log.write('# ' + ' '.join(command) + '\n')
+            log.flush()
+            code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                  timeout=args.wall_timeout).returncode
+    except subprocess.TimeoutExpired:
+        code = f'wall-clock time-out after {args.wall_timeout} s'
+    return code, time.time() - started
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--sim', required=True)
+    parser.add_argument('--variant', required=True, choices=['S', 'D'])
+    parser.add_argument('--cases', required=True, type=pathlib.Path)
+    parser.add_argument('--logs', required=True, type=pathlib.Path)
+    parser.add_argument('--jobs', type=int, default=3)
+    parser.add_argument('--lookup-min', type=float, required=True, help='M lookups per second')
+    parser.add_argument('--update-min', type=float, required=True, help='M updates per second')
+    parser.add_argument('--latency-max', type=float, required=True, help='cache-hit latency, us')
+    parser.add_argument('--relock-max', type=float, required=True, help='service after relock, us')
+    parser.add_argument('--window-min', type=float, required=True, help='shortest steady window, us')
+    parser.add_argument('--timeout-us', type=int, default=60000, help='simulated time limit per run')
+    parser.add_argument('--wall-timeout', type=int, default=7200, help='seconds per run')
+    parser.add_argument('--runs', help='comma-separated subset of the run names')
+    parser.add_argument('--check-only', action='store_true', help='judge the logs of an earlier run')
+    args = parser.parse_args()
+
+    plan = runs(args)
+    if args.runs:
+        names = args.runs.split(',')
+        unknown = set(names) - {run[0] for run in plan}
+        if unknown:
+            parser.error(f'unknown runs: {", ".join(sorted(unknown))}')
+        plan = [run for run in plan if run[0] in names]
+
+    args.logs.mkdir(parents=True, exist_ok=True)
+    failed = []
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        for name, kind, options, _ in plan:
+            stream = args.cases / f'rate_{kind}_{args.variant.lower()}.stream'
+            log_path = args.logs / f'{name}.log'
+            if not stream.is_file():
+                failed.append(f'{name}: {stream} is missing')
+            elif args.check_only:
+                jobs[name] = None
+            elif not pathlib.Path(args.sim).is_file():
+                failed.append(f'{name}: {args.sim} is missing')
+            else:
+                jobs[name] = pool.submit(run_one, args, str(stream), options, log_path)
+
+        checks_run = checks_passed = 0
+        for name, kind, options, checks in plan:
+            if name not in jobs:
+                continue
+            log_path = args.logs / f'{name}.log'
+            code, seconds = jobs[name].result() if jobs[name] else (0, None)
+            if not log_path.is_file():
+                failed.append(f'{name}: no log {log_path}')
+                continue
+            found = parse(log_path)
+            verdicts = judge(args, checks, found, code)
+            checks_run += len(verdicts)
+            checks_passed += sum(passed for passed, _ in verdicts)
+            wall = '' if seconds is None else f', {seconds:.0f} s wall'
+            verdict = 'PASS' if all(passed for passed, _ in verdicts) else 'FAIL'
+            print(f'{verdict} rate-{args.variant} {name} ({" ".join(options) or "unpaced"}{wall})', flush=True)
+            for passed, text in verdicts:
+                print(f'    {"ok  " if passed else "FAIL"} {text}')
+            for label, values in sorted(found['latency'].items()):
+                if values[2] is not None:
+                    print(f'    latency {label}: {values[0]} timed, median {values[2]} us, p99 {values[3]} us, '
+                          f'max {values[4]} us')
+            for key in ('link', 'sender', 'sram'):
+                if key in found:
+                    print(f'    {key}: {found[key][0]}')
+            if verdict == 'FAIL':
+                failed.append(f'{name}: see {log_path}')
+
+    for text in failed:
+        print(f'rate-{args.variant}: FAIL {text}')
+    print(f'rate-{args.variant}: {len(plan)} runs, {checks_passed} of {checks_run} checks passed, '
+          f'{len(failed)} runs failed')
+    return 1 if failed or checks_run == 0 else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

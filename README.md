@@ -59,6 +59,7 @@ one of them in the constraints or flow settings. The run refuses an uncommitted 
 | `make -j2 coverage` | line coverage of rtl/ under every stream of both variants, outside CI (below) |
 | `make xcheck-S`, `make xcheck-D` | four-state run of the whole top level in Icarus after reset, outside CI (below) |
 | `make crossing-S SEED=n` | clock crossings of a routed run against their list and delay bounds in doc/clocks_resets.rst |
+| `make -j2 TB_JOBS=4 rate-S rate-D` | full-length rate and latency runs of the `rate_*` streams, outside CI (below) |
 
 Line coverage builds both testbenches with Verilator's line counters, runs every
 stream of `tests/cases` through each, merges the data and prints the coverage of each
@@ -83,6 +84,13 @@ write its delays as SDF, then follows every path between two clocks. It fails on
 crossing path missing from the list in the clocks and resets document, on a listed
 crossing that is missing, on an exceeded bound, or on a worst path that disagrees with
 nextpnr's own report. It takes about two minutes per variant.
+
+The rate runs play the full-length `rate_*` streams through the top-level testbench,
+seven runs per variant: unpaced for the peak rates, and paced at the stated load for
+the latencies and the all-miss rate. The target fails when the 10 M/s lookup rate, the
+2 M/s update rate, the 1.5 µs cache-hit latency or the 100 µs service after relock is
+missed, or when a figure is missing. Both variants take about 23 minutes, most of it
+the all-miss runs.
 
 `build/` may be a link to a cache folder. Synthesis and place and route are redone
 when the content of their inputs changes.
