@@ -1621,6 +1621,18 @@ module wcd_update_engine import wcd_pkg::*; #(
 
       if (inject_go) inject_pending <= 1'b1;
 
+      // The tracking entry follows the state every cycle, and only track_push carries the
+      // conditions, which keeps them off the entry's enables.
+      track_new.has_rsp    <= state != S_INJECT;
+      track_new.rsp.op     <= req.op;
+      track_new.rsp.tag    <= req.tag;
+      track_new.rsp.status <= status;
+      track_new.rsp.map    <= '0;
+      track_new.rsp.data   <= status == ST_OK ? rsp_data : '0;
+      track_new.seq        <= state == S_INJECT ? seq_next : seq;
+      track_new.snap[0]    <= writes_issued[0] + 16'(issued_now[0]) + 16'(state == S_INJECT && !inject_bank);
+      track_new.snap[1]    <= writes_issued[1] + 16'(issued_now[1]) + 16'(state == S_INJECT && inject_bank);
+
       // a row the loop writes while an even generation is pending goes into it
       if (even_fire) even_pending <= 1'b0;
       if (vt_write && even_pending && vt_write_vol == even_vol) begin
@@ -1712,11 +1724,6 @@ module wcd_update_engine import wcd_pkg::*; #(
               // every reclaim head is read again before its next step
               rc_flush          <= 1'b1;
               inject_pending    <= 1'b0;
-              track_new.has_rsp <= 1'b0;
-              track_new.rsp     <= '0;
-              track_new.seq     <= seq_next;
-              track_new.snap[0] <= writes_issued[0] + 16'(issued_now[0]) + 16'(inject_bank == 1'b0);
-              track_new.snap[1] <= writes_issued[1] + 16'(issued_now[1]) + 16'(inject_bank == 1'b1);
               track_push <= 1'b1;
               seq_next   <= seq_next + 1'b1;
               wait_count <= '0;
@@ -2363,15 +2370,6 @@ module wcd_update_engine import wcd_pkg::*; #(
             fwd_entry <= bottom_value;
             for (int k = 0; k < 4; k++)
               fwd_node[k] <= req.op == OP_SET && 2'(k) < lowest ? new_node[k] : walk_node[k];
-            track_new.has_rsp    <= 1'b1;
-            track_new.rsp.op     <= req.op;
-            track_new.rsp.tag    <= req.tag;
-            track_new.rsp.status <= status;
-            track_new.rsp.map    <= '0;
-            track_new.rsp.data   <= status == ST_OK ? rsp_data : '0;
-            track_new.seq        <= seq;
-            track_new.snap[0]    <= writes_issued[0] + 16'(issued_now[0]);
-            track_new.snap[1]    <= writes_issued[1] + 16'(issued_now[1]);
             if (!track_full) begin
               track_push <= 1'b1;
               head_pop   <= 1'b1;
