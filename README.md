@@ -97,24 +97,30 @@ when the content of their inputs changes.
 
 ## Status
 
-Place-and-route and testbench figures come from commit c610446
-(runs/2026-12-20-full-size-pnr.md and runs/2026-12-20-top-level-testbench.md). Later
-commits change only lists, records and documents.
+Place-and-route figures come from commit 47b6374 (runs/2026-12-20-full-size-seeds.md),
+testbench figures from 4b7d89c (runs/2026-12-20-engine-throughput.md; 47b6374 changes
+only how one engine register is enabled, and passes the unit testbench and CI), rate
+figures from 6cdb8ce and the other release checks from the commits named in
+runs/2026-12-20-release-checks.md. Later commits change only documents and records.
 
 | Target | Status |
 |---|---|
 | Both variants from one source, one pinout | met. S and D build from `rtl/` with `VARIANT`, one LPF, 186 of 259 pins, checked against the Trellis database |
-| Near 50,000 LUTs | S 36,286 LUT4 and 1,474 CCU2C, D 34,638 LUT4 and 1,554 CCU2C, D without its mirror link. Neither is padded or cut |
-| Block RAMs | S 115, D 114 (estimates 132 and 138) |
-| Every clock met with real I/O, committed seed | S met on seed 1 (core 102.0 MHz, SRAM 163.3 MHz, link word clocks 145.8 and 165.2 MHz, register bus 181.0 MHz). D misses the core clock at 88.6 MHz. Seeds 2 to 4 not run |
-| Hold | not checked (nextpnr reports no hold figure for this device) |
-| Bit-exact against the reference model | the update engine's unit testbench matches the model on 116 runs. Every CI stream of both variants passes the top-level testbench. Of all streams, S passes 27 of 30 and D 6 of 6; the three S failures are host time-outs (below) |
-| 10 M lookups per second | not measured at full length. The core's unit testbench gives 22 M/s all-hit, and 12.2 M/s (S) and 10.3 M/s (D) all-miss with a 22-cycle SRAM model |
-| 2 M updates per second | not met. Simple updates take 39 to 42 core cycles (45 allowed), but updates that allocate or free take 67 to 70 |
-| Cache-hit lookup within 1.5 µs | estimated 0.86 µs unloaded (65 core cycles plus the link), not measured at rated load |
-| Service within 100 µs of relock | not measured |
-| Protocol models | `make model` passes: four Murphi models, 25 fix-removed variants each fail (runs/2026-12-20-protocol-models.md) |
-| Line coverage, netlist smoke test, four-state run of the whole design, crossing-delay bound, planted faults in CI | not done yet |
+| Near 50,000 LUTs | S 37,477 LUT4 and 1,561 CCU2C, D 35,759 LUT4 and 1,636 CCU2C, D without its mirror link. Neither is padded or cut |
+| Block RAMs | S 119, D 118 (estimates 132 and 138) |
+| Every clock met with real I/O, committed seed and one of three others | met. Seed 1 meets every clock in both variants (core 99.9 MHz in S, 97.9 MHz in D). S also meets on seeds 2 and 4 and misses the link transmit clock on seed 3 (114.3 MHz); D also meets on seeds 3 and 4 and misses the core clock on seed 2 (89.0 MHz) |
+| Hold | nextpnr's same-clock hold check reports no violation on any of the eight runs. It does not check between unrelated clocks |
+| Clock crossings listed and bounded | met on seed 1: 628 (S) and 630 (D) crossing paths, all listed and within the bounds of doc/clocks_resets.rst |
+| Bit-exact against the reference model | every stream passes the top-level testbench: S 30 of 30 and D 7 of 7 (`forced_reclaim_cap` with a longer simulation limit, see known issue 6). The update engine's unit testbench matches the model on 123 runs |
+| 10 M lookups per second | met in the rate runs: 10.0 M/s all-miss paced, 14.4 M/s (S) and 12.1 M/s (D) all-miss peak, 24.1 M/s all-hit |
+| 2 M updates per second | met for the mixed rate stream (2.13 M/s with 10.6 M lookups/s), whose updates do not allocate or free nodes. Updates that free nodes or copy take longer (known issue 3) |
+| Cache-hit lookup within 1.5 µs | met at 10 M lookups/s (worst 1.14 µs). Not met under the mixed load, worst 6.2 µs (known issue 16) |
+| Service within 100 µs of relock | met for link relocks in the rate runs (within 1.1 µs). A PLL relock was not tried |
+| Protocol models | `make model` passes on the rules before the changes of d1c56d4 and 4e4c906, which the models do not include (runs/2026-12-20-protocol-models.md) |
+| Line coverage of 90% | see runs/2026-12-20-release-checks.md |
+| Four-state run of the whole design | met at 47b6374: no unknown sample of the control pins after reset, in both variants |
+| Planted faults in CI | met: three live rows, one in the LPF, each caught |
+| Netlist smoke test | not done yet |
 
 ## Known issues
 
@@ -122,59 +128,74 @@ Each item names its cause. Items marked *open* are targets or parts not built.
 
 1. *Open.* The mirror link of D, RESYNC, MIRROR_DOWN and the out-of-sync flags are
    specified but not built. D holds its mirror pins in S's safe state, and RESYNC
-   answers its checks but sends nothing.
-2. *Open.* D misses the 90 MHz core clock at 88.6 MHz on seed 1 (83.3 MHz at
-   83e51a6). The worst path starts in the update engine's in-flight table. Out of
-   context the engine reaches 133 MHz, so the full device took more than the third of
-   margin it was given.
+   answers its checks but sends nothing. The two-controller test waits for it.
+2. *Open.* Seed 3 of S misses the link's transmit word clock (114.3 MHz, on a path
+   from the gearing reset to the replay timer's reset) and seed 2 of D misses the core
+   clock (89.0 MHz, on the response path from the core reset through the reorder
+   buffer to the link's frame counter). Both paths run between the link on the left
+   and the core, which has no floorplan region yet.
 3. *Open.* Update throughput. With a 24-cycle SRAM model, simple updates and a SET
    that adds a leaf take 38 to 40 core cycles and a freeing CLEAR 48 (45 allowed). A
    CLONE followed by a depth-4 copying SET takes 178 cycles per pair. Most of an
    update's cycles are the row and path reads and the plan, which the loop does not
-   overlap with the update before. On the top-level testbench, where an SRAM
-   read takes about 36 core cycles, `drop_in_loop` and `random_s_2` answer every
-   update within 94 µs of its request, close to the host's 100 µs.
+   overlap with the update before. On the top-level testbench, where an SRAM read
+   takes about 36 core cycles, the slowest answers of `drop_in_loop` and `random_s_2`
+   come 79 and 73 µs after their request, with 64 request frames queued.
 4. The step that checks a reclaimed node counts 65 towards the 512-step cap of forced
-   reclaim and DRAIN, so the worst update holds the loop for about 30 µs by the
-   specification's figures. A host that sends many such updates at once can still
-   see answers after 100 µs, because they queue behind each other. The stream
-   `forced_reclaim_cap` therefore repeats DRAIN only after the BUSY answer.
+   reclaim and DRAIN, so the worst update, trickle included, holds the loop for about
+   34 µs by the specification's figures. A host that sends several such updates at
+   once can still see answers after 100 µs, because they queue behind each other. The
+   stream `forced_reclaim_cap` therefore repeats DRAIN only after the BUSY answer.
 5. A range lookup that runs past segment 2^28 - 1 answers RANGE even on a volume that
    is not valid. The specification now says so and the model follows the hardware;
    `range_lookups` covers both sides of the limit.
-6. The D streams `node_reuse_stale_entry`, `pool_dry` and
-   `protocol_reclaim_reuse_barrier` pass, but need `+timeout_us=60000` and about 16
-   minutes each, because their audits read thousands of node rows over SPI. They are
-   not in the CI set.
+6. Some streams end with audits that read thousands of node rows over SPI at 10 MHz.
+   The D streams `node_reuse_stale_entry`, `copy_bank_dry`, `pool_dry` and
+   `protocol_reclaim_reuse_barrier` and the all-miss rate streams need
+   `+timeout_us=60000` and 15 to 25 minutes each, and `forced_reclaim_cap` (S) needs
+   `+timeout_us=150000` and about an hour. None of them is in the CI set.
 7. *Open.* The core reaches 102 MHz (S) and 112 MHz (D) out of context against the
    120 MHz target for units, measured before the registered slices between units were
-   added. A run with the slices reached 90.6 MHz for D on one thread, limited in pipe
-   logic that did not change, so placement noise is suspected but not shown. The
-   limits are in the lookup pipe's context state and entry checks. The update engine
-   reaches 122 MHz (S) and 133 MHz (D) out of context.
+   added; the limits are in the lookup pipe's context state and entry checks. The
+   update engine reaches 123 MHz (S) and 125 MHz (D) out of context at 4b7d89c.
 8. *Open.* The SRAM read capture relies on the board's round-trip flight time being
    between about 0.6 and 5.5 ns. The testbench models 1.0 ns each way as an assumed
    figure. With no board delay, the capture falls outside the SRAM's data window.
 9. *Open.* A restarted depth-4 lookup that misses is estimated at 1.3 to 1.7 µs, link
    included, which can exceed 1.5 µs. Only cache hits are bound by the requirement,
    but the latency of a restarted hit has not been measured.
-10. *Open.* D's all-miss lookup rate is 10.3 M/s in the core's unit testbench, with
-    little margin if the real SRAM round trip exceeds 25 cycles.
+10. D's all-miss peak is 12.1 M/s against S's 14.4 M/s in the rate runs, set by its
+    five lookup pipes; it keeps 10 M/s paced, with the 36-cycle SRAM round trip of
+    the testbench.
 11. *Open.* Not built or not run: the shell floorplan regions and the check that the
-    shell is placed identically in both variants, the crossing-delay bound on routed
-    delays, hold, seeds 2 to 4, line coverage, the netlist smoke test, the Icarus
-    four-state run of the whole design (the link and SRAM controller have their own),
-    full-length rate and latency runs, the two-controller test of D, and the planted
-    faults in CI for the design and its constraints (the model, the link and the
-    update engine have their own planted-fault checks outside CI).
+    shell is placed identically in both variants, the netlist smoke test, a PLL
+    relock under traffic, the rate runs with updates that allocate, free or copy, and
+    the two-controller test of D.
 12. Error injection through an SRAM-domain reset can apply an XOR twice or in part.
     Injection is used only while the engine is idle.
 13. The update engine's unit testbench does not check that a response leaves only
-    after its own writes are written through, or the cycle-level publish barrier.
-    The top-level testbench and the Murphi models cover these only as far as their
-    streams and sizes reach.
+    after its own writes are written through, the cycle-level publish barrier, or the
+    timing of the generation. The top-level testbench covers these only as far as its
+    streams reach, and the Murphi models cover the rules as they were before d1c56d4.
 14. Kind 6 of the error log (SRAM reissue) has no path from the SRAM controller to
     the log.
 15. Core register accesses refused during a core's initialization answer
     0xDEAD_0000 but are not counted in REG_CORE_BUSY, because the shell sees them as
     normal answers.
+16. *Open.* Cache-hit latency under load. With 10 M lookups/s and 2 M updates/s mixed,
+    the worst cache hit takes 6.2 µs (S) and 6.1 µs (D), p99 5.0 µs, against 1.5 µs.
+    The request decoder has one dispatch stage, and an update that the engine cannot
+    take yet holds the lookups behind it; with nine or more updates outstanding most
+    hits pass 1.5 µs. A deeper update queue alone would let more updates wait and
+    lengthen their answers, so the fix needs a bound on outstanding updates as well.
+17. A CLEAR whose cascade frees a node that an injection hit leaves the injected word
+    in a free node, against the invariant that free nodes are clean. Model and
+    hardware agree, and injections are a test feature, but the audit does not flag
+    it. Reviews found this outside the changes they covered.
+18. The inputs of three synchronizers in the link endpoint (`hold_sync`,
+    `rx_lost_sync`, `up_sync`) are combinations of two to five flops, so a glitch can
+    reach the first synchronizer flop. The crossing check notes them but does not
+    fail.
+19. Coverage of the register bus is lowest: no stream reads the link or SRAM counter
+    blocks or the IRQ status register, or accesses a register while its domain is in
+    reset.
