@@ -146,6 +146,11 @@ issues the write that needs it.
 Update engine operation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+Updates reach the engine from the decoder through a queue of 16 requests, so the
+decoder's single dispatch stage never holds a lookup behind an update that the engine
+cannot take yet. In the mixed rate run of S this brought the worst cache hit from
+6.2 µs to 1.08 µs, and the slowest answer of the update-heavy streams from 79 to 91 µs.
+
 Four in-flight slots walk each SET and CLEAR ahead of the commit loop. The loop takes
 the head, checks the walk's stamps against its issued horizon, reads the path's counts,
 occupancies and group maps, plans, and then runs the update as a sequence of steps. A

@@ -594,7 +594,10 @@ cannot stretch the gap past 1 µs, and at once when ack or limit moves by 16. Fr
 are sent back to back, and IDLE words only fill gaps.
 
 The engine's limit allows at most 64 request frames beyond the last one taken by the
-decoder.
+decoder. The decoder passes updates to the update engine through a queue of 16, so a
+lookup behind an update that the engine cannot take yet goes on. With the engine's
+four walk slots, at most 64 + 16 + 4 = 84 updates are outstanding, so the host's
+100 µs time-out holds while updates take under 1.19 µs each on average.
 
 Link loss
 ~~~~~~~~~

@@ -282,16 +282,19 @@ module wcd_core #(
   logic        error_valid;
   logic [31:0] error_entry;
 
-  // The engine's upd_ready is combinational, so requests reach it through a slice to keep
-  // it out of the decoder's dispatch decision.
+  // Updates wait in a queue of their own, so a lookup behind an update that the engine
+  // cannot take yet goes on. The queue's registered full flag also keeps the engine's
+  // combinational upd_ready out of the decoder's dispatch decision.
   logic     engine_req_valid, engine_req_ready;
   request_t engine_req;
+  logic     update_queue_full;
 
-  wcd_core_skid #(.WIDTH($bits(request_t))) request_slice (
+  wcd_core_fifo #(.WIDTH($bits(request_t)), .DEPTH(16)) update_queue (
     .clk, .rst,
-    .in_valid(upd_valid), .in_ready(upd_ready), .in_data(request),
-    .out_valid(engine_req_valid), .out_ready(engine_req_ready), .out_data(engine_req)
+    .push(upd_valid && !update_queue_full), .push_data(request), .full(update_queue_full),
+    .pop(engine_req_ready), .head_valid(engine_req_valid), .head_data(engine_req)
   );
+  assign upd_ready = !update_queue_full;
 
   wcd_update_engine #(.VARIANT(VARIANT), .PIPES(PIPES), .VOLUMES(VOLUMES)) update_engine (
     .clk, .rst, .controller_id,

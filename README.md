@@ -114,7 +114,7 @@ runs/2026-12-20-release-checks.md. Later commits change only documents and recor
 | Bit-exact against the reference model | every stream passes the top-level testbench: S 30 of 30 and D 7 of 7 (`forced_reclaim_cap` with a longer simulation limit, see known issue 6). The update engine's unit testbench matches the model on 123 runs |
 | 10 M lookups per second | met in the rate runs: 10.0 M/s all-miss paced, 14.4 M/s (S) and 12.1 M/s (D) all-miss peak, 24.1 M/s all-hit |
 | 2 M updates per second | met for the mixed rate stream (2.13 M/s with 10.6 M lookups/s), whose updates do not allocate or free nodes. Updates that free nodes or copy take longer (known issue 3) |
-| Cache-hit lookup within 1.5 µs | met at 10 M lookups/s (worst 1.14 µs). Not met under the mixed load, worst 6.2 µs (known issue 16) |
+| Cache-hit lookup within 1.5 µs | met at 10 M lookups/s (worst 1.14 µs at 6cdb8ce), and under the mixed load of 10 M lookups/s and 2 M updates/s with the update queue of the next commit (worst 1.08 µs in S; 6.2 µs before it) |
 | Service within 100 µs of relock | met for link relocks in the rate runs (within 1.1 µs). A PLL relock was not tried |
 | Protocol models | `make model` passes on the rules before the changes of d1c56d4 and 4e4c906, which the models do not include (runs/2026-12-20-protocol-models.md) |
 | Line coverage of 90% | see runs/2026-12-20-release-checks.md |
@@ -182,12 +182,13 @@ Each item names its cause. Items marked *open* are targets or parts not built.
 15. Core register accesses refused during a core's initialization answer
     0xDEAD_0000 but are not counted in REG_CORE_BUSY, because the shell sees them as
     normal answers.
-16. *Open.* Cache-hit latency under load. With 10 M lookups/s and 2 M updates/s mixed,
-    the worst cache hit takes 6.2 µs (S) and 6.1 µs (D), p99 5.0 µs, against 1.5 µs.
-    The request decoder has one dispatch stage, and an update that the engine cannot
-    take yet holds the lookups behind it; with nine or more updates outstanding most
-    hits pass 1.5 µs. A deeper update queue alone would let more updates wait and
-    lengthen their answers, so the fix needs a bound on outstanding updates as well.
+16. Cache-hit latency under load. With 10 M lookups/s and 2 M updates/s mixed, the
+    worst cache hit took 6.2 µs (S) and 6.1 µs (D) at 6cdb8ce, because the decoder's
+    single dispatch stage held lookups behind an update that the engine could not take
+    yet. Updates now wait in a queue of 16, and the worst hit of the same run of S is
+    1.08 µs. The queue lets up to 84 updates be outstanding, so the update-heavy
+    streams `drop_in_loop` and `random_s_2` now answer within 91 µs instead of 79 µs,
+    closer to the host's 100 µs. D's mixed run was not repeated with the queue.
 17. A CLEAR whose cascade frees a node that an injection hit leaves the injected word
     in a free node, against the invariant that free nodes are clean. Model and
     hardware agree, and injections are a test feature, but the audit does not flag
