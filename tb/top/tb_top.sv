@@ -42,10 +42,15 @@ module tb_top #(
   wire         sa_adv, sb_adv;
   wire         sa_oe_n, sb_oe_n;
 
-  wcd_top #(
+  // A synthesized netlist of wcd_top has its parameters built in
+  wcd_top
+`ifndef WCD_NETLIST
+  #(
     .VARIANT    (VARIANT),
     .ZERO_WORDS (ZERO_WORDS)
-  ) dut (.*);
+  )
+`endif
+  dut (.*);
 
   tb_sram #(.BANK(0)) sram_a (
     .pin_clk(sa_clk), .pin_addr(sa_addr), .dq(sa_dq), .pin_ce_n(sa_ce_n), .pin_we_n(sa_we_n),

@@ -60,6 +60,7 @@ one of them in the constraints or flow settings. The run refuses an uncommitted 
 | `make xcheck-S`, `make xcheck-D` | four-state run of the whole top level in Icarus after reset, outside CI (below) |
 | `make crossing-S SEED=n` | clock crossings of a routed run against their list and delay bounds in doc/clocks_resets.rst |
 | `make -j2 TB_JOBS=4 rate-S rate-D` | full-length rate and latency runs of the `rate_*` streams, outside CI (below) |
+| `make -j2 sim-netlist-S sim-netlist-D` | one CI stream through the post-synthesis netlist of each variant, outside CI (below) |
 
 Line coverage builds both testbenches with Verilator's line counters, runs every
 stream of `tests/cases` through each, merges the data and prints the coverage of each
@@ -92,6 +93,15 @@ the latencies and the all-miss rate. The target fails when the 10 M/s lookup rat
 missed, or when a figure is missing. Both variants take about 23 minutes, most of it
 the all-miss runs.
 
+The netlist runs check that Yosys reads the design as Verilator does. Yosys writes a
+Verilog netlist from the JSON that place and route reads, again whenever its content
+changes, and the top-level testbench runs one stream of the CI set through it
+(`lookup_order_window` for S and `d_ownership` for D, with their CI link faults). The
+logic cells use the ECP5 models installed with Yosys, block RAM and pads the models in
+`tb/netlist`, and the clock, DDR and I/O register cells `rtl/prim`. Timing is
+zero-delay, and the netlist zeroes the whole SRAM before the link comes up. A variant
+takes about 12 minutes to build and 20 to run, plus synthesis when the RTL changed.
+
 `build/` may be a link to a cache folder. Synthesis and place and route are redone
 when the content of their inputs changes.
 
@@ -114,13 +124,13 @@ runs/2026-12-20-release-checks.md. Later commits change only documents and recor
 | Bit-exact against the reference model | every stream passes the top-level testbench: S 30 of 30 and D 7 of 7 (`forced_reclaim_cap` with a longer simulation limit, see known issue 6). The update engine's unit testbench matches the model on 123 runs |
 | 10 M lookups per second | met in the rate runs: 10.0 M/s all-miss paced, 14.4 M/s (S) and 12.1 M/s (D) all-miss peak, 24.1 M/s all-hit |
 | 2 M updates per second | met for the mixed rate stream (2.13 M/s with 10.6 M lookups/s), whose updates do not allocate or free nodes. Updates that free nodes or copy take longer (known issue 3) |
-| Cache-hit lookup within 1.5 µs | met at 10 M lookups/s (worst 1.14 µs at 6cdb8ce), and under the mixed load of 10 M lookups/s and 2 M updates/s with the update queue of the next commit (worst 1.08 µs in S; 6.2 µs before it) |
+| Cache-hit lookup within 1.5 µs | met at 10 M lookups/s (worst 1.14 µs at 6cdb8ce), and at a431e65 under the mixed load of 10 M lookups/s and 2 M updates/s (worst 1.08 µs in S and 1.10 µs in D, against 6.2 µs before the update queue) |
 | Service within 100 µs of relock | met for link relocks in the rate runs (within 1.1 µs). A PLL relock was not tried |
 | Protocol models | `make model` passes on the rules before the changes of d1c56d4 and 4e4c906, which the models do not include (runs/2026-12-20-protocol-models.md) |
-| Line coverage of 90% | see runs/2026-12-20-release-checks.md |
+| Line coverage of 90% | met at 47b6374: 95.7% of rtl/ lines merged over both variants (S 95.4%, D 92.0%) |
 | Four-state run of the whole design | met at 47b6374: no unknown sample of the control pins after reset, in both variants |
 | Planted faults in CI | met: three live rows, one in the LPF, each caught |
-| Netlist smoke test | not done yet |
+| Netlist smoke test | met on the RTL of about 4e4c906: one CI stream per variant passes on the synthesized netlist, and a netlist with one LUT inverted fails |
 
 ## Known issues
 
@@ -168,8 +178,7 @@ Each item names its cause. Items marked *open* are targets or parts not built.
     five lookup pipes; it keeps 10 M/s paced, with the 36-cycle SRAM round trip of
     the testbench.
 11. *Open.* Not built or not run: the shell floorplan regions and the check that the
-    shell is placed identically in both variants, the netlist smoke test, a PLL
-    relock under traffic, the rate runs with updates that allocate, free or copy, and
+    shell is placed identically in both variants, a PLL relock under traffic, the rate runs with updates that allocate, free or copy, and
     the two-controller test of D.
 12. Error injection through an SRAM-domain reset can apply an XOR twice or in part.
     Injection is used only while the engine is idle.
@@ -186,9 +195,9 @@ Each item names its cause. Items marked *open* are targets or parts not built.
     worst cache hit took 6.2 µs (S) and 6.1 µs (D) at 6cdb8ce, because the decoder's
     single dispatch stage held lookups behind an update that the engine could not take
     yet. Updates now wait in a queue of 16, and the worst hit of the same run of S is
-    1.08 µs. The queue lets up to 84 updates be outstanding, so the update-heavy
-    streams `drop_in_loop` and `random_s_2` now answer within 91 µs instead of 79 µs,
-    closer to the host's 100 µs. D's mixed run was not repeated with the queue.
+    1.08 µs (D 1.10 µs). The queue lets up to 84 updates be outstanding, so the
+    update-heavy streams `drop_in_loop` and `random_s_2` now answer within 91 µs
+    instead of 79 µs, closer to the host's 100 µs.
 17. A CLEAR whose cascade frees a node that an injection hit leaves the injected word
     in a free node, against the invariant that free nodes are clean. Model and
     hardware agree, and injections are a test feature, but the audit does not flag

@@ -29,11 +29,38 @@ update that the engine cannot take yet holds the lookups behind it. The mixed st
 has no updates that allocate or free nodes, and the relock figure is the link's, not
 a PLL's.
 
-## Four-state run, working tree between d93c84e and 4e4c906
+## Cache-hit latency with the update queue, a431e65
+
+The mixed runs were repeated after updates got their own queue of 16 before the
+engine (`rate_check.py --runs mixed-paced,mixed`). Paced at 10 M lookups/s with the
+stated share of updates, every cache hit of S came within 1.08 µs (median 0.93, p99
+1.00) and of D within 1.10 µs, against 6.2 and 6.1 µs before. Updates then took 2.7 µs
+median and 9.0 µs at most. Unpaced, the rates stay at 10.62 M lookups/s and 2.12 M
+updates/s. The S figures come from the same change on ba48364.
+
+## Line coverage, 47b6374
+
+`make -j2 coverage` ran every stream of both variants with Verilator's line counters
+in 66 minutes. Over rtl/ the merged line coverage is 95.7% (3,424 of 3,578 lines), S
+alone 95.4% and D alone 92.0%. Every stream passed except `forced_reclaim_cap`, which
+reached the 60 ms simulation limit in its final audit and still gave its data. The
+lowest files are the register bus (81.7%; no stream reads the link or SRAM counter
+blocks or the IRQ status, or accesses a register while its domain is in reset), the
+register bridge (83.6%), the link's transmit gearing (83.3%; the branch for a second
+beat is only for four lanes) and the link receiver (85.5%; CRC errors and discards come
+only from the CI lists' fault plusargs, which the coverage run does not use). The
+update engine is at 95.1%. Five files have no line points: the two packages, whose
+functions Verilator evaluates at build time, the two link PHY wrappers and the clock
+module, which only instantiate primitives.
+
+## Four-state run, 47b6374
 
 `make xcheck-S xcheck-D` elaborated each variant with Yosys (hierarchy and proc, no
-setundef) and ran it in Icarus. Both variants took 41,084 samples of the control pins
-in the 6 µs after reset and PLL lock, with no unknown sample. `make xcheck-selftest`,
+setundef) and ran it in Icarus, 8.5 minutes for both. Both variants took 41,084
+samples of the control pins in the 6 µs after reset and PLL lock (3,456 on each SRAM's
+strobes, 2,882 on the host transmit lanes, 1,200 on the register pins and 30,090 on
+the clock and mirror pins), with no unknown sample. An earlier run on the working
+tree between d93c84e and 4e4c906 gave the same. `make xcheck-selftest`,
 which removes the reset of the MISO register from a copy of the netlist, gave 11
 unknown samples and failed as it should. The link never comes up in 6 µs and no SPI
 transfer runs, so the link and SPI pins were seen only idle or in training.
@@ -67,6 +94,15 @@ four faults in its wording, which are rows 22 to 25 of the design review. In eac
 engine already did what the fix states, so only the documents changed, and the worst
 update's budget rose from 30 to 34 µs.
 
-## Not run
+## Netlist smoke test, working tree of about 4e4c906
 
-The netlist smoke test had not finished when this record was written.
+`make -j2 sim-netlist-S sim-netlist-D` wrote each variant's synthesized netlist as
+Verilog and ran it under the top-level testbench: `lookup_order_window` (seed 2, CRC,
+NAK and pause faults) on S and `d_ownership` (seed 11, CRC and NAK faults) on D. Both
+passed with no error, in 41 and 37 minutes including synthesis, most of the run being
+the zeroing of the whole SRAM. With the INIT of the LUT that feeds the `spi_miso`
+register inverted in a copy of the D netlist, the same run failed with 760 errors. The
+block RAM model is the project's own, because the installed cell library declares
+DP16KD only as a black box; it returns the old data when both ports meet on one
+address, so it would not show a missing bypass. The RTL changed while the runs were
+built, so they stand for the working tree of about 4e4c906, not for a431e65.
