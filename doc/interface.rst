@@ -43,6 +43,13 @@ except by a core reset. Every request that is taken gets exactly one response fr
 except a request whose tag is still outstanding, which is dropped and counted in
 TAG_REUSE. Responses come in any order.
 
+The engine's limit lets the host run 64 request frames ahead of the core. Updates then
+wait in a queue of 16 and in the engine's four walk slots, so up to 84 updates can be
+outstanding and lookups are not held behind them. A simple update takes about 0.5 µs
+and a worst-case one about 34 µs (specification, Budgets), so a host that keeps many
+slow updates outstanding (DRAIN, updates that reclaim at the cap, copies of deep
+paths) should limit how many it sends at once to stay inside its own time-out.
+
 A link loss on the engine's receive side (bad words, bad frames, a lost forwarded
 clock or TS1 from the host) resets only that receive side. The link trains again, both
 sides rewind to the other's ack, and no frame is delivered twice or lost. A request
