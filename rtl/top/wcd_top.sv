@@ -153,6 +153,9 @@ module wcd_top
   logic             host_rsp_ready;
   logic [2:0][31:0] host_rsp_words;
   logic [1:0]       host_rsp_len;
+  logic             core_rsp_valid, core_rsp_ready;
+  logic [2:0][31:0] core_rsp_words;
+  logic [1:0]       core_rsp_len;
   logic             host_link_up;
   logic [5:0][15:0] host_link_stat;
 
@@ -196,14 +199,22 @@ module wcd_top
     .core_rsp_valid(reg_rsp_valid), .core_rsp_rdata(reg_rsp_rdata)
   );
 
+  // Responses cross the die from the reorder buffer to the link's replay buffer, and
+  // the link's ready depends on its reset and replay space, so a slice registers both ways.
+  wcd_core_skid #(.WIDTH(98)) response_slice (
+    .clk(clk_core), .rst(rst_core),
+    .in_valid(core_rsp_valid), .in_ready(core_rsp_ready), .in_data({core_rsp_len, core_rsp_words}),
+    .out_valid(host_rsp_valid), .out_ready(host_rsp_ready), .out_data({host_rsp_len, host_rsp_words})
+  );
+
   // Core
   wcd_core #(.VARIANT(VARIANT)) u_core (
     .clk_core(clk_core), .rst_core(rst_core), .core_ready(core_ready), .controller_id(controller_id),
     .mirror_timeout_us(mirror_timeout_us),
     .host_req_valid(host_req_valid), .host_req_ready(host_req_ready),
     .host_req_words(host_req_words), .host_req_len(host_req_len),
-    .host_rsp_valid(host_rsp_valid), .host_rsp_ready(host_rsp_ready),
-    .host_rsp_words(host_rsp_words), .host_rsp_len(host_rsp_len),
+    .host_rsp_valid(core_rsp_valid), .host_rsp_ready(core_rsp_ready),
+    .host_rsp_words(core_rsp_words), .host_rsp_len(core_rsp_len),
     .sram_req_valid(sram_req_valid), .sram_req_ready(sram_req_ready), .sram_req(sram_req),
     .sram_rsp_valid(sram_rsp_valid), .sram_rsp(sram_rsp),
     .reg_req_valid(reg_req_valid), .reg_req_write(reg_req_write), .reg_req_addr(reg_req_addr),
