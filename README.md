@@ -107,23 +107,24 @@ when the content of their inputs changes.
 
 ## Status
 
-Place-and-route figures come from commit 47b6374 (runs/2026-12-20-full-size-seeds.md),
-testbench figures from 4b7d89c (runs/2026-12-20-engine-throughput.md; 47b6374 changes
-only how one engine register is enabled, and passes the unit testbench and CI), rate
-figures from 6cdb8ce and the other release checks from the commits named in
-runs/2026-12-20-release-checks.md. Later commits change only documents and records.
+Place-and-route figures come from commit 59039f0 (runs/2026-12-20-full-size-seeds.md).
+Testbench figures come from a431e65 (runs/2026-12-20-engine-throughput.md), and
+59039f0 adds only a register slice on the response interface, with which the CI
+streams and CI pass. Rate figures come from 6cdb8ce and a431e65, and the other release
+checks from the commits named in runs/2026-12-20-release-checks.md. Later commits
+change only documents and records.
 
 | Target | Status |
 |---|---|
 | Both variants from one source, one pinout | met. S and D build from `rtl/` with `VARIANT`, one LPF, 186 of 259 pins, checked against the Trellis database |
-| Near 50,000 LUTs | S 37,477 LUT4 and 1,561 CCU2C, D 35,759 LUT4 and 1,636 CCU2C, D without its mirror link. Neither is padded or cut |
+| Near 50,000 LUTs | S 37,579 LUT4 and 1,557 CCU2C, D 35,911 LUT4 and 1,644 CCU2C, D without its mirror link. Neither is padded or cut |
 | Block RAMs | S 119, D 118 (estimates 132 and 138) |
-| Every clock met with real I/O, committed seed and one of three others | met. Seed 1 meets every clock in both variants (core 99.9 MHz in S, 97.9 MHz in D). S also meets on seeds 2 and 4 and misses the link transmit clock on seed 3 (114.3 MHz); D also meets on seeds 3 and 4 and misses the core clock on seed 2 (89.0 MHz) |
-| Hold | nextpnr's same-clock hold check reports no violation on any of the eight runs. It does not check between unrelated clocks |
+| Every clock met with real I/O, committed seed and one of three others | met. Seed 1 meets every clock in both variants (core 99.0 MHz in S, 98.1 MHz in D). S meets on all four seeds; D meets on seeds 2 and 3 and misses the core clock on seed 4 (88.8 MHz) |
+| Hold | nextpnr's same-clock hold check reports no violation in any of the 24 runs. It does not check between unrelated clocks |
 | Clock crossings listed and bounded | met on seed 1: 628 (S) and 630 (D) crossing paths, all listed and within the bounds of doc/clocks_resets.rst |
-| Bit-exact against the reference model | every stream passes the top-level testbench: S 30 of 30 and D 7 of 7 (`forced_reclaim_cap` with a longer simulation limit, see known issue 6). The update engine's unit testbench matches the model on 123 runs |
+| Bit-exact against the reference model | every stream passes the top-level testbench: S 33 of 33 and D 10 of 10, the rate streams included (`forced_reclaim_cap` with a longer simulation limit, see known issue 6). The update engine's unit testbench matches the model on 123 runs |
 | 10 M lookups per second | met in the rate runs: 10.0 M/s all-miss paced, 14.4 M/s (S) and 12.1 M/s (D) all-miss peak, 24.1 M/s all-hit |
-| 2 M updates per second | met for the mixed rate stream (2.13 M/s with 10.6 M lookups/s), whose updates do not allocate or free nodes. Updates that free nodes or copy take longer (known issue 3) |
+| 2 M updates per second | met for the mixed rate stream (2.13 M/s with 10.6 M lookups/s at 6cdb8ce, 2.12 M/s at a431e65), whose updates do not allocate or free nodes. Updates that free nodes or copy take longer (known issue 3) |
 | Cache-hit lookup within 1.5 µs | met at 10 M lookups/s (worst 1.14 µs at 6cdb8ce), and at a431e65 under the mixed load of 10 M lookups/s and 2 M updates/s (worst 1.08 µs in S and 1.10 µs in D, against 6.2 µs before the update queue) |
 | Service within 100 µs of relock | met for link relocks in the rate runs (within 1.1 µs). A PLL relock was not tried |
 | Protocol models | `make model` passes on the rules before the changes of d1c56d4 and 4e4c906, which the models do not include (runs/2026-12-20-protocol-models.md) |
@@ -139,18 +140,19 @@ Each item names its cause. Items marked *open* are targets or parts not built.
 1. *Open.* The mirror link of D, RESYNC, MIRROR_DOWN and the out-of-sync flags are
    specified but not built. D holds its mirror pins in S's safe state, and RESYNC
    answers its checks but sends nothing. The two-controller test waits for it.
-2. *Open.* Seed 3 of S misses the link's transmit word clock (114.3 MHz, on a path
-   from the gearing reset to the replay timer's reset) and seed 2 of D misses the core
-   clock (89.0 MHz, on the response path from the core reset through the reorder
-   buffer to the link's frame counter). Both paths run between the link on the left
-   and the core, which has no floorplan region yet.
+2. *Open.* Seed 4 of D misses the core clock at 88.8 MHz, on a path from an SRAM
+   arbiter's engine response through the reclaim prefetch's gather register into the
+   reclaim map's write data. Earlier runs missed on the response path to the link
+   (fixed by a slice in 59039f0) and, once in S, on the link's transmit clock. The
+   shell has no floorplan region yet, which leaves these long routes to the placer.
 3. *Open.* Update throughput. With a 24-cycle SRAM model, simple updates and a SET
    that adds a leaf take 38 to 40 core cycles and a freeing CLEAR 48 (45 allowed). A
    CLONE followed by a depth-4 copying SET takes 178 cycles per pair. Most of an
    update's cycles are the row and path reads and the plan, which the loop does not
    overlap with the update before. On the top-level testbench, where an SRAM read
    takes about 36 core cycles, the slowest answers of `drop_in_loop` and `random_s_2`
-   come 79 and 73 µs after their request, with 64 request frames queued.
+   come 91 and 90 µs after their request at a431e65, with 64 request frames and 16
+   queued updates ahead of them (known issue 16).
 4. The step that checks a reclaimed node counts 65 towards the 512-step cap of forced
    reclaim and DRAIN, so the worst update, trickle included, holds the loop for about
    34 µs by the specification's figures. A host that sends several such updates at

@@ -1,4 +1,4 @@
-# Update engine throughput and the reclaim cap, commits d1c56d4 to 4b7d89c
+# Update engine throughput and the reclaim cap, commits d1c56d4 to a431e65
 
 At c610446 three S streams timed out on the top-level testbench: `drop_in_loop`,
 `random_s_2` and `forced_reclaim_cap`. A host may keep 64 request frames beyond the
@@ -44,18 +44,20 @@ request to the staging count (4e4c906, 4b7d89c).
 | CLEAR, leaf freed | 70.1 | 48.2 |
 | CLONE and SET with a depth-4 copy, per pair | 281 | 178 |
 
-| Top-level testbench, every stream | c610446 | 4b7d89c |
-|---|---|---|
-| S | 27 of 30 | 30 of 30, `forced_reclaim_cap` with a longer limit (below) |
-| D | 6 of 6 | 7 of 7, with `copy_bank_dry` added |
-| Slowest answer in `drop_in_loop` | time-out | 79.2 µs |
-| Slowest answer in `random_s_2` | time-out | 72.8 µs |
+| Top-level testbench, every stream | c610446 | 4b7d89c | a431e65 |
+|---|---|---|---|
+| S | 27 of 30 | 30 of 30 | 33 of 33, with the three rate streams |
+| D | 6 of 6 | 7 of 7, with `copy_bank_dry` | 10 of 10, with the three rate streams |
+| Slowest answer in `drop_in_loop` | time-out | 79.2 µs | 91.4 µs |
+| Slowest answer in `random_s_2` | time-out | 72.8 µs | 90.3 µs |
 
-Every stream of 4b7d89c ran with `+timeout_us=60000`. `forced_reclaim_cap` answers
-every request in time but its final audit reads about 8,800 node rows over SPI and
-needs about 62 ms of simulated time, so it ran alone with `+timeout_us=150000` (about
-an hour). The update engine's unit testbench passed 116 of 116 runs after every step,
-and 123 of 123 once the rate streams were added.
+Every stream ran with `+timeout_us=60000`. `forced_reclaim_cap` answers every request
+in time, but its final audit reads about 8,800 node rows over SPI and needs about
+61 ms of simulated time, so it ran alone with `+timeout_us=150000` (about 40 to 55
+minutes) and passed on both commits. a431e65 added the queue of 16 updates before the
+engine, which lets more updates wait, hence the slower worst answers of the two
+update-heavy streams. The update engine's unit testbench passed 116 of 116 runs after
+every step, and 123 of 123 once the rate streams were added.
 
 ## Not checked
 
