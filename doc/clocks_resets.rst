@@ -175,19 +175,19 @@ Loss of lock
 A PLL that loses lock resets the domains of the table above, and the
 specification (Resets) gives what that does to the directory and the links. The
 flops that only the board reset clears keep their contents: the sequence numbers,
-ack positions and replay pointers of both links, and the capture phase targets on
-``clk_sram``. We rely on every PLL keeping its outputs free of runt pulses until
-LOCK falls, because a glitch before the resets assert could leave one of these
-wrong, and then only a board reset would clear it. The simulation model of
-EHXPLLL stops its outputs cleanly while LOCK is low, so the testbench's lock
-drops cannot show that case.
+ack positions and replay pointers of both links. We rely on every PLL keeping its
+outputs free of runt pulses until LOCK falls, because a glitch before the resets
+assert could leave one of these wrong, and then only a board reset would clear it.
+The simulation model of EHXPLLL stops its outputs cleanly while LOCK is low, so the
+testbench's lock drops cannot show that case.
 
-After a PLL_SRAM relock the stepper comes out of reset in its load state. It pulses
-PHASELOADREG, which returns CLKOS2 and CLKOS3 to their static phase (step 40), and
-then steps each capture clock forward to the goal it kept through the drop. Both
-SRAM domains stay in reset until the clocks are there, so a calibrated board needs
-no software action after a relock. For example, bank A at step 39 takes 39 steps of
-seven SRAM cycles each, 2.0 µs on top of the relock.
+The capture phase targets on ``clk_sram`` are kept by every reset, and configuration
+sets them to step 40. After a PLL_SRAM relock the stepper comes out of reset in its
+load state. It pulses PHASELOADREG, which returns CLKOS2 and CLKOS3 to their static
+phase (step 40), and then steps each capture clock forward to the goal it kept
+through the drop. Both SRAM domains stay in reset until the clocks are there, so a
+calibrated board needs no software action after a relock. For example, bank A at
+step 39 takes 39 steps of seven SRAM cycles each, 2.0 µs on top of the relock.
 
 We ran this in the top-level testbench with 30 lock drops of PLL_SRAM, PLL_HTX and
 PLL_MTX under traffic, five of them with the capture clocks at steps 39 and 41.
@@ -555,7 +555,9 @@ stops the sequencer at once, and the command register then samples an idle
 command on the next edge, so the pins change only on clock edges and the SRAM
 never sees a runt command. A write that has already left still gets its data two
 edges later. Configuration sets the strobes and the data tristate high, so the
-SRAM starts deselected with its bus released.
+SRAM starts deselected with its bus released. Across a loss of PLL_SRAM lock, output
+enable is free until the SRAM domains leave reset, and it can be low on an edge with
+no read due.
 
 Every entry that was cut short is sent again after the reset, which makes reads
 and writes safe to repeat. An XOR (error injection) is not safe to repeat as it

@@ -102,8 +102,9 @@ Requests                                    Outcome
 ==========================================  ==========================================
 Two updates, any volumes                    applied in link arrival order, and answered
                                             in that order except when D's mirror holds
-                                            one. A refused update is never applied and
-                                            may be answered ahead of earlier ones
+                                            one. A refused update, or one answered
+                                            BAD_REQUEST, is never applied and may be
+                                            answered ahead of earlier ones
 Update and lookup of one segment            the lookup sees the state before or after
                                             the update when their lifetimes overlap,
                                             and after it when the update was answered

@@ -315,14 +315,15 @@ behind a run of records. The two pools keep the two sequences apart, because a r
 only touches the partner's volumes and nodes. A record goes through the same steps as a
 host update, without the ownership check, with the pool from the record for CREATE,
 DRAIN and RESTART, with the owner from a CREATE or RESTART that answers OK, and with
-the destination's owner from a CLONE that answers OK. RESTART runs the DROP steps when the volume is valid, generation included, and then the CREATE
-steps. A record gets no response. Its tracking entry raises ``rec_in_done`` once it has
-been written through, in commit order, which is record order. For SET and CLEAR the
-result is compared with the owner's descriptor from record words 4 and 5, and a
-difference is logged as MIRROR_DIVERGE (kind 4, volume in bits 27:20, segment bits
-19:0). A record that the owner could not have sent (an unknown opcode, a volume at or
-above 128, a nonzero reserved field or a SET without mask) changes nothing and is still
-acknowledged.
+the destination's owner from a CLONE that answers OK. RESTART runs the DROP steps when
+the volume is valid, generation included, then the CREATE steps, and trickles two
+steps after its CREATE. A record gets no response. Its tracking entry raises
+``rec_in_done`` once it has been written through, in commit order, which is record
+order. For SET and CLEAR the result is compared with the owner's descriptor from record
+words 4 and 5, and a difference is logged as MIRROR_DIVERGE (kind 4, volume in bits
+27:20, segment bits 19:0). A record that the owner could not have sent (an unknown
+opcode, a volume at or above 128, a nonzero reserved field or a SET without mask)
+changes nothing and is still acknowledged.
 
 A host update takes its record slots when it leaves the update queue. It needs one slot,
 RESYNC mode 0 needs *count* and mode 2 needs two. While ``mirror_active`` is high, the

@@ -418,7 +418,8 @@ time:
   any entry is uncorrectable, that step quarantines the node: it leaves the queue,
   stays allocated, keeps its children's counts, and is logged in the error log. A
   later step that meets an uncorrectable entry (injected after the check) quarantines
-  the node in the same way.
+  the node in the same way. A later step meets an uncorrectable entry when no valid
+  entry of the node has a lower index.
 * Otherwise each step clears the lowest-indexed valid entry of the node. A pointer's
   child loses one count, and a child whose count reaches zero is appended to the queue.
   The node's occupancy falls by one.
@@ -429,8 +430,8 @@ Reclaim runs at fixed points only, so that the order of frees follows from the r
 stream alone:
 
 * two steps after every CREATE, SET, CLEAR (an unchanged mask included), CLONE (in the
-  source's pool) and DROP that returns OK, in the pool of its volume (the *trickle*).
-  DRAIN and RESYNC do not trickle;
+  source's pool), DROP and RESTART (two steps, after its CREATE) that returns OK, in
+  the pool of its volume (the *trickle*). DRAIN and RESYNC do not trickle;
 * before an allocation that the free lists cannot supply (*forced reclaim*), step by
   step until the shortfall is gone, the queue is empty, or the update's step count has
   reached 512 (below). The nodes needed are recomputed after every step, because
@@ -469,10 +470,10 @@ writing unreachable copies do not touch the generation.
 When two structural commits of one volume overlap, the odd window is extended, and the
 generation goes even once every structural commit so far is written through. CREATE
 never resets the generation. The generation rises by exactly two for every commit that
-frees a node, publishes a
-copy, makes a CLONE destination valid, drops a volume or applies a RESTART, however
-many nodes it frees. The VOLUME register shows the value, which is even whenever no
-update is in flight.
+frees a node, publishes a copy, makes a CLONE destination valid or drops a volume, the
+DROP of a RESTART of a valid volume included, however many nodes it frees. Reclaim
+steps, trickled or forced, and DRAIN change no generation. The VOLUME register shows
+the value, which is even whenever no update is in flight.
 
 The odd row reaches the pipes' copies of the volume table at least four cycles before
 the write that needs it. A lookup keeps its walk's result, faults included, only if the
@@ -521,8 +522,9 @@ the design review.
 2. An update is answered only after its own writes and those of every earlier update
    have been written through to the walk cache, that is once the written-through
    horizon has reached it, and in D after the partner's acknowledge. An update that
-   writes nothing therefore cannot be answered ahead of an earlier one whose writes
-   are still on their way. A commit counts as written through only after all of its
+   passes the field checks and finds room in the update queue therefore cannot be
+   answered ahead of an earlier one whose writes are still on their way, even when it
+   writes nothing. A commit counts as written through only after all of its
    steps, the publishing write and its trickle reclaim included. Write-through into
    the walk cache updates an entry that is present and may allocate one.
 3. Walk-ahead validation. An update's walk runs ahead of its commit. The engine's walks
@@ -837,10 +839,11 @@ back, one frame each.
 
 A record carries the volume's depth and pool from before the update (CREATE carries
 the new ones) and the owner ``CONTROLLER_ID``. DRAIN carries volume 0 and the pool
-``CONTROLLER_ID``. The partner skips the ownership checks and takes the pool from the
-record for CREATE, DRAIN and RESTART. A CREATE or RESTART record that answers OK on the
-partner sets the volume's owner from the record, and a CLONE record that answers OK sets
-the destination's owner.
+``CONTROLLER_ID``. Fields that the request does not carry are zero, and so is the
+depth of a DRAIN record. The partner skips the ownership checks and takes the pool
+from the record for CREATE, DRAIN and RESTART. A CREATE or RESTART record that answers
+OK on the partner sets the volume's owner from the record, and a CLONE record that
+answers OK sets the destination's owner.
 
 Admission and acknowledge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -951,8 +954,10 @@ previous state.
 RESYNC needs a valid volume (else INVALID). Mode 0 answers RANGE when the range runs
 past the span, sends a SET record for each mapped segment and a CLEAR record with a
 full mask for each unmapped one, skips segments whose walk faults, and answers the
-lowest-indexed fault. Mode 2 sends DROP v and then CLONE src to v, because a CLONE
-record onto a valid volume would be refused with CONFLICT.
+lowest-indexed fault. Mode 2 needs a valid source (else INVALID, with no record), and
+a source equal to *v* is forbidden, which the engine does not check. Mode 2 sends DROP
+v and then CLONE src to v, because a CLONE record onto a valid volume would be refused
+with CONFLICT.
 
 A mode 2 whose source is out of sync at its commit marks *v* out of sync, which clears
 its *resynced* bit, and sends its records as usual. The partner's copy of the source
@@ -1011,7 +1016,9 @@ Address        Name              Acc.  Contents
 0x0004         MIRROR_TIMEOUT    RW    acknowledge timeout in µs, reset value 50, 0 times
                                        out at once
 0x0005         IRQ_MASK          RW    interrupt enables, same bits as IRQ_STATUS
-0x0006         IRQ_STATUS        RW1C  0 error log not empty, 1 link down, 2 mirror down
+0x0006         IRQ_STATUS        RW1C  0 set while the error log is not empty, and a
+                                       write of 1 clears it once the log is empty,
+                                       1 link down, 2 mirror down
 0x0007         REG_CORE_BUSY     R     core accesses refused during a core reset or
                                        initialization, or answered too late (16 bits,
                                        saturating, cleared by a register-domain reset)
@@ -1075,8 +1082,11 @@ the corrupted word in SRAM. The XOR takes effect exactly once, also when a reset
 bank's SRAM domain cuts it short (see Resets). The testbench injects only while no host
 traffic is in flight.
 
-The error log holds 32 entries, and further events are dropped while it is full. Each
-source of entries holds one entry until the log takes it and drops a new one meanwhile.
+The error log holds 34 entries, 32 in its buffer and one each in its head and skid
+registers, and further events are dropped while it is full. Each source of entries
+holds one entry until the log takes it and drops a new one meanwhile. For entries of
+kinds 5 and 6 that source is the core's input for shell events, so a burst of link
+losses leaves 35 entries to read.
 
 ====  ==============  =============================================================
 Kind  Event           Entry
