@@ -11,7 +11,7 @@ all: test
 include $(sort $(wildcard mk/*.mk))
 
 # CI entry point, also the README's test command
-test: lint lint-tb check-pins refmodel-test refmodel-cases test-link test-update test-core test-faults sim-S sim-D pack-S pack-D
+test: lint lint-tb check-pins refmodel-test refmodel-cases test-link test-update test-core test-shell test-faults sim-S sim-D pack-S pack-D
 	@echo "test: every stage passed"
 
 clean:

@@ -219,3 +219,19 @@ ooc-sram: $(OOC_SRAM)/wcd_sram_ctrl.json $(OOC_SRAM)/clocks.sdc
 	    --threads $(SHELL_JOBS) --seed $(SHELL_SEED) --report $(OOC_SRAM)/report.json \
 	    --log $(OOC_SRAM)/pnr.log > /dev/null || { grep -E "ERROR|Max frequency" $(OOC_SRAM)/pnr.log; exit 1; }
 	grep "Max frequency" $(OOC_SRAM)/pnr.log | tail -n 2 | tee $(OOC_SRAM)/fmax.txt
+
+# Link soft resets across a core reset: each of SOFT_RESET bits 3 to 6 written an
+# odd number of times, then bit 0. A pulse at the core side that was not written fails.
+SOFT_RESET_TB_SOURCES := $(SHELL_PRIMS) $(SHELL_RTL) tb/unit/shell/tb_reg_soft_reset.sv
+
+$(SHELL_BUILD)/soft_reset_tb/Vtb_reg_soft_reset: $(SOFT_RESET_TB_SOURCES)
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SHELL_JOBS) \
+	    --top-module tb_reg_soft_reset -Mdir $(@D) $^ > $(@D).build.log 2>&1 \
+	    || { tail -20 $(@D).build.log; exit 1; }
+
+.PHONY: test-shell
+test-shell: $(SHELL_BUILD)/soft_reset_tb/Vtb_reg_soft_reset
+	$< | tee $(SHELL_BUILD)/soft_reset_tb/run.log | grep -E "^(FAIL|PASS|FAILED)"
+	@grep -q "^PASS" $(SHELL_BUILD)/soft_reset_tb/run.log || { echo "test-shell: soft-reset test failed"; exit 1; }
+	@echo "test-shell: passed"

@@ -263,6 +263,16 @@ void Runner::line(const std::string& text, unsigned number_of_line) {
     field(1, 79, "bank A step");
     field(2, 79, "bank B step");
     model();
+  } else if (command == "PAUSE") {
+    // pauses and register accesses are for the testbench and change nothing here
+    arguments(fields, 1, 1);
+    field(1, 100000, "duration");
+    model();
+  } else if (command == "WRITE" || command == "READ") {
+    arguments(fields, 2, 2);
+    field(1, 0xffff, "register");
+    field(2, 0xffffffff, "value");
+    model();
   } else if (command == "EXPECT") {
     arguments(fields, 2, 3);
     unsigned tag = unsigned(field(1, 255, "tag"));

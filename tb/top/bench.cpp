@@ -38,7 +38,8 @@ constexpr unsigned kServiceUs = 100;           // service after relock
 
 // actions for the SystemVerilog control loop
 enum Action : int {
-  kIdle = 0, kSpiWrite = 1, kSpiRead = 2, kRstN = 3, kCtrlId = 4, kFinish = 5, kHold = 6, kPllUnlock = 7
+  kIdle = 0, kSpiWrite = 1, kSpiRead = 2, kRstN = 3, kCtrlId = 4, kFinish = 5, kHold = 6, kPllUnlock = 7,
+  kSpiWriteForked = 8
 };
 
 // register numbers
@@ -130,6 +131,7 @@ struct Step {
   std::function<void()> call;
   uint64_t duration = 0;
   std::string what;
+  bool forked = false;      // SPI_WRITE: the stream goes on while the transfer runs
   bool running = false;
   uint64_t started = 0;
 };
@@ -312,6 +314,8 @@ class Bench {
   bool pair_mode() const { return peer_ != nullptr; }
 
   void stage_board_reset(bool first);
+  void stage_restart_check(const std::string& where, bool after_reset);
+  void stage_expected_registers();
   void stage_soft_reset(const std::string& domain);
   void stage_hold(unsigned domains);
   void stage_log_read(std::shared_ptr<std::vector<uint32_t>> entries);
@@ -394,6 +398,7 @@ class Bench {
   uint64_t ack_delay_ps_ = 200 * kNs;
   double partner_drift_phase_ = 0.0;
   bool partner_fresh_ = true;
+  unsigned partner_restarts_ = 0;       // link-ups since the last core reset at which the model partner showed fresh
   uint16_t partner_epoch_ = 0;
   uint64_t partner_up_ps_ = 0;
   bool partner_hold_ = false;
@@ -766,6 +771,10 @@ void Bench::init(unsigned unit, unsigned units, const std::string& variant, unsi
   if (variant_ == wcd::Variant::D && !pair_mode()) schedule("mirror_ts1_bursts", "mirror_ts1");
   schedule("ts1_bursts", "ts1");
   if (!pair_mode()) schedule("board_resets", "board");
+  if (variant_ == wcd::Variant::D && !pair_mode()) {
+    schedule("mirror_tx_resets", "mirror_tx");
+    schedule("partner_restarts", "partner_restart");
+  }
   std::printf("tb: faults: crc %u, drop %u, nak %u, lose %u, pause %u, freeze %u (per mille), %zu induced events\n",
               faults.crc_permille, faults.drop_permille, faults.nak_permille, faults.lose_permille,
               faults.pause_permille, faults.freeze_permille, events_.size());
@@ -844,6 +853,7 @@ void Bench::start_partner() {
     // A controller that sees our fresh INIT marks every volume it owns
     if (partner_fresh_) {
       mark_owned();
+      partner_restarts_++;
       partner_fresh_ = false;
       partner_->set_local_init(false, partner_epoch_);
     }
@@ -925,6 +935,7 @@ void Bench::stage_board_reset(bool first) {
     // both ends of the mirror see each other fresh after power-up
     if (pair_mode() && first) call([this] { mark_owned(); });
     stage_settle("after rst_n");
+    stage_restart_check(first ? "after power-up" : "after a board reset", true);
   }
   spi_read(kRegIrqMask, [this](uint32_t value, uint32_t) {
     if (value != 0) error("IRQ_MASK reads " + hex(value, 8) + " after rst_n, so a write during reset took effect");
@@ -947,6 +958,52 @@ void Bench::stage_board_reset(bool first) {
     spi_write(kRegMirrorTimeout, mirror_timeout_us_);
     spi_read(kRegMirrorTimeout, [this](uint32_t value, uint32_t) {
       if (value != mirror_timeout_us_) error("MIRROR_TIMEOUT reads back " + std::to_string(value));
+    });
+  }
+}
+
+// Partner restarts counted by the engine against the link-ups at which the
+// model partner showed fresh. Between a board reset and the first request no
+// other cause of down mode can arise, so there each restart must also be
+// exactly one entry into down mode with IRQ_STATUS bit 2 set.
+void Bench::stage_restart_check(const std::string& where, bool after_reset) {
+  if (!partner_) return;
+  spi_read(kRegMirrorCore + 4, [this, where](uint32_t value, uint32_t) {
+    if (value != partner_restarts_)
+      error(where + ": MIRROR_CORE partner restarts reads " + std::to_string(value) + ", the partner showed fresh " +
+            std::to_string(partner_restarts_) + " times since the last core reset");
+  });
+  if (!after_reset) return;
+  spi_read(kRegMirrorCore + 3, [this, where](uint32_t value, uint32_t) {
+    if (value != partner_restarts_)
+      error(where + ": MIRROR_CORE entries into down mode reads " + std::to_string(value) + ", expected " +
+            std::to_string(partner_restarts_));
+  });
+  spi_read(kRegIrqStatus, [this, where](uint32_t value, uint32_t) {
+    if (((value >> 2) & 1) != (partner_restarts_ != 0))
+      error(where + ": IRQ_STATUS reads " + hex(value, 8) + ", bit 2 should be " +
+            std::to_string(partner_restarts_ != 0));
+  });
+}
+
+// +expect_regs=ADDR:VALUE,... gives registers that must read exactly these
+// values once the end-of-run audit has passed.
+void Bench::stage_expected_registers() {
+  std::string list = plusarg("expect_regs", "");
+  while (!list.empty()) {
+    std::string item = list.substr(0, list.find(','));
+    list.erase(0, item.size() + 1);
+    size_t colon = item.find(':');
+    if (colon == std::string::npos) {
+      error("+expect_regs item '" + item + "' is not ADDR:VALUE");
+      continue;
+    }
+    uint32_t addr = uint32_t(std::stoul(item.substr(0, colon), nullptr, 0));
+    uint32_t want = uint32_t(std::stoul(item.substr(colon + 1), nullptr, 0));
+    spi_read(addr, [this, addr, want](uint32_t value, uint32_t) {
+      if (value != want) error("register " + hex(addr, 4) + " reads " + hex(value, 8) + " at the end, expected " +
+                               hex(want, 8));
+      else note("register " + hex(addr, 4) + " reads " + hex(value, 8) + " at the end, as expected");
     });
   }
 }
@@ -1251,6 +1308,7 @@ void Bench::core_reset_bookkeeping(bool board) {
       }
   taken_.clear();
   core_was_reset_ = true;
+  partner_restarts_ = 0;
   if (partner_) {
     // records that our model applied are gone with the directory, and the
     // partner sends no more until the engine's fresh INIT
@@ -1777,6 +1835,24 @@ void Bench::send(const StreamLine& line) {
     } else if (event->second == "board") {
       stage_board_reset(false);
       flush_staged();
+    } else if (event->second == "mirror_tx") {
+      stage_soft_reset("mirror_tx");
+      flush_staged();
+    } else if (event->second == "partner_restart" && partner_) {
+      // The partner writes through what it has received before it loses its
+      // directory, so it acknowledges everything at once. Its INIT then shows
+      // fresh and a new epoch until the link is up again.
+      disturb("partner restart");
+      while (!ack_due_.empty()) {
+        partner_->acknowledge(1);
+        last_ack_ps_ = now_;
+        record_acknowledged(ack_due_.front().second, now_);
+        ack_due_.pop_front();
+      }
+      partner_fresh_ = true;
+      partner_epoch_ = uint16_t(partner_epoch_ + 1);
+      partner_->set_local_init(true, partner_epoch_);
+      partner_->force_retrain(now_, 32);
     }
   }
 }
@@ -1802,6 +1878,7 @@ bool Bench::advance_stream() {
       stage_barrier("the mirror settled at the end");
     }
     stage_audit("end");
+    stage_expected_registers();
     if (pair_mode()) {
       stage_barrier("the end audit");
       if (unit_ == 0) call([this] { cross_compare(); });
@@ -1925,6 +2002,29 @@ bool Bench::advance_stream() {
     case LineKind::PAUSE:
       delay(uint64_t(line.value) * kUs);
       break;
+    case LineKind::WRITE: {
+      note("line " + std::to_string(line.number) + ": write of " + hex(line.register_value, 8) + " to register " +
+           hex(line.register_address, 4) + " begins");
+      Step step;
+      step.kind = Step::SPI_WRITE;
+      step.addr = line.register_address;
+      step.data = line.register_value;
+      step.forked = true;
+      stage(std::move(step));
+      break;
+    }
+    case LineKind::READ: {
+      uint32_t address = line.register_address, want = line.register_value;
+      std::string where = "line " + std::to_string(line.number);
+      wait_until([this] { return quiescent() && orphans_.empty(); }, "every response at READ (" + where + ")",
+                 response_timeout_ps_ * 2);
+      spi_read(address, [this, address, want, where](uint32_t value, uint32_t) {
+        if (value != want)
+          error(where + ": register " + hex(address, 4) + " reads " + hex(value, 8) + ", the stream expects " +
+                hex(want, 8));
+      });
+      break;
+    }
     case LineKind::CUT: {
       uint64_t length = uint64_t(line.value) * kUs;
       call([this, length] {
@@ -2511,6 +2611,7 @@ void Bench::stage_audit(const std::string& where) {
       });
     }
 
+    stage_restart_check(where, false);
     spi_read(kRegStatus, [this, where](uint32_t value, uint32_t) {
       // bit 4, the mirror link, is up whenever a partner is present and not cut
       bool mirror_up = pair_mode() ? now_ >= pair->cut_until_ps : partner_ && partner_->up();
@@ -3355,13 +3456,15 @@ int Bench::control(uint64_t now, uint32_t& addr, uint32_t& data) {
     switch (step.kind) {
       case Step::SPI_WRITE:
       case Step::SPI_READ:
+        if (spi_busy_) return kIdle;
         spi_step_ = std::move(step);
         steps_.pop_front();
         spi_busy_ = true;
         addr = spi_step_.addr;
         data = spi_step_.data;
         spi_transfers_++;
-        return spi_step_.kind == Step::SPI_WRITE ? kSpiWrite : kSpiRead;
+        if (spi_step_.kind == Step::SPI_READ) return kSpiRead;
+        return spi_step_.forked ? kSpiWriteForked : kSpiWrite;
       case Step::RST_N:
       case Step::CTRL_ID:
       case Step::HOLD:

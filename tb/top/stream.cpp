@@ -30,6 +30,12 @@ uint64_t number(const std::string& field, uint64_t max, const char* name) {
   return value;
 }
 
+// Registers that other lines write or whose value the bench relies on
+bool tracked_register(uint32_t address) {
+  return address == 0x0003 || address == 0x0004 || address == 0x0005 || address == 0x0008 ||
+         (address >= 0x1230 && address <= 0x1233) || (address >= 0x2100 && address <= 0x22ff);
+}
+
 void arguments(const std::vector<std::string>& fields, size_t least, size_t most) {
   size_t given = fields.size() - 1;
   if (given < least || given > most)
@@ -310,6 +316,18 @@ std::string parse(const std::string& path, Stream* streams, bool pair) {
         line.kind = LineKind::PHASE;
         line.steps[0] = unsigned(field(1, 79, "bank A step"));
         line.steps[1] = unsigned(field(2, 79, "bank B step"));
+      } else if (command == "PAUSE") {
+        arguments(fields, 1, 1);
+        line.kind = LineKind::PAUSE;
+        line.value = unsigned(field(1, 100000, "duration"));
+      } else if (command == "WRITE" || command == "READ") {
+        arguments(fields, 2, 2);
+        if (pair) throw ParseError{command + " runs in single streams only"};
+        line.kind = command == "WRITE" ? LineKind::WRITE : LineKind::READ;
+        line.register_address = uint32_t(field(1, 0xffff, "register"));
+        line.register_value = uint32_t(field(2, 0xffffffff, "value"));
+        if (line.kind == LineKind::WRITE && tracked_register(line.register_address))
+          throw ParseError{"register " + fields[1] + " has its own line or is relied on by the testbench"};
       } else {
         throw ParseError{"unknown command '" + command + "'"};
       }

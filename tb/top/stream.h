@@ -11,9 +11,11 @@
 namespace tb {
 
 enum class LineKind {
-  REQUEST, OWNER, INJECT, WAIT, RESET, EXPECT, AUDIT, PROBE, UNLOCK, PHASE,
+  REQUEST, OWNER, INJECT, WAIT, RESET, EXPECT, AUDIT, PROBE, UNLOCK, PHASE, PAUSE,
+  // single streams only
+  WRITE, READ,
   // pair streams only
-  BARRIER, SETTLE, SYNC, CUT, TIMEOUT, PAUSE
+  BARRIER, SETTLE, SYNC, CUT, TIMEOUT
 };
 
 struct StreamLine {
@@ -31,6 +33,8 @@ struct StreamLine {
   std::string domain;               // RESET and PROBE, and the PLL of UNLOCK
   unsigned value = 0;               // CUT, TIMEOUT, PAUSE and UNLOCK: microseconds
   unsigned steps[2] = {40, 40};     // PHASE: capture steps of banks A and B
+  uint32_t register_address = 0;    // WRITE and READ
+  uint32_t register_value = 0;
   wcd::Status status = wcd::Status::OK;   // EXPECT
   bool has_data = false;
   uint64_t data = 0;

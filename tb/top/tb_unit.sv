@@ -261,6 +261,15 @@ module tb_unit #(
     #(2 * SPI_HALF);
   endtask
 
+  // a write shifts in 56 bits, so the top byte stays unused
+  task automatic spi_write_forked(input shortint address, input int data);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] received;
+    /* verilator lint_on UNUSEDSIGNAL */
+    spi_transfer(56, {8'h02, address, data, 8'h00}, received);
+    tb_spi_done(UNIT, $time, 0, int'(received[55:24] | 32'(received[23:0])));
+  endtask
+
   // Domains held in reset by the bench, in the order core, SRAM A, SRAM B, host
   // link, mirror link. The bench drives the reset sources behind SOFT_RESET, so
   // a hold lasts as long as the bench wants, and the SRAM models add short
@@ -332,6 +341,12 @@ module tb_unit #(
           automatic int pll = int'(address);
           automatic int length_ns = data;
           pll_unlock(pll, length_ns);
+        join_none
+        // a register write that the stream does not wait for
+        8: fork
+          automatic shortint write_address = address;
+          automatic int write_data = data;
+          spi_write_forked(write_address, write_data);
         join_none
         default: $finish;
       endcase

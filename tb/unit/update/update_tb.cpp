@@ -1044,8 +1044,9 @@ int run_stream(const std::string& path, const Options& options, std::string& sum
       } else if (c == "RESET" || c == "PROBE") {
         if (f.at(1) == "core") bench.core_reset();
         continue;
-      } else if (c == "UNLOCK" || c == "PHASE" || c == "MIRROR_WAIT") {
-        // lock drops, capture phases and mirror link-ups happen outside the engine
+      } else if (c == "UNLOCK" || c == "PHASE" || c == "MIRROR_WAIT" || c == "PAUSE" || c == "WRITE" || c == "READ") {
+        // lock drops, capture phases, mirror link-ups, pauses and register accesses of the
+        // top-level testbench
         continue;
       } else if (c == "EXPECT") {
         Status status;
