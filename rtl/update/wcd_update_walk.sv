@@ -108,8 +108,17 @@ module wcd_update_walk import wcd_pkg::*; #(
   entry_t      entry_mem1 [SLOTS * 4];
   logic [15:0] horizon_mem0 [SLOTS * 4];
   logic [15:0] horizon_mem1 [SLOTS * 4];
-  logic [SW-1:0] head_index, tail_index, next_index;
+  logic [SW-1:0] head_index, tail_index;
   logic [SW:0]   used;
+
+  // The head is kept in several forms, because one index register selecting every
+  // per-slot array was the slowest path of the core clock. A one-hot copy selects the
+  // slot fields, a mask of the slots from the head onwards orders the picks, and two
+  // binary copies address the request and entry RAMs.
+  logic [SLOTS-1:0] head_hot, next_hot, head_from;
+  logic [SW-1:0]    head_index_request, head_index_entry;
+
+  assign next_hot = {head_hot[SLOTS-2:0], head_hot[SLOTS-1]};
 
   // Each slot's start-limit test runs in parallel on a flop copy of its stamp, so the
   // late flag of the head is a mux of finished tests rather than a RAM read feeding a
@@ -123,7 +132,7 @@ module wcd_update_walk import wcd_pkg::*; #(
   assign used_next = used + {{SW{1'b0}}, in_valid && in_ready} - {{SW{1'b0}}, head_pop};
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) at_head[s] = SW'(s) == head_index || head_pop;
+    for (int s = 0; s < SLOTS; s++) at_head[s] = head_hot[s] || head_pop;
   end
 
   // start limit per slot
@@ -135,24 +144,37 @@ module wcd_update_walk import wcd_pkg::*; #(
     end
   end
 
-  // head view
+  // head view, the slot fields as an AND-OR of the one-hot head
   always_comb begin
-    head_valid   = used != '0;
-    head_done    = slot[head_index].state == W_DONE;
-    head_req     = request_mem[head_index];
-    head_node    = slot[head_index].node;
-    head_entry   = head_read_bank ? entry_mem1[{head_index, head_read_level}]
-                                  : entry_mem0[{head_index, head_read_level}];
-    head_bad     = slot[head_index].bad;
-    head_stop    = slot[head_index].level;
-    head_depth_m1 = slot[head_index].depth_m1;
-    head_walked  = slot[head_index].walked;
-    head_horizon_row = horizon_row_mem[head_index];
-    head_horizon = horizon_bank ? horizon_mem1[{head_index, horizon_level}]
-                                : horizon_mem0[{head_index, horizon_level}];
-    next_done    = used > 1 && slot[next_index].state == W_DONE;
-    head_late    = slot_late[head_index];
-    next_late    = slot_late[next_index];
+    head_valid    = used != '0;
+    head_done     = 1'b0;
+    head_node     = '0;
+    head_bad      = '0;
+    head_stop     = '0;
+    head_depth_m1 = '0;
+    head_walked   = 1'b0;
+    head_late     = 1'b0;
+    next_done     = 1'b0;
+    next_late     = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      head_done     |= head_hot[s] && slot[s].state == W_DONE;
+      head_node     |= {4 * NODE_BITS{head_hot[s]}} & slot[s].node;
+      head_bad      |= {4{head_hot[s]}} & slot[s].bad;
+      head_stop     |= {2{head_hot[s]}} & slot[s].level;
+      head_depth_m1 |= {2{head_hot[s]}} & slot[s].depth_m1;
+      head_walked   |= head_hot[s] && slot[s].walked;
+      head_late     |= head_hot[s] && slot_late[s];
+      next_done     |= next_hot[s] && slot[s].state == W_DONE;
+      next_late     |= next_hot[s] && slot_late[s];
+    end
+    next_done = next_done && used > 1;
+
+    head_req         = request_mem[head_index_request];
+    head_horizon_row = horizon_row_mem[head_index_request];
+    head_entry       = head_read_bank ? entry_mem1[{head_index_entry, head_read_level}]
+                                      : entry_mem0[{head_index_entry, head_read_level}];
+    head_horizon     = horizon_bank ? horizon_mem1[{head_index_entry, horizon_level}]
+                                    : horizon_mem0[{head_index_entry, horizon_level}];
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -209,22 +231,30 @@ module wcd_update_walk import wcd_pkg::*; #(
   logic [1:0][NODE_BITS-1:0]   taken_child;
   entry_t [1:0]                taken_entry;
 
+  // the oldest is the lowest slot from the head onwards, else the lowest slot
+  function automatic logic [SW-1:0] oldest(logic [SLOTS-1:0] want, logic [SLOTS-1:0] from);
+    logic [SW-1:0] pick;
+    pick = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (want[s]) pick = SW'(s);
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (want[s] && from[s]) pick = SW'(s);
+    return pick;
+  endfunction
+
   always_comb begin
-    table_any_next  = 1'b0;
-    table_pick_next = '0;
-    bank_any_next   = '0;
-    bank_pick_next  = '0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
-      logic [SW-1:0] s;
-      s = head_index + SW'(i);
-      if (slot[s].state == W_TABLE) begin
-        table_any_next  = 1'b1;
-        table_pick_next = s;
-      end
-      if (slot[s].state == W_ISSUE) begin
-        bank_any_next[slot[s].bank]  = 1'b1;
-        bank_pick_next[slot[s].bank] = s;
-      end
+    logic [SLOTS-1:0]      want_table;
+    logic [1:0][SLOTS-1:0] want_bank;
+    for (int s = 0; s < SLOTS; s++) begin
+      want_table[s]   = slot[s].state == W_TABLE;
+      want_bank[0][s] = slot[s].state == W_ISSUE && !slot[s].bank;
+      want_bank[1][s] = slot[s].state == W_ISSUE && slot[s].bank;
+    end
+    table_any_next  = want_table != '0;
+    table_pick_next = oldest(want_table, head_from);
+    for (int b = 0; b < 2; b++) begin
+      bank_any_next[b]  = want_bank[b] != '0;
+      bank_pick_next[b] = oldest(want_bank[b], head_from);
     end
   end
 
@@ -305,7 +335,8 @@ module wcd_update_walk import wcd_pkg::*; #(
   always_ff @(posedge clk) begin
     if (rst) begin
       head_index <= '0;
-      next_index <= SW'(1);
+      head_hot   <= SLOTS'(1);
+      head_from  <= '1;
       tail_index <= '0;
       used       <= '0;
       in_ready   <= 1'b1;
@@ -362,24 +393,36 @@ module wcd_update_walk import wcd_pkg::*; #(
         end
       end
 
-      if (head_rewalk) begin
-        if (RESEGMENT) slot[head_index].seg <= rewalk_seg;
-        if (rewalk_from_level) begin
-          slot[head_index].state <= W_ISSUE;
-          slot[head_index].level <= rewalk_level;
-          slot[head_index].bank  <= slot[head_index].node[rewalk_level][0];
-        end else begin
-          slot[head_index].state  <= W_TABLE;
-          slot[head_index].walked <= 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (head_rewalk && head_hot[s]) begin
+          if (RESEGMENT) slot[s].seg <= rewalk_seg;
+          if (rewalk_from_level) begin
+            slot[s].state <= W_ISSUE;
+            slot[s].level <= rewalk_level;
+            slot[s].bank  <= slot[s].node[rewalk_level][0];
+          end else begin
+            slot[s].state  <= W_TABLE;
+            slot[s].walked <= 1'b0;
+          end
         end
+        if (head_pop && head_hot[s]) slot[s].state <= W_EMPTY;
       end
       if (head_pop) begin
-        slot[head_index].state <= W_EMPTY;
         head_index <= head_index + 1'b1;
-        next_index <= next_index + 1'b1;
+        head_hot   <= next_hot;
+        for (int s = 0; s < SLOTS; s++) head_from[s] <= SW'(s) >= SW'(head_index + 1'b1);
       end
     end
   end
+
+  // keep stops synthesis from merging the RAM address copies with head_index
+  (* keep *) always_ff @(posedge clk)
+    if (rst)           head_index_request <= '0;
+    else if (head_pop) head_index_request <= head_index_request + 1'b1;
+
+  (* keep *) always_ff @(posedge clk)
+    if (rst)           head_index_entry <= '0;
+    else if (head_pop) head_index_entry <= head_index_entry + 1'b1;
 
   always_ff @(posedge clk) begin
     if (in_valid && in_ready) request_mem[tail_index] <= in_req;
@@ -397,7 +440,7 @@ module wcd_update_walk import wcd_pkg::*; #(
       logic past, reading;
       past    = (slot[s].state == W_DONE || slot[s].state == W_WAIT) && slot[s].level <= extend_level;
       reading = slot[s].state == W_ISSUE && slot[s].level < extend_level;
-      extend_hit[s] <= !rst && extend_valid && SW'(s) != head_index && slot[s].walked && (past || reading) &&
+      extend_hit[s] <= !rst && extend_valid && !head_hot[s] && slot[s].walked && (past || reading) &&
                        extend_level <= slot[s].depth_m1 && slot[s].node[extend_level] == extend_node &&
                        level_index(slot[s].seg, extend_level) == level_index(extend_seg, extend_level);
     end
@@ -405,7 +448,7 @@ module wcd_update_walk import wcd_pkg::*; #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (rst || ((head_rewalk || head_pop) && SW'(s) == head_index) ||
+      if (rst || ((head_rewalk || head_pop) && head_hot[s]) ||
           (restart_pending[s] && slot[s].state == W_DONE && !at_head[s])) begin
         restart_pending[s] <= 1'b0;
       end else if (extend_hit[s]) begin
