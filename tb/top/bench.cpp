@@ -2982,12 +2982,12 @@ void Bench::report_rates() {
     std::vector<double> latency[3];
     unsigned counts[3] = {0, 0, 0}, untimed[3] = {0, 0, 0};
     uint64_t words_in = 0, words_out = 0;
-    unsigned refused = 0;
+    unsigned refused_updates = 0, refused_ranges = 0;
     for (const auto& answer : answers) {
       if (answer.first <= start || answer.first > end) continue;
       const Sent& sent = sent_[answer.second];
       if (sent.refused) {
-        refused++;
+        (sent.lookup ? refused_ranges : refused_updates)++;
         continue;
       }
       int kind = sent.lookup ? (sent.hit ? 0 : 1) : 2;
@@ -2999,8 +2999,9 @@ void Bench::report_rates() {
       else
         untimed[kind]++;
     }
-    std::printf("tb: rate lookups %.3f M/s (%u), updates %.3f M/s (%u), %u updates refused\n",
-                (counts[0] + counts[1]) / window_us, counts[0] + counts[1], counts[2] / window_us, counts[2], refused);
+    std::printf("tb: rate lookups %.3f M/s (%u), updates %.3f M/s (%u), %u updates and %u ranges refused\n",
+                (counts[0] + counts[1]) / window_us, counts[0] + counts[1], counts[2] / window_us, counts[2],
+                refused_updates, refused_ranges);
     for (int kind = 0; kind < 3; kind++) {
       std::vector<double>& values = latency[kind];
       std::sort(values.begin(), values.end());

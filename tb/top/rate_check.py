@@ -12,7 +12,8 @@ import time
 NUMBER = r'([0-9.]+)'
 PATTERNS = {
     'window': re.compile(rf'tb: rate window {NUMBER} us'),
-    'rates': re.compile(rf'tb: rate lookups {NUMBER} M/s \((\d+)\), updates {NUMBER} M/s \((\d+)\)'),
+    'rates': re.compile(rf'tb: rate lookups {NUMBER} M/s \((\d+)\), updates {NUMBER} M/s \((\d+)\), '
+                        rf'(\d+) updates and (\d+) ranges refused$'),
     'latency': re.compile(rf'tb: latency (hit lookups|other lookups|updates|restarted hits): (\d+) timed, '
                           rf'(\d+) untimed'
                           rf'(?:, median {NUMBER} us, p99 {NUMBER} us, max {NUMBER} us)?$'),
@@ -22,7 +23,8 @@ PATTERNS = {
     'link': re.compile(r'tb: link over the window: (.*)'),
     'relock': re.compile(rf'tb: relock: (\d+) link-ups after a loss, (\d+) served, (\d+) cut short by another '
                          rf'loss, longest {NUMBER} us'),
-    'mirror': re.compile(rf'tb: rate mirror: own records {NUMBER} M/s \((\d+)\), partner records {NUMBER} M/s'),
+    'mirror': re.compile(rf'tb: rate mirror: own records {NUMBER} M/s \((\d+)\), partner records {NUMBER} M/s '
+                         rf'\((\d+)\)$'),
     'tail': re.compile(r'tb: latency tail hit lookups: (.*)'),
     'restarts': re.compile(r'tb: restarts: (\d+) lookup restarts, (\d+) holds, (\d+) LOOKUP and (\d+) RANGE responses'),
     'mirror-relock': re.compile(rf'tb: mirror relock: (?:first mirrored answer {NUMBER} us|(no mirrored answer))'),
@@ -96,6 +98,18 @@ def parse(log_path):
     return found
 
 
+def paced(label, count, window, rate, refused=None):
+    """A paced run offers exactly the stated rate, so every request in the window must be
+    accepted. The window's edges fall between requests, which allows one request."""
+    wanted = rate * window
+    text = f'{label} {count / window:.3f} M/s, {count} in {window:.1f} us against {wanted:.1f} offered'
+    passed = count + 1 >= wanted
+    if refused is not None:
+        text += f', {refused} refused'
+        passed = passed and refused == 0
+    return passed, text
+
+
 def judge(args, checks, found, code):
     """Returns the list of (passed, text) for one run."""
     verdicts = []
@@ -109,6 +123,8 @@ def judge(args, checks, found, code):
             return verdicts + [(False, 'no rate window in the log')]
         window = float(found['window'][0])
         lookups, updates = float(found['rates'][0]), float(found['rates'][2])
+        lookup_count, update_count = int(found['rates'][1]), int(found['rates'][3])
+        refused_updates, refused_ranges = int(found['rates'][4]), int(found['rates'][5])
         if 'window' not in checks:
             verdicts.append((True, f'window {window:.1f} us, not judged'))
 
@@ -120,21 +136,18 @@ def judge(args, checks, found, code):
         elif check == 'updates':
             verdicts.append((updates >= args.update_min, f'updates {updates:.2f} M/s, at least {args.update_min:g}'))
         elif check == 'update-load':
-            wanted = args.update_min * 0.995
-            verdicts.append((updates >= wanted, f'paced updates {updates:.3f} M/s, at least {wanted:.3f}'))
+            verdicts.append(paced('paced updates', update_count, window, args.update_min, refused_updates))
         elif check == 'partner':
             mirror = found.get('mirror')
             if mirror is None:
                 verdicts.append((False, 'no mirror rate line in the log'))
                 continue
-            own, partner = float(mirror[0]), float(mirror[2])
-            wanted = args.update_min * 0.995
-            verdicts.append((partner >= wanted, f'partner records {partner:.3f} M/s, at least {wanted:.3f}'))
-            verdicts.append((own >= wanted, f'own records {own:.3f} M/s, at least {wanted:.3f}'))
+            own, partner = int(mirror[1]), int(mirror[3])
+            verdicts.append(paced('partner records', partner, window, args.update_min))
+            verdicts.append(paced('own records', own, window, args.update_min))
         elif check == 'load':
             # the engine kept up with the pacing, so latency was taken at the stated load
-            wanted = args.lookup_min * 0.995
-            verdicts.append((lookups >= wanted, f'paced lookups {lookups:.3f} M/s, at least {wanted:.3f}'))
+            verdicts.append(paced('paced lookups', lookup_count, window, args.lookup_min, refused_ranges))
         elif check in ('latency', 'restart'):
             label = 'hit lookups' if check == 'latency' else 'restarted hits'
             hit = found['latency'].get(label)
