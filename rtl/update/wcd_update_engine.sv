@@ -798,7 +798,7 @@ module wcd_update_engine import wcd_pkg::*; #(
   logic [1:0]         admit_gap;
   logic signed [10:0] reserved, room_left;
   logic               room_for_most, room_plenty, room_ok;
-  logic [WALK_SLOTS-1:0] admit_reserved;
+  logic [WALK_SLOTS-1:0] admit_reserved, admit_late;
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [4:0] record_slots(request_t r);
@@ -831,7 +831,7 @@ module wcd_update_engine import wcd_pkg::*; #(
 
   // In D an update waits one cycle in a register before the walk table, which keeps the
   // room check off the table's input. In S it goes straight in.
-  logic     staged, staged_reserved;
+  logic     staged, staged_reserved, staged_late;
   request_t staged_req;
 
   assign upd_ready = IS_D ? accepting && (!staged || walk_in_ready) && (room_ok || queue_late)
@@ -844,6 +844,7 @@ module wcd_update_engine import wcd_pkg::*; #(
     if (upd_take) begin
       staged_req      <= upd_req;
       staged_reserved <= mirror_active && !queue_late;
+      staged_late     <= queue_late;
     end
     if (rst || !IS_D) staged <= 1'b0;
     else if (upd_take) staged <= 1'b1;
@@ -880,12 +881,16 @@ module wcd_update_engine import wcd_pkg::*; #(
 
   assign room_left = $signed({2'b00, mirror_room}) - reserved;
 
-  // whether each update in the host table was taken with its slots reserved
-  logic [WS-1:0] admit_wr, admit_rd;
+  // whether each update in the host table was taken with its slots reserved, or late
+  // without them
+  logic [WS-1:0] admit_wr, admit_rd, admit_next;
   logic       head_reserved;
 
   always_ff @(posedge clk) begin
-    if (walk_take) admit_reserved[admit_wr] <= IS_D && staged_reserved;
+    if (walk_take) begin
+      admit_reserved[admit_wr] <= IS_D && staged_reserved;
+      admit_late[admit_wr]     <= IS_D && staged_late;
+    end
     if (rst) begin
       admit_wr <= '0;
       admit_rd <= '0;
@@ -896,11 +901,13 @@ module wcd_update_engine import wcd_pkg::*; #(
   end
 
   assign head_reserved = admit_reserved[admit_rd];
+  assign admit_next    = admit_rd + 1'b1;
 
   // The head slots' walks are done, one cycle late. In the cycle of a pop the slot behind
   // the head is looked at instead, so the loop can take it in the next cycle. A host head
   // that has waited more than the start limit since the decoder took it is late, with the
-  // same delay and the same look past a pop.
+  // same delay and the same look past a pop. A head that was taken late has no slots
+  // reserved and stays late, so it is refused even when START_LIMIT has been raised since.
   logic                  host_ready, record_ready, head_ready, host_late;
 
   always_ff @(posedge clk) begin
@@ -911,7 +918,7 @@ module wcd_update_engine import wcd_pkg::*; #(
       host_ready   <= host_pop ? host_next_done : host_valid && host_done && !host_rewalk;
       record_ready <= record_pop ? record_next_done : record_valid && record_done && !record_rewalk;
     end
-    host_late <= host_pop ? host_next_late : host_head_late;
+    host_late <= host_pop ? host_next_late || admit_late[admit_next] : host_head_late || admit_late[admit_rd];
   end
 
   assign head_ready = from_record ? record_ready : host_ready;
@@ -3350,7 +3357,7 @@ module wcd_update_engine import wcd_pkg::*; #(
             if (rc_mode == RC_FORCED) forced_steps <= forced_steps + 1'b1;
             if (rc_mode == RC_DRAIN) drain_steps <= drain_steps + 1'b1;
             error_valid <= 1'b1;
-            error_entry <= {4'd3, 3'd0, rc_node[0], 4'd0, rc_node[12:1], 8'd0};
+            error_entry <= {4'd3, rc_node[0], 7'd0, rc_node[12:1], 8'd0};
             wait_count  <= '0;
             state       <= S_RC_SETTLE;
           end

@@ -11,6 +11,7 @@
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
 #include <sstream>
 #include <string>
 #include <vector>
@@ -164,6 +165,7 @@ class Bench {
     for (auto& q : answers_) q.clear();
     std::fill(out_of_sync_.begin(), out_of_sync_.end(), false);
     std::fill(resynced_.begin(), resynced_.end(), false);
+    quarantine_logged_.clear();
     acked_ = pushed_;
     live_.assign(8192, false);
     uint64_t start = cycle_;
@@ -216,6 +218,12 @@ class Bench {
   void set_time(uint16_t time_us, unsigned start_limit) {
     time_us_ = time_us;
     start_limit_ = start_limit;
+  }
+
+  // START_LIMIT changes in the cycle after the engine takes the update with this tag
+  void limit_at_take(unsigned tag, unsigned start_limit) {
+    limit_tag_ = int(tag);
+    limit_next_ = start_limit;
   }
 
   void raw(unsigned tag, const std::vector<uint32_t>& payload) {
@@ -520,6 +528,15 @@ class Bench {
     diverges_ += unsigned(diverge_seen_.size());
     diverge_expected_.clear();
     diverge_seen_.clear();
+    for (unsigned node = 1; node < 8192; node++) {
+      bool logged = quarantine_logged_.count(node) != 0;
+      if (model_->node_quarantined(node) != logged) {
+        error(where + ": node " + std::to_string(node) +
+              (logged ? " has a quarantine entry but the model did not quarantine it"
+                      : " is quarantined but no quarantine entry named it"));
+        break;
+      }
+    }
     compared_ += errors_.size() == before ? 1 : 0;
   }
 
@@ -725,6 +742,10 @@ class Bench {
     for (Queued& q : inflight_) q.active_all_along = q.active_all_along && active;
     if (take_response) answered_at_[got.tag] = cycle_;
     if (take_request) {
+      if (int(pending_.front().request.tag) == limit_tag_) {
+        start_limit_ = limit_next_;
+        limit_tag_ = -1;
+      }
       inflight_.push_back(pending_.front());
       inflight_.back().active_all_along = active;
       inflight_.back().down_at_admission = !active;
@@ -781,9 +802,19 @@ class Bench {
                              generation;
     }
     if (dut_->error_valid) {
-      unsigned kind = dut_->error_entry >> 28;
-      if (kind == 4) diverge_seen_.push_back(dut_->error_entry);
-      else if (kind != 3) error("error log entry of an unexpected kind");
+      uint32_t entry = dut_->error_entry;
+      unsigned kind = entry >> 28;
+      if (kind == 4) {
+        diverge_seen_.push_back(entry);
+      } else if (kind == 3) {
+        // 27 bank, 19:0 first word of the node
+        unsigned node = ((entry >> 8) & 0xfff) << 1 | ((entry >> 27) & 1);
+        if ((entry & 0x07f000ffu) != 0) error("quarantine entry " + hex(entry) + " sets bits that must be zero");
+        else if (quarantine_logged_.count(node)) error("node " + std::to_string(node) + " logged as quarantined twice");
+        quarantine_logged_.insert(node);
+      } else {
+        error("error log entry of an unexpected kind");
+      }
     }
   }
 
@@ -899,6 +930,7 @@ class Bench {
   std::deque<std::vector<uint32_t>> record_queue_, got_records_;
   uint64_t records_made_ = 0, records_taken_ = 0, records_done_ = 0, records_checked_ = 0;
   std::vector<uint32_t> diverge_expected_, diverge_seen_;
+  std::set<unsigned> quarantine_logged_;
   std::vector<bool> out_of_sync_, resynced_;
   bool sync_valid_ = false, sync_all_ = false;
   unsigned sync_vol_ = 0;
@@ -921,6 +953,8 @@ class Bench {
   unsigned compared_ = 0;
   uint16_t time_us_ = 0;
   unsigned start_limit_ = 20;
+  int limit_tag_ = -1;
+  unsigned limit_next_ = 0;
   unsigned refusals_ = 0;
   std::map<unsigned, unsigned> statuses_;
 
@@ -1585,6 +1619,57 @@ bool run_late_queue(std::string& summary) {
   return !bench.failed();
 }
 
+// D: START_LIMIT moves between the take of an update and its start in the loop. An
+// update taken with its slot reserved and late only under the lowered limit is refused
+// and gives its slot back, so the next update still finds the 16 slots of the backlog.
+// With the acknowledges stopped, an update that waits for room and is late under a limit
+// of 0 is taken without a reservation, and must be refused after the limit is raised,
+// not run unmirrored and answered MIRROR_DOWN.
+bool run_limit_change(std::string& summary) {
+  Options options;
+  options.ready_percent = 100;
+  options.backlog = 16;
+  Bench bench(0, options);
+  uint8_t tag = 0;
+  auto make = [&](Op op, uint32_t seg) {
+    Request r;
+    r.op = op;
+    r.tag = tag++;
+    r.vol = 3;
+    r.depth = 2;
+    r.seg = seg;
+    r.mask = 1u << (seg & 31);
+    r.slot = seg;
+    return r;
+  };
+  bench.update(make(Op::CREATE, 0));
+  bench.wait();
+
+  // lowered after a reserved take
+  bench.set_time(1000, 20);
+  bench.limit_at_take(tag, 0);
+  bench.refused_update(make(Op::SET, 1), 1000 - 5);
+  bench.wait();
+  bench.set_time(1000, 20);
+  bench.update(make(Op::SET, 2), 1000);
+  bench.wait();
+
+  // raised after a late take without a reservation
+  bench.set_time(1000, 0);
+  bench.stall_acknowledges();
+  bench.update(make(Op::SET, 3), 1000);
+  bench.limit_at_take(tag, 20);
+  bench.refused_update(make(Op::SET, 4), 1000 - 5);
+  bench.update(make(Op::SET, 5), 1000 - 5);
+  bench.wait();
+  bench.set_time(0, 30);
+  bench.compare("limit change");
+  for (const std::string& e : bench.errors()) std::printf("  %s\n", e.c_str());
+  summary = std::to_string(bench.updates()) + " updates run, " + std::to_string(bench.refusals()) + " refused" +
+            bench.mirror_summary();
+  return !bench.failed();
+}
+
 // D: RESYNC mode 2 rebuilds a clone from the partner's copy of its source. With the source
 // in sync the clone's flag is left alone. With the source marked again after its own
 // rebuild, mode 2 marks the clone and clears its resynced bit, so VOLUME_SYNC leaves it set.
@@ -1696,6 +1781,10 @@ int main(int argc, char** argv) {
     (ok ? passed : failed)++;
     ok = run_late_queue(summary);
     std::printf("%s late queue: %s\n", ok ? "PASS" : "FAIL", summary.c_str());
+    std::fflush(stdout);
+    (ok ? passed : failed)++;
+    ok = run_limit_change(summary);
+    std::printf("%s limit change: %s\n", ok ? "PASS" : "FAIL", summary.c_str());
     std::fflush(stdout);
     (ok ? passed : failed)++;
   }
