@@ -208,7 +208,10 @@ next update had cleared its stale flag and would set it, with a wrong rewalk lev
 In D the engine also registers whether the head of the update queue is past the
 limit. Such a head is taken even without record room, and without a reservation, so the
 loop refuses it instead of leaving it to wait for the partner's acknowledges. The flag
-is cleared in the cycle after each take, so it never belongs to the previous head.
+is cleared in the cycle after each take, so it never belongs to the previous head. A
+head taken this way carries a late bit into the host table beside its reservation bit,
+and the loop refuses it on that bit as well, so a raise of ``START_LIMIT`` in between
+cannot let it start unmirrored.
 
 Eight in-flight slots walk each SET and CLEAR ahead of the commit loop. Each slot keeps,
 for every entry its walk read, the issued horizon at the moment the read was granted,

@@ -303,7 +303,8 @@ start limit     loop        when the commit loop takes the update to start it, m
 In D a host update that waits at the head of the update queue for record room, and is
 already past the start limit, is taken without a reservation so that the loop can refuse
 it. It would otherwise wait for the partner's acknowledges, which after a relock with a
-full backlog can take far longer than the host's time-out.
+full backlog can take far longer than the host's time-out. Such an update is refused
+whatever ``START_LIMIT`` has become by the time the loop takes it.
 
 The decoder stamps every frame with the core time as it takes it from the link. The time
 counts whole microseconds (90 core cycles) in 16 bits, and an age is the difference of
