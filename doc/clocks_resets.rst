@@ -153,6 +153,10 @@ pending.
 SOFT_RESET bits 3 to 6 each flip a toggle in the register domain, and the core
 side of the register bus turns every change into a one-cycle pulse on
 ``clk_core``, ``soft_rx_reset`` or ``soft_tx_reset`` of the link concerned. The
+toggles are reset by the status crossing's ``wcd_reset_bridge``, together with the
+core side that compares against them, so a core reset cannot leave the two sides
+apart and start a link reset that nobody wrote. A write of these bits while the
+core is in reset is dropped. The
 link then resets its receive or transmit side as described in Host link
 endpoint, Resets. The mirror link of D takes bits 4 and 6. In S nothing reads
 them, so synthesis removes their toggles.

@@ -695,7 +695,9 @@ would expect. Each is a candidate amendment.
 17. The owner's restart check at link-up takes *fresh* from any INIT received since it
     was last up, across link losses, and the boot epoch from the latest INIT. The side
     can come up on a CONTROL frame, and the partner clears *fresh* at its own link-up,
-    which can come first.
+    which can come first. The RTL takes *fresh* only from INITs after a receive reset
+    that followed its last link-up, which a restarting partner always causes, because
+    it sends TS1 first.
 18. RESYNC mode 2 needs two free record slots while the mirror is active. The mirror
     model admits a request when the slots it needs are free, where the engine asks for
     the need of the largest request, so the model admits more than the engine.

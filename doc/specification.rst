@@ -918,7 +918,10 @@ Partner restart
 ~~~~~~~~~~~~~~~
 
 A partner whose INIT shows *fresh* set, or a boot epoch different from the one seen at
-this side's previous link-up since the board reset, has lost its directory. The owner
+this side's previous link-up since the board reset, has lost its directory. *Fresh*
+counts only in INITs received after a receive reset of this side that followed its
+previous link-up. The board reset is such a reset for the first link-up, and a partner
+that restarts takes the link down first, which resets this side's receiver. The owner
 checks this once, when its side of the mirror link comes up. No later than the cycle in
 which the link counts as up, it discards its unacknowledged records, numbers new
 records from the partner's ack + 1, enters down mode and marks every volume whose owner

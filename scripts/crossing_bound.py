@@ -146,7 +146,7 @@ RULES = [
     rule(LINK_DOC, 'receive, core: receive in reset, link lost', 'sync', RX, CORE,
          r'endpoint\.(?:rx_reset_seen|rx_lost_sync)\.meta'),
     rule(LINK_DOC, 'receive, core: bit 2 of a word clock count', 'sync', RX, CORE, r'endpoint\.rx_beat_sync\.meta'),
-    rule(LINK_DOC, 'receive, transmit: receive active', 'sync', RX, TX, r'endpoint\.rx_active_sync\.meta'),
+    rule(LINK_DOC, 'receive, transmit: receive reset', 'reset', RX, TX, r'wcd_link_reset_sync\.sv', pins={'LSR'}),
     rule(LINK_DOC, 'core, transmit: hold, fresh', 'sync', CORE, TX, r'endpoint\.(?:hold_sync|fresh_sync)\.meta'),
     rule(LINK_DOC, 'core, transmit: boot epoch (16 bits)', 'sync', CORE, TX, r'endpoint\.epoch_sync\.meta'),
     rule(LINK_DOC, 'core, receive and transmit: resets', 'reset', CORE, RX, r'wcd_link_reset_sync\.sv', pins={'LSR'}),

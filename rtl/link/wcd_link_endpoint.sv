@@ -273,22 +273,17 @@ module wcd_link_endpoint #(
     .req_words(host_req_words), .req_len(host_req_len)
   );
 
-  // receive report to the transmitter, reset together with the receive side
-  logic rx_in_reset_tx, rx_active_tx;
+  // Receive report to the transmitter. Its transmit half enters reset with the receive side at
+  // once, also while the transmit clock is stopped, so no stale handshake state survives and the
+  // transmitter sees an empty report after every receive reset.
+  /* verilator lint_off SYNCASYNCNET */
+  logic report_rst;
+  /* verilator lint_on SYNCASYNCNET */
+  logic rx_active_tx;
 
-  wcd_link_sync #(.RESET_VALUE(1'b1)) rx_active_sync (
-    .clk(tx_clk), .rst(tx_rst_all), .in(rx_link_rst), .out(rx_in_reset_tx)
-  );
+  wcd_link_reset_sync report_reset (.clk(tx_clk), .rst_in(rx_link_rst), .rst_out(report_rst));
 
-  assign rx_active_tx = !rx_in_reset_tx;
-
-  /* verilator lint_off PROCASSINIT */
-  logic report_rst = 1'b1;
-  /* verilator lint_on PROCASSINIT */
-
-  always_ff @(posedge tx_clk or posedge tx_rst_all)
-    if (tx_rst_all) report_rst <= 1'b1;
-    else            report_rst <= !rx_active_tx;
+  assign rx_active_tx = !report_rst;
 
   wcd_link_mailbox #(.WIDTH($bits(rx_report_t))) report_crossing (
     .src_clk(rx_clk), .src_rst(rx_link_rst), .src_data(rx_report),
@@ -394,7 +389,7 @@ module wcd_link_endpoint #(
     .clk(clk_core), .rst(core_rst_all), .in({restart_toggle, up_held}), .out({restart_core, link_up})
   );
 
-  always_ff @(posedge clk_core)
+  always_ff @(posedge clk_core or posedge core_rst_all)
     if (core_rst_all) restart_last <= 1'b0;
     else              restart_last <= restart_core;
 

@@ -94,37 +94,46 @@ module wcd_link_tx #(
       if (restart)  seq_offset <= report_q.peer_ack - written;
     end
 
-  // Peer restart. The peer's fresh flag is remembered across receive resets until we
-  // come up, because the peer clears it at its own link-up, which can come first.
+  // Peer restart. The receiver keeps fresh until its next reset and the report is empty during
+  // one, so fresh rises at most once per receive reset. Only a rise while we are down counts,
+  // because a flag from before our last link-up has been judged already. The rise is kept across
+  // receive resets until we come up, since the peer clears fresh at its own link-up, which can come first.
   if (MIRROR) begin : peer_check
-    logic        fresh_seen, epoch_known, peer_lost;
+    logic        fresh_rise, fresh_seen, epoch_known, peer_lost;
     logic [15:0] epoch_last;
     // crosses to the core clock, so it starts at its reset value as the FPGA loads it
     /* verilator lint_off PROCASSINIT */
     logic        toggle = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
+    always_ff @(posedge clk) fresh_rise <= report.peer_fresh && !report_q.peer_fresh;
+
     always_ff @(posedge clk)
       if (rst_all) begin
         fresh_seen  <= 1'b0;
         epoch_known <= 1'b0;
         epoch_last  <= '0;
-        toggle      <= 1'b0;
       end else begin
-        if (!up && report_q.peer_fresh) fresh_seen <= 1'b1;
+        if (!up && fresh_rise) fresh_seen <= 1'b1;
         if (going_up) begin
           fresh_seen  <= 1'b0;
           epoch_known <= 1'b1;
           epoch_last  <= report_q.peer_epoch;
         end
-        if (restart) toggle <= !toggle;
       end
+
+    // The core side of the crossing is cleared by the board reset while this clock may be
+    // stopped for the gearing start-up, so the toggle is cleared asynchronously at the same instant.
+    always_ff @(posedge clk or posedge rst_all)
+      if (rst_all)      toggle <= 1'b0;
+      else if (restart) toggle <= !toggle;
 
     assign restart_toggle = toggle;
 
     // registered off the ack path; report_q already holds the INIT that going_up acts on
     always_ff @(posedge clk)
-      peer_lost <= fresh_seen || report_q.peer_fresh || (epoch_known && report_q.peer_epoch != epoch_last);
+      peer_lost <= fresh_seen || (!up && fresh_rise) ||
+                   (epoch_known && report_q.peer_epoch != epoch_last);
 
     assign restart = going_up && peer_lost;
 

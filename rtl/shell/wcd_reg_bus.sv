@@ -267,10 +267,6 @@ module wcd_reg_bus (
       core_busy_count <= '0;
       link_up_last    <= 1'b0;
       mirror_down_last <= 1'b0;
-      host_rx_toggle  <= 1'b0;
-      host_tx_toggle  <= 1'b0;
-      mirror_rx_toggle <= 1'b0;
-      mirror_tx_toggle <= 1'b0;
       soft_core       <= 1'b0;
       soft_sram_a     <= 1'b0;
       soft_sram_b     <= 1'b0;
@@ -296,10 +292,6 @@ module wcd_reg_bus (
             soft_core   <= bus_wdata[0];
             soft_sram_a <= bus_wdata[1];
             soft_sram_b <= bus_wdata[2];
-            if (bus_wdata[3]) host_rx_toggle <= ~host_rx_toggle;
-            if (bus_wdata[4]) mirror_rx_toggle <= ~mirror_rx_toggle;
-            if (bus_wdata[5]) host_tx_toggle <= ~host_tx_toggle;
-            if (bus_wdata[6]) mirror_tx_toggle <= ~mirror_tx_toggle;
           end
           ADDR_MIRROR_TIMEOUT: mirror_timeout <= bus_wdata[15:0];
           ADDR_IRQ_MASK:       irq_mask <= bus_wdata[2:0];
@@ -357,7 +349,23 @@ module wcd_reg_bus (
     soft_reg <= !rst_reg && local_write && bus_addr == ADDR_SOFT_RESET && bus_wdata[7];
 
   // Link soft resets, one core cycle each, in the order host receive, host
-  // transmit, mirror receive, mirror transmit
+  // transmit, mirror receive, mirror transmit. The toggles are reset by the
+  // status crossing's bridge together with the core side, so a core reset
+  // cannot set the two apart and fake a pulse. A write during a core reset
+  // is dropped.
+  always_ff @(posedge clk_reg or posedge status_reg_reset)
+    if (status_reg_reset) begin
+      host_rx_toggle   <= 1'b0;
+      host_tx_toggle   <= 1'b0;
+      mirror_rx_toggle <= 1'b0;
+      mirror_tx_toggle <= 1'b0;
+    end else if (local_write && bus_addr == ADDR_SOFT_RESET) begin
+      if (bus_wdata[3]) host_rx_toggle   <= ~host_rx_toggle;
+      if (bus_wdata[4]) mirror_rx_toggle <= ~mirror_rx_toggle;
+      if (bus_wdata[5]) host_tx_toggle   <= ~host_tx_toggle;
+      if (bus_wdata[6]) mirror_tx_toggle <= ~mirror_tx_toggle;
+    end
+
   logic [3:0] link_soft_seen;
   logic [3:0] link_soft_last;
   logic [3:0] link_soft;
