@@ -326,6 +326,14 @@ module wcd_link_tx #(
       if (word_ready) begin
         case (frame_state)
           FRAME_IDLE: begin
+            // While idle the body, its length and the CRC always take the staged DATA
+            // frame, which a CONTROL or INIT start overrides. Only the header word and
+            // the state wait for the DATA decision, which keeps its rewind and
+            // data_ready terms off the enables of the wide body.
+            body      <= (BODY_WORDS * 32)'(staged_body);
+            body_left <= BODY_BITS'(staged_length);
+            crc       <= staged_header_crc;
+
             if (training) begin
               word <= WORD_TS1;
             end else if (starting_control) begin
@@ -349,9 +357,6 @@ module wcd_link_tx #(
               init_words  <= '0;
             end else if (starting_data) begin
               word        <= staged_header;
-              crc         <= staged_header_crc;
-              body        <= (BODY_WORDS * 32)'(staged_body);
-              body_left   <= BODY_BITS'(staged_length);
               if (staged_length == '0) frame_state <= FRAME_CRC;
               else                       frame_state <= FRAME_BODY;
               next_seq    <= next_seq + 12'd1;

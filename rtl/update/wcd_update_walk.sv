@@ -132,7 +132,7 @@ module wcd_update_walk import wcd_pkg::*; #(
   assign used_next = used + {{SW{1'b0}}, in_valid && in_ready} - {{SW{1'b0}}, head_pop};
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) at_head[s] = head_hot[s] || head_pop;
+    for (int s = 0; s < SLOTS; s++) at_head[s] = head_hot[s] || next_hot[s];
   end
 
   // start limit per slot
@@ -431,9 +431,10 @@ module wcd_update_walk import wcd_pkg::*; #(
   end
 
   // Walks that read the entry just rewritten, or have its read in flight, read again from
-  // there once they are finished, but not at the head, nor in a cycle in which the head
-  // leaves, since the loop may already take them. A second entry keeps the higher of the
-  // two levels.
+  // there once they are finished, but not at the head or right behind it, since the loop
+  // may already take them. Leaving out the slot behind the head, rather than every slot in
+  // the cycle of a pop, keeps the pop off the restart logic. The loop's own check at the
+  // head catches those walks. A second entry keeps the higher of the two levels.
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
