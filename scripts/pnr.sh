@@ -33,11 +33,11 @@ fi
 
 # skip when the netlist, constraints and settings have not changed
 python3 scripts/content_stamp.py "$out/inputs.new" "${inputs[@]}" -- "$flags" "$flags_text"
-if [[ -f "$out/inputs.done" && -f "$out/report.json" ]] && cmp -s "$out/inputs.new" "$out/inputs.done"; then
-    echo "pnr $variant seed $seed: unchanged inputs, keeping $out"
-    exit 0
+if [[ -f "$out/inputs.done" && -f "$out/report.json" && -f "$out/status" ]] && cmp -s "$out/inputs.new" "$out/inputs.done"; then
+    echo "pnr $variant seed $seed: unchanged inputs, keeping $out and its status $(cat "$out/status")"
+    exit "$(cat "$out/status")"
 fi
-rm -f "$out/inputs.done"
+rm -f "$out/inputs.done" "$out/status"
 
 status=0
 start=$(date +%s)
@@ -56,5 +56,6 @@ fi
 if [[ -f "$out/wcd_top.config" ]]; then
     ecppack --compress "$out/wcd_top.config" "$out/wcd_top.bit" || status=$?
 fi
+echo "$status" > "$out/status"
 cp "$out/inputs.new" "$out/inputs.done"
 exit "$status"

@@ -63,6 +63,12 @@ module wcd_link_endpoint #(
   logic rx_phy_request, rx_link_request, tx_ready_core;
 
   wcd_link_reset_sync core_reset   (.clk(clk_core), .rst_in(rst_async), .rst_out(core_rst_all));
+
+  // The core reset leaves the shell from one flop, so the endpoint takes a copy of its own,
+  // one cycle late like the copies inside the core. keep stops synthesis from merging them.
+  logic rst_core_local;
+
+  (* keep *) always_ff @(posedge clk_core) rst_core_local <= rst_core;
   wcd_link_reset_sync rx_reset_all (.clk(rx_clk), .rst_in(rst_async), .rst_out(rx_rst_all));
   wcd_link_reset_sync rx_phy_reset (.clk(rx_clk), .rst_in(rst_async || rx_phy_request), .rst_out(rx_phy_rst));
   wcd_link_reset_sync rx_link_reset (.clk(rx_clk), .rst_in(rst_async || rx_link_request), .rst_out(rx_link_rst));
@@ -147,7 +153,7 @@ module wcd_link_endpoint #(
             rx_phy_request  <= 1'b1;
             rx_link_request <= 1'b1;
             rx_state        <= RX_ENTER;
-          end else if (rst_core) begin
+          end else if (rst_core_local) begin
             rx_link_request <= 1'b1;
             rx_state        <= RX_ENTER;
           end
@@ -167,11 +173,11 @@ module wcd_link_endpoint #(
 
         RX_DRAIN: begin
           settle <= '0;
-          if (!host_req_valid || rst_core) rx_state <= RX_HOLD;
+          if (!host_req_valid || rst_core_local) rx_state <= RX_HOLD;
         end
 
         RX_HOLD: begin
-          settle <= rst_core ? '0 : settle + 4'd1;
+          settle <= rst_core_local ? '0 : settle + 4'd1;
           if (settle == 4'd15) begin
             rx_link_request <= 1'b0;
             rx_state        <= RX_RELEASE;
@@ -208,9 +214,9 @@ module wcd_link_endpoint #(
         done     <= '0;
         flushing <= 1'b0;
       end else begin
-        if (rst_core)           flushing <= 1'b1;
+        if (rst_core_local)     flushing <= 1'b1;
         else if (done == taken) flushing <= 1'b0;
-        if ((host_req_done || flushing || rst_core) && done != taken) done <= done + 12'd1;
+        if ((host_req_done || flushing || rst_core_local) && done != taken) done <= done + 12'd1;
       end
   end else begin : done_is_taken
     wire unused_done = host_req_done;
@@ -268,7 +274,7 @@ module wcd_link_endpoint #(
   wcd_link_req_fifo #(.WORDS(REQUEST_WORDS)) requests (
     .wr_clk(rx_clk), .wr_rst(rx_link_rst), .write(fifo_write), .write_data(fifo_data),
     .commit(fifo_commit), .discard(fifo_discard), .free_words(fifo_free),
-    .rd_clk(clk_core), .rd_rst(core_rst_all || rst_core), .rd_flush(rx_state != RX_RUN),
+    .rd_clk(clk_core), .rd_rst(core_rst_all || rst_core_local), .rd_flush(rx_state != RX_RUN),
     .req_valid(host_req_valid), .req_ready(host_req_ready),
     .req_words(host_req_words), .req_len(host_req_len)
   );
@@ -302,7 +308,7 @@ module wcd_link_endpoint #(
 
   assign tx_active_core = !tx_in_reset_core;
 
-  assign host_rsp_ready = !core_rst_all && !rst_core && tx_active_core &&
+  assign host_rsp_ready = !core_rst_all && !rst_core_local && tx_active_core &&
                           12'(written - released_core) < 12'(REPLAY_DEPTH);
   assign response_taken = host_rsp_valid && host_rsp_ready;
 
@@ -330,15 +336,15 @@ module wcd_link_endpoint #(
   logic [15:0] epoch_tx;
 
   always_ff @(posedge clk_core)
-    if (core_rst_all || rst_core)  fresh <= 1'b1;
+    if (core_rst_all || rst_core_local) fresh <= 1'b1;
     else if (link_up && !link_up_last) fresh <= 1'b0;
 
   // The decoder can still be clearing its own tables when zeroing ends (it always is
   // with the short zeroing of simulation), so no INIT goes out before it has shown
   // ready once. Otherwise the host times out on requests that sit in the FIFO.
   always_ff @(posedge clk_core)
-    if (core_rst_all || rst_core) decoder_seen <= 1'b0;
-    else if (host_req_ready)      decoder_seen <= 1'b1;
+    if (core_rst_all || rst_core_local) decoder_seen <= 1'b0;
+    else if (host_req_ready)           decoder_seen <= 1'b1;
 
   /* verilator lint_off PROCASSINIT */
   logic hold = 1'b1;
@@ -346,7 +352,7 @@ module wcd_link_endpoint #(
 
   always_ff @(posedge clk_core or posedge core_rst_all)
     if (core_rst_all) hold <= 1'b1;
-    else              hold <= rst_core || !core_ready || !decoder_seen || flushing;
+    else              hold <= rst_core_local || !core_ready || !decoder_seen || flushing;
 
   wcd_link_sync #(.RESET_VALUE(1'b1)) hold_sync (.clk(tx_clk), .rst(tx_rst_all), .in(hold), .out(hold_tx));
   wcd_link_sync #(.RESET_VALUE(1'b1)) fresh_sync (.clk(tx_clk), .rst(tx_rst_all), .in(fresh), .out(fresh_tx));
