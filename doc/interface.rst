@@ -137,6 +137,8 @@ domain                                      the reset falls, and an SRAM reissue
                                             is logged if the bank sends it again
 SOFT_RESET of a domain and traffic          as the specification's Resets section for
                                             that domain
+SOFT_RESET bits 3 to 6 while the core is    dropped, since the core reset holds both
+in reset                                    links in training until zeroing ends
 Core register access during a core reset    a read returns 0xDEAD_0000 and a write is
 or while the core initializes               dropped, each counted in REG_CORE_BUSY
 Host update and partner record on one       committed in either order, because records
