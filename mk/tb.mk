@@ -26,7 +26,8 @@ define tb_build
 	@test -f $(TB_MODEL_LIB) || { echo "tb: $(TB_MODEL_LIB) is missing, run make refmodel" >&2; exit 1; }
 	@test -n "$(strip $(TB_DESIGN))" || { echo "tb: no design sources" >&2; exit 1; }
 	@mkdir -p $(TB_OUT)/$(1)/$(2)
-	verilator $(TB_VERILATOR_FLAGS) --top-module $(or $(4),tb_top) --prefix Vtb_top \
+	@# two chains of the release can build the same testbench at once, so the build is locked
+	flock $(TB_OUT)/$(1)/$(2).lock verilator $(TB_VERILATOR_FLAGS) --top-module $(or $(4),tb_top) --prefix Vtb_top \
 	    -GVARIANT='"$(1)"' -GZERO_WORDS=$(3) --Mdir $(TB_OUT)/$(1)/$(2) -o tb_$(1) \
 	    $(TB_DESIGN) $(TB_SV) $(if $(4),$(TB_DIR)/$(4).sv) $(abspath $(TB_CPP) $(TB_DESIGN_CPP)) \
 	    $(abspath $(TB_MODEL_LIB)) \
