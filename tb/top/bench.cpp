@@ -2983,6 +2983,8 @@ void Bench::report_rates() {
     unsigned counts[3] = {0, 0, 0}, untimed[3] = {0, 0, 0};
     uint64_t words_in = 0, words_out = 0;
     unsigned refused_updates = 0, refused_ranges = 0;
+    // send times of the accepted lookups and updates, whose pacing no answer time blurs
+    uint64_t first_sent[2] = {UINT64_MAX, UINT64_MAX}, last_sent[2] = {0, 0};
     for (const auto& answer : answers) {
       if (answer.first <= start || answer.first > end) continue;
       const Sent& sent = sent_[answer.second];
@@ -2992,6 +2994,9 @@ void Bench::report_rates() {
       }
       int kind = sent.lookup ? (sent.hit ? 0 : 1) : 2;
       counts[kind]++;
+      int side = sent.lookup ? 0 : 1;
+      first_sent[side] = std::min(first_sent[side], sent.sent_ps);
+      last_sent[side] = std::max(last_sent[side], sent.sent_ps);
       words_in += sent.words.size() + 2;
       words_out += sent.response_words + 2;
       if (sent.last_in_ps && sent.first_out_ps > sent.last_in_ps)
@@ -3002,6 +3007,23 @@ void Bench::report_rates() {
     std::printf("tb: rate lookups %.3f M/s (%u), updates %.3f M/s (%u), %u updates and %u ranges refused\n",
                 (counts[0] + counts[1]) / window_us, counts[0] + counts[1], counts[2] / window_us, counts[2],
                 refused_updates, refused_ranges);
+    // Every request sent between the first and the last send of the window's answers, in
+    // send order, whatever its answer time
+    unsigned span_sent[2] = {0, 0}, span_accepted[2] = {0, 0}, span_refused[2] = {0, 0};
+    for (const Sent& sent : sent_) {
+      int side = sent.lookup ? 0 : 1;
+      if (!sent.decoded || sent.sent_ps < first_sent[side] || sent.sent_ps > last_sent[side]) continue;
+      span_sent[side]++;
+      if (sent.refused)
+        span_refused[side]++;
+      else if (sent.answered && !sent.orphan)
+        span_accepted[side]++;
+    }
+    for (int side = 0; side < 2; side++) {
+      double span = last_sent[side] > first_sent[side] ? double(last_sent[side] - first_sent[side]) / kUs : 0.0;
+      std::printf("tb: rate sends: %s %u sent over %.3f us, %u accepted, %u refused\n", side ? "updates" : "lookups",
+                  span_sent[side], span, span_accepted[side], span_refused[side]);
+    }
     for (int kind = 0; kind < 3; kind++) {
       std::vector<double>& values = latency[kind];
       std::sort(values.begin(), values.end());

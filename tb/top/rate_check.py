@@ -25,6 +25,7 @@ PATTERNS = {
                          rf'loss, longest {NUMBER} us'),
     'mirror': re.compile(rf'tb: rate mirror: own records {NUMBER} M/s \((\d+)\), partner records {NUMBER} M/s '
                          rf'\((\d+)\)$'),
+    'sends': re.compile(rf'tb: rate sends: (lookups|updates) (\d+) sent over {NUMBER} us, (\d+) accepted, (\d+) refused$'),
     'tail': re.compile(r'tb: latency tail hit lookups: (.*)'),
     'restarts': re.compile(r'tb: restarts: (\d+) lookup restarts, (\d+) holds, (\d+) LOOKUP and (\d+) RANGE responses'),
     'mirror-relock': re.compile(rf'tb: mirror relock: (?:first mirrored answer {NUMBER} us|(no mirrored answer))'),
@@ -89,7 +90,9 @@ def parse(log_path):
                 match = pattern.match(line)
                 if not match:
                     continue
-                if key == 'latency':
+                if key == 'sends':
+                    found.setdefault('sends', {})[match.group(1)] = match.groups()[1:]
+                elif key == 'latency':
                     found['latency'][match.group(1)] = match.groups()[1:]
                 elif key == 'mirror-relock':
                     found.setdefault(key, []).append(match.group(1))
@@ -98,16 +101,27 @@ def parse(log_path):
     return found
 
 
-def paced(label, count, window, rate, refused=None):
-    """A paced run offers exactly the stated rate, so every request in the window must be
-    accepted. The window's edges fall between requests, which allows one request."""
+def paced(label, count, window, rate):
+    """Records of a paced run arrive at the stated rate. The window's edges fall between
+    records, which allows one record."""
     wanted = rate * window
     text = f'{label} {count / window:.3f} M/s, {count} in {window:.1f} us against {wanted:.1f} offered'
-    passed = count + 1 >= wanted
-    if refused is not None:
-        text += f', {refused} refused'
-        passed = passed and refused == 0
-    return passed, text
+    return count + 1 >= wanted, text
+
+
+def paced_sends(label, sends, rate):
+    """A paced run offers exactly the stated rate, so every request sent between the first
+    and the last send of the window's answers must be accepted, and they must have left on
+    time. Send times are judged because answer times, and the order of answers, would blur
+    the edges. n requests at the stated rate span n - 1 intervals, and one request is
+    allowed for the mix of classes at the window's edges."""
+    if sends is None:
+        return False, f'{label}: no send times in the log'
+    sent, span, accepted, refused = int(sends[0]), float(sends[1]), int(sends[2]), int(sends[3])
+    wanted = rate * span + 1
+    text = (f'{label} {accepted} of {sent} accepted, sent over {span:.3f} us against {wanted:.1f} at the stated '
+            f'rate, {refused} refused')
+    return accepted == sent and accepted + 1 >= wanted, text
 
 
 def judge(args, checks, found, code):
@@ -123,8 +137,6 @@ def judge(args, checks, found, code):
             return verdicts + [(False, 'no rate window in the log')]
         window = float(found['window'][0])
         lookups, updates = float(found['rates'][0]), float(found['rates'][2])
-        lookup_count, update_count = int(found['rates'][1]), int(found['rates'][3])
-        refused_updates, refused_ranges = int(found['rates'][4]), int(found['rates'][5])
         if 'window' not in checks:
             verdicts.append((True, f'window {window:.1f} us, not judged'))
 
@@ -136,7 +148,7 @@ def judge(args, checks, found, code):
         elif check == 'updates':
             verdicts.append((updates >= args.update_min, f'updates {updates:.2f} M/s, at least {args.update_min:g}'))
         elif check == 'update-load':
-            verdicts.append(paced('paced updates', update_count, window, args.update_min, refused_updates))
+            verdicts.append(paced_sends('paced updates', found.get('sends', {}).get('updates'), args.update_min))
         elif check == 'partner':
             mirror = found.get('mirror')
             if mirror is None:
@@ -147,7 +159,7 @@ def judge(args, checks, found, code):
             verdicts.append(paced('own records', own, window, args.update_min))
         elif check == 'load':
             # the engine kept up with the pacing, so latency was taken at the stated load
-            verdicts.append(paced('paced lookups', lookup_count, window, args.lookup_min, refused_ranges))
+            verdicts.append(paced_sends('paced lookups', found.get('sends', {}).get('lookups'), args.lookup_min))
         elif check in ('latency', 'restart'):
             label = 'hit lookups' if check == 'latency' else 'restarted hits'
             hit = found['latency'].get(label)
