@@ -35,7 +35,8 @@ The test command, which CI runs through `.ci/run`:
 
 It lints both variants, builds and runs the reference model's unit tests and the
 stream files against the model, runs the unit testbenches of the link, the update
-engine and the core (the mirror hold unit among them), plants the faults of
+engine, the core (the mirror hold unit among them) and the register bus's link soft
+resets, plants the faults of
 `tests/faults/table.csv`, runs the top-level testbench on a short set of streams for
 each variant and one two-controller stream of D, and synthesizes and packs both
 variants.
@@ -64,7 +65,7 @@ one of them in the constraints or flow settings. The run refuses an uncommitted 
 | `make release` | every full-size result of both variants from a clean checkout: the shell placed once, four locked seeds per variant, clock check, bitstreams, crossings, shell checks, then coverage, rate runs, netlist smoke test, four-state run, PLL drops, range streams, every pair stream and the SRAM phase runs, in three chains side by side |
 | `make split-synth-S`, `make shell-place`, `make pnr-locked-S SEED=n` | the shell synthesized once, placed once and locked into a variant's place and route (doc/floorplan.rst) |
 | `make check-shell-netlist`, `make check-shell-sites SEED=n` | the shell's cells identical in S and D, and on the same sites after routing |
-| `make test-link`, `make test-update`, `make test-core` | unit testbenches of the link endpoints (host and mirror), the update engine and the core units |
+| `make test-link`, `make test-update`, `make test-core`, `make test-shell` | unit testbenches of the link endpoints (host and mirror), the update engine, the core units and the register bus's link soft resets |
 | `make sim-shell` | shell unit testbenches, the SRAM capture phase sweep at six board round trips among them |
 | `make ooc-link`, `make ooc-core`, `make ooc-update`, `make ooc-sram` | out-of-context timing of one unit |
 | `make -j2 coverage` | line coverage of rtl/ under every stream of both variants, outside CI (below) |
@@ -121,82 +122,80 @@ when the content of their inputs changes.
 
 ## Status
 
-Release 1.0 is not tagged. `make release` ran as a whole at 4bb6d71 from a clean checkout
-(runs/2026-12-21-release-4bb6d71.md) and failed five steps: D's mirror transmit clock,
-the bitstream step, the rate runs, one pair stream and the self-test of the SRAM relock
-run. Two commits followed with RTL changes: e5657b6 takes out the transmitter change
-behind the clock miss and fixes the bitstream step, and dd8ba0a gives the core's reset
-copies their own last synchronizer stage, after the locked runs of e5657b6 showed the
-shared one holding the core clock of S at 84 MHz. The same record gives those runs.
-Figures come from 4bb6d71 unless the line names another commit. Later commits change
-no RTL; they fix one stream and one self-test and add records.
+Release 1.0 is not tagged. `make release` ran as a whole at ab9d384 from a clean checkout
+(runs/2026-12-22-release-ab9d384.md) and failed two steps: the clock check, and the rate
+step, whose testbench build stopped with a compiler crash because two chains built the
+same testbench at once (47cf899 locks the build). The rate runs then ran again in the
+same tree, and the paced ones once more with the rate check as committed now (4d67035),
+on the RTL of ab9d384. Figures come from ab9d384 unless the line names another commit.
+Later commits change no RTL.
 
 | Target | Status |
 |---|---|
 | Both variants from one source, one pinout | met. S and D build from `rtl/` with `VARIANT`, one LPF, 186 of 259 pins, checked against the Trellis database |
-| D's mirror link | built: four-lane link from the host link's source, records, hold until written through on the partner, down mode, partner restart, RESYNC with the out-of-sync source rule, out-of-sync flags, registers. Two D controllers mirror each other through their pins in the testbench; six of the seven pair streams pass in the release and the seventh after a fix of the stream (known issue 6). Gaps in known issue 5 |
-| Near 50,000 LUTs | S 42,880 LUT4 and 1,694 CCU2C, D 52,096 LUT4 and 2,269 CCU2C (50,007 and 61,692 packed logic cells of 83,640), the shell 5,726 LUT4 of them. Neither is padded or cut |
+| D's mirror link | built: four-lane link from the host link's source, records, hold until written through on the partner, down mode, partner restart, RESYNC with the out-of-sync source rule, out-of-sync flags, registers. Two D controllers mirror each other through their pins in the testbench; all seven pair streams pass in the release. Gaps in known issue 5 |
+| Near 50,000 LUTs | S 42,758 LUT4 and 1,687 CCU2C, D 51,827 LUT4 and 2,267 CCU2C (49,938 and 61,591 packed logic cells of 83,640), the shell 5,741 LUT4 of them. Neither is padded or cut |
 | Block RAMs | S 119, D 129 (estimates 132 and 138) |
-| Every clock met with real I/O, committed seed and one of three others | *not met*. At 4bb6d71: S meets every clock on the committed seed 1 and on seed 4 (core 91.0 and 93.5 MHz) and misses the core clock on seeds 2 and 3 (83.1 and 89.6 MHz); D meets the core clock on all four seeds (92.1 to 95.3 MHz) but misses the mirror transmit word clock on all four (113.5 to 119.1 MHz against 125). At dd8ba0a, on seeds 1 and 2 only, S meets every clock on seed 2 and D on seed 1. Known issue 1 |
-| Shell placed once, identical in both variants | met: one shell netlist (14,123 cells identical in S and D), placed once, and all 15,304 placed shell cells on the same sites in S and D on each of seeds 1 to 4 (`make check-shell-sites`, which fails on a moved cell). The shell's routing is not locked (known issue 2) |
+| Every clock met with real I/O, committed seed and one of three others | *not met*. S meets every clock on seeds 2, 3 and 4 (core 90.8, 93.4 and 94.6 MHz) and misses the core clock on its committed seed 1 (85.8 MHz). D meets every clock on its committed seed 1 (core 95.1, mirror transmit 143.9 MHz) and misses on seeds 2 to 4: the core clock on seeds 2 and 3 (87.4 and 89.4 MHz) and the mirror receive word clock on seeds 2 and 4 (124.5 and 124.6 MHz). Known issue 1 |
+| Shell placed once, identical in both variants | met: one shell netlist (14,035 cells identical in S and D), placed once (core clock 106.8 MHz in its own run), and all 15,230 placed shell cells on the same sites in S and D on each of seeds 1 to 4 (`make check-shell-sites`, which fails on a moved cell). The shell's routing is not locked (known issue 2) |
 | Hold | nextpnr's same-clock hold check reports no violation in any run. It does not check between unrelated clocks |
-| Clock crossings listed and bounded | met on the committed seed 1: S 1,080 paths in 83 groups, D 1,317 paths in 110 groups; the self-test fails on changed handover routes. The SRAM pad-to-capture spread stays within its 2.54 ns bound |
-| I/O budgets | written in doc/io_budgets.rst with every assumed figure marked: link receive 0.27 ns either side, transmit 0.74 ns, SRAM read 0.67 / 0.53 ns with one phase step of centring error, SPI tens of ns. The SRAM capture phase is set at run time. `sim-sram-spread` finds the window with 2.54 ns of bit spread; `sim-sram-relock` answers every read right across a PLL_SRAM relock on the default seed but not on every seed (known issue 7). Board bring-up in doc/bring_up.rst |
-| Bit-exact against the reference model | met on every stream of the release: the CI lists (S 10, D 7 with the model partner, one pair stream), the release lists (PLL drops, full-credit ranges), the 98 coverage runs and every rate run compare each answer with the model and end with a passing audit, except `pair_partner_restart` before its stream was fixed (known issue 6). A refused update or range is taken out of the model's sequence; every other answer is compared bit for bit |
-| 10 M lookups per second | met in S and D: 10.0 M/s all-miss paced, peaks 15.9 (S) and 13.7 M/s (D), and 10.0 M/s in D's mirror run. *Not met* in the churn runs (8.5 and 8.3 M/s) and D's mirror run of the update mix (9.85 M/s) (known issue 3) |
-| 2 M updates per second | met for S on the update mix of the specification (1.990 M/s paced, the floor of the check), and in D's mirror run with both hosts' simple updates (own 2.00, partner 2.01 M records/s). *Not met* in D on the update mix (1.978 M/s) and in D's mirror run of the mix (own 1.89, partner 1.91 M/s) (known issue 3) |
-| Cache-hit lookup within 1.5 µs | met for hits that do not restart: at most 1.23 µs in every paced run of both variants. *Not met* for restarted hits (2.60 µs S, 2.54 µs D in the restart runs, 3.0 µs in churn and the mirror mix) (known issue 4) |
-| Host's 100 µs time-out | met by the budget and in every run: the budget gives 97.7 µs (S) and 98.4 µs (D); in the release the full-credit streams answered within 44.6 µs (S) and 42.5 µs (D) with back-to-back worst updates and within 42.5 µs (S) and 44.9 µs (D) with ranges ahead of updates, and no rate run answered an update later than 29.6 µs. Four budget gaps from the review stay open (known issue 8) |
-| Service within 100 µs of relock | met: host link relocks 1.1 µs, mirror retrain 47.3 µs to the first mirrored answer, PLL_SRAM, PLL_HTX and PLL_MTX drops under traffic 5.7 to 15.3 µs, with clean audits |
+| Clock crossings listed and bounded | met on the committed seed 1: S 1,084 paths in 83 groups, D 1,322 paths in 110 groups; the self-test fails on changed handover routes. The SRAM pad-to-capture spread stays within its 2.54 ns bound |
+| I/O budgets | written in doc/io_budgets.rst with every assumed figure marked: link receive 0.27 ns either side, transmit 0.74 ns, SRAM read 0.67 / 0.53 ns with one phase step of centring error, SPI tens of ns. The SRAM capture phase is set at run time. `sim-sram-spread` finds the window with 2.54 ns of bit spread; `sim-sram-relock` answers every read right across a PLL_SRAM relock on the default seed, and its planted early release fails, but not every seed passes (known issue 7). Board bring-up in doc/bring_up.rst |
+| Bit-exact against the reference model | met on every stream of the release: the CI lists (S 11, D 11 with the model partner, one pair stream), the release lists (PLL drops, full-credit ranges), all seven pair streams, the 112 coverage runs and every rate run compare each answer with the model and end with a passing audit. A refused update or range is taken out of the model's sequence; every other answer is compared bit for bit |
+| 10 M lookups per second | met in S and D on the paced all-miss, cache-hit and mixed runs and D's mirror run (every lookup sent on time and accepted, 4d67035), peaks 15.9 (S) and 13.8 M/s (D). *Not met* in the churn runs (4,498 lookups sent over 527.7 and 521.8 µs, about 8.5 M/s), on the update mix, where lookups leave late behind tags that slow updates hold (S 18,450 against 18,459, D 18,451 against 18,466), and in D's mirror run of the mix (9.8 M/s) (known issue 3) |
+| 2 M updates per second | met in the mixed runs of simple updates (S and D, every update accepted) and in D's mirror run with both hosts' simple updates (own 1.995, partner 2.003 M records/s). *Not met* on the update mix of the specification: S accepts 3,668 of 3,689 updates sent (1.99 M/s, 21 refused), D 3,673 of 3,690 (17 refused), and D's mirror run of the mix 3,461 of 3,715 (1.84 M/s) (known issue 3) |
+| Cache-hit lookup within 1.5 µs | met in the paced hit, miss, mixed and mirror runs (at most 1.14 µs). *Not met* for restarted hits (2.46 µs S, 2.51 µs D in the restart runs, 2.45 µs in churn), for one hit of 18,444 in each mix-paced run (1.77 µs S, 2.22 µs D) and in D's mirror run of the mix (4.27 µs) (known issue 4) |
+| Host's 100 µs time-out | met by the budget and in every run: the budget gives 97.7 µs (S) and 98.4 µs (D); in the release the full-credit streams with back-to-back worst updates and with ranges ahead of updates answered within their 100 µs check, and no rate run answered an update later than 29.2 µs. Four budget gaps from the review stay open (known issue 8) |
+| Service within 100 µs of relock | met: host link relocks 1.1 µs, mirror retrain 47.2 µs to the first mirrored answer, and the PLL_SRAM, PLL_HTX and PLL_MTX drops under traffic pass their 100 µs check with clean audits |
 | Protocol models | `make model` passes at 0f16871 (models unchanged since): 5 models pass and all 44 fix-removed variants fail (runs/2026-12-21-protocol-models-3.md) |
-| Line coverage of 90% | met: 96.4 % of rtl/ lines over both variants (S 94.0 %, D 92.9 %), no file below 90 % in the merged figure |
+| Line coverage of 90% | met: 96.6 % of rtl/ lines over both variants (S 94.1 %, D 94.9 %), no file below 90 % in the merged figure |
 | Four-state run of the whole design | met for S and D, and its self-test fails on the planted fault |
-| Planted faults in CI | met: three live rows, one in the LPF, each caught (local CI runs at 4bb6d71 and dd8ba0a) |
+| Planted faults in CI | met: three live rows, one in the LPF, each caught (local CI runs at ff8b9b5 and ab9d384) |
 | Netlist smoke test | met: `lookup_order_window` (S) and `d_ownership` (D) through the synthesized netlists |
-| Release target | ran as a whole at 4bb6d71 (1 h 44 min) and failed the five steps above |
+| Release target | ran as a whole at ab9d384 (1 h 25 min) and failed the clock check and the rate step (above) |
 
 ## Known issues
 
 Each item names its cause. Items marked *open* are targets or parts not built.
 
-1. *Open.* Clocks at full size with the shell locked. At 4bb6d71 the mirror transmit
-   word clock of D missed on all four seeds (113.5 to 119.1 MHz), on the path into the
-   clock enable of the frame body, which a copy stage added this round had lengthened
-   (it met out of context on five of eight seeds). e5657b6 takes the stage out again.
-   The core clock of S missed on seeds 2 and 3 (83.1 and 89.6 MHz) on the walk table's
-   `head_index`, which selects every per-slot array of the eight-slot table, about 3 ns
-   of routing before the first LUT. At e5657b6 a new shell placement put the last flop
-   of the core reset synchronizer far from the host link, and S missed the core clock at
-   84 MHz on every seed. dd8ba0a builds that flop twice. Its locked runs (seeds 1 and 2
-   only, from a clean clone) meet every clock on S seed 2 (core 97.3 MHz) and on D
-   seed 1 (core 90.4 MHz, mirror transmit 135.4 MHz). S seed 1
-   (88.5 MHz) and D seed 2 (82.9 MHz) miss the core clock on the walk table's
-   `head_index` again, so its fan-out is the next fix. Seeds 3 and 4 were not run on
-   dd8ba0a.
+1. *Open.* Clocks at full size with the shell locked. At ab9d384 S misses the core
+   clock on its committed seed 1 (85.8 MHz) and D on seeds 2 and 3 (87.4 and 89.4
+   MHz). The worst path of S seed 1 and D seed 2 starts at the walk table's one-hot head
+   register, which synthesis shares with the update engine's pointer into its late and
+   reserved bits (`admit_next`), so it sits by the engine and its first hop takes 3.4 to
+   4.0 ns of routing into the walk table. Keeping the late bit with the walk slot would
+   drop that pointer. D seed 3 misses on the update engine's `record_pop` into the
+   record walk table across the die (4.4 ns of routing). The mirror receive word clock
+   of D misses on seeds 2 and 4 by 0.5 ns, on the receiver's frame decision (CRC match
+   to the lost flag) spread over 40 columns. The one-hot head and the transmitter's
+   idle body cleared the earlier misses (the walk table's `head_index`, D's mirror
+   transmit clock, runs/2026-12-22-release-ab9d384.md).
 2. nextpnr cannot carry the shell's routing into a run, so only the shell's placement
    is locked, and about half of the internal shell nets are routed differently in S
-   and D (7,237 of 15,821 the same at 4bb6d71, doc/floorplan.rst). The mirror link of D
+   and D (7,377 to 7,492 of 15,740 the same at ab9d384, doc/floorplan.rst). The mirror link of D
    shares the core region, because a region of its own next to bank 2 stretched the
    paths between the update engine and the hold unit.
-3. *Open.* Update throughput on the update mix. The commit loop takes 17.5 cycles for a
-   simple SET or CLEAR and 16.6 per commit on the mix from both hosts in the unit
-   testbench, against the 22.5 that D needs with both hosts at the rated load. But the
-   copies of shared leaves after a CLONE hold the loop for most of the next 100 µs, the
-   backlog outgrows the update queue and the walk slots, and some updates are refused
-   (review row 51). S reaches 1.990 M/s on the paced mix, D 1.978 M/s, and D's mirror
-   run of the mix 1.89 M own updates/s with 9.85 M lookups/s. Two attempts: the
-   rework of the walk tables and the loop, and a queue of 32, which lost more updates to
-   the start limit (47 refused against 17). The churn runs, in which every fourth update is a
-   step of a clone, path copy, leaf allocation and free, and drop sequence, keep only
-   8.5 (S) and 8.3 M lookups/s.
-4. *Open.* A restarted cache hit misses 1.5 µs: 2.60 µs (S) and 2.54 µs (D) in the
-   restart runs, 3.0 µs in the churn and mirror-mix runs. A freeing CLEAR keeps the
-   generation odd for 42 to 44 cycles, the restarted lookup waits it out and walks again,
-   and all restarted lookups of the volume share the walk cache's single probe port.
-   One attempt: the pipe now decides a restart at its last read's result and skips
-   steps, which took 88 ns off every hit and ended walks that restarted twice
-   (runs/2026-12-21-cache-hit-latency.md). Shortening the odd window needs the update
-   engine and the Murphi models first.
+3. *Open.* Update throughput on the update mix, 2 M updates/s not met in S or D. The
+   commit loop takes 17.5 cycles for a simple SET or CLEAR and 16.6 per commit on the mix
+   from both hosts in the unit testbench, against the 22.5 that D needs with both hosts
+   at the rated load. But the copies of shared leaves after a CLONE hold the loop for
+   most of the next 100 µs, the backlog outgrows the update queue and the walk slots,
+   and some updates are refused (review row 51). On the paced mix S accepts 3,668 of
+   3,689 updates (17 refused at 4ac885b), D 3,673 of 3,690, and
+   D's mirror run of the mix 3,461 of 3,715 with 9.8 M lookups/s. The slow updates hold
+   host tags, so lookups leave late too. Two attempts: the rework of the walk tables and
+   the loop, and a queue of 32, which lost more updates to the start limit (47 refused
+   against 17). The churn runs, in which every fourth update is a step of a clone, path
+   copy, leaf allocation and free, and drop sequence, keep only about 8.5 M lookups/s.
+4. *Open.* A restarted cache hit misses 1.5 µs: 2.46 µs (S) and 2.51 µs (D) in the
+   restart runs, 2.45 µs in churn, 4.27 µs in D's mirror run of the mix. A freeing CLEAR
+   keeps the generation odd for 42 to 44 cycles, the restarted lookup waits it out and
+   walks again, and all restarted lookups of the volume share the walk cache's single
+   probe port. One attempt: the pipe decides a restart at its last read's result and
+   skips steps (runs/2026-12-21-cache-hit-latency.md). Shortening the odd window needs
+   the update engine and the Murphi models first. In each mix-paced run one hit of
+   18,444, not restarted, took 1.77 µs (S) and 2.22 µs (D) at ab9d384, where the same
+   runs at 4ac885b kept every hit within 1.23 µs; the cause is not traced.
 5. *Open.* Mirror gaps (review rows 27 to 29, 38 and 43, specification, Open points):
    after a restart of the owner the partner keeps its copy of the owner's pool; a
    record that the partner cannot apply as the owner did is logged only in the
@@ -205,19 +204,15 @@ Each item names its cause. Items marked *open* are targets or parts not built.
    partner, so in D it is normally answered MIRROR_DOWN and marks its volume out of
    sync; a RESYNC mode 0 of many segments while the partner drains can pass the
    response limit.
-6. `pair_partner_restart` failed its final audit in the release run of 4bb6d71. The
-   stream sent its whole rebuild at once, the tail of its RESYNCs passed the 20 µs start
-   limit and was refused BUSY, and the stream then wrote VOLUME_SYNC for a volume whose
-   rebuild was refused, which the interface does not allow. a0b549a makes the stream wait
-   for each volume's answers, and it passes on e5657b6. A host that syncs after a refused
-   RESYNC leaves the partner short, and only the interface's procedure prevents that.
+6. A host that writes VOLUME_SYNC after a RESYNC of that volume was refused at the start
+   limit leaves the partner short, and only the interface's procedure prevents that.
+   `pair_partner_restart` waits for each volume's answers before it syncs.
 7. *Open.* After an SRAM-domain reset the controller reissues from the oldest entry not
    yet answered, so a read that the reset lost can run after a later write to the same
    address and return the newer data (review row 60). `sim-sram-relock` shows it on
    Verilator seeds 2 and 4 (one read of 3,000 wrong) and passes on the default seed that
-   make uses. Its self-test failed to fail at 4bb6d71, because the planted fault relied on
-   an error of the PLL model that has since been fixed; a6969f4 plants a release of the
-   SRAM domain before the lock, which fails again. The SRAM read capture is in fabric
+   make uses, where its planted early release of the SRAM domain fails as it must
+   (release of ab9d384). The SRAM read capture is in fabric
    flops on a capture clock whose phase software sets through SRAM_PHASE; the
    pads-to-capture spread is bounded at 2.54 ns by the crossing check and depends on the
    seed. The PLL's dynamic phase pins behave as assumed in doc/io_budgets.rst.
@@ -239,10 +234,11 @@ Each item names its cause. Items marked *open* are targets or parts not built.
     `+timeout_us=60000`, and `forced_reclaim_cap` (S) needs `+timeout_us=150000`.
 11. Units out of context miss their 120 MHz target: the whole core reaches 95.7 to 103.3
     MHz (S) and 87.1 to 93.5 MHz (D) on single seeds, the update engine 119.9 to 121.1
-    (S) and 105.0 MHz (D). The engine of D is limited by the record table's pop and the
-    loop state into the SRAM request. At full size the core clock meets with 2 to 6 %
-    to spare, and S seeds 2 and 3 miss on the walk table's head index, which selects
-    every per-slot array of the eight-slot table.
+    (S) and 105.0 MHz (D) before the late-update repair, and D's engine 110.6 MHz after
+    it, with its worst path from the walk table's head. The mirror endpoint's transmit
+    clock fell from about 169 to 158 MHz (mean of eight seeds) with the fresh-flag and
+    report-reset repair, all in routing. At full size the core clock meets with up to
+    5 % to spare on the seeds that meet (known issue 1).
 12. The core marks a register access that it refused during its initialization by
     holding its read data at 0xDEAD_0000 for one cycle after the answer, and the
     register crossing counts that mark in REG_CORE_BUSY. A dedicated signal would be
@@ -254,5 +250,7 @@ Each item names its cause. Items marked *open* are targets or parts not built.
     commit-loop model runs in about 250 s against the 300 s limit.
 14. The duplicates tool reports same-shape runs between the two link testbenches, in
     tb/netlist/DP16KD.sv, between the Murphi models, between two directed cases of
-    the update engine's unit testbench, and a level-index function that the update
-    engine and its walk table each define.
+    the update engine's unit testbench (the start-limit case and its limit-change case
+    among them), the clock set-up of the two register-bus unit testbenches, the toggle
+    updates of the register bus and the register bridge, and a level-index function that
+    the update engine and its walk table each define.
