@@ -1511,7 +1511,9 @@ The model runs the requests in file order, and a lookup sees every update before
 the file. ``controller`` must come before the first request, a field too wide for its
 frame field is a parse error, an EXPECT for a tag that was never sent is a parse error,
 and ``OWNER`` has no effect in S. Of the RESET and PROBE domains only ``core`` changes
-the model's state, and UNLOCK, PHASE and MIRROR_WAIT leave it unchanged. A pair stream
+the model's state, and UNLOCK, PHASE and MIRROR_WAIT leave it unchanged. A single stream
+may also hold the top-level testbench's own ``PAUSE``, ``WRITE`` and ``READ`` lines,
+which the model parses and ignores. A pair stream
 has no PROBE, UNLOCK or PHASE line and no INJECT line with a delay.
 
 The end-of-run comparison of SRAM images takes an entry that the model holds with a
