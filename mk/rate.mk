@@ -44,4 +44,5 @@ $(addprefix rate-mix-,$(VARIANTS)): rate-mix-%: tb-%
 	    --logs $(TB_OUT)/$*/short/rate --jobs $(TB_JOBS) --runs $(RATE_MIX_RUNS_$*) \
 	    --lookup-min $(RATE_LOOKUP_MIN) --update-min $(RATE_UPDATE_MIN) \
 	    --latency-max $(RATE_HIT_LATENCY_MAX) --relock-max $(RATE_RELOCK_MAX) \
+	    --update-latency-max $(RATE_UPDATE_LATENCY_MAX) \
 	    --window-min $(RATE_WINDOW_MIN)
