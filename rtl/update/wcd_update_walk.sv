@@ -96,7 +96,7 @@ module wcd_update_walk import wcd_pkg::*; #(
   slot_t slot [SLOTS];
   logic [SLOTS-1:0]       extend_hit, restart_pending;
   logic [SLOTS-1:0][1:0]  restart_level;
-  logic [SLOTS-1:0]       at_head;
+  logic [SLOTS-1:0]       at_head, same_as_ahead;
 
   // Requests, entries read and the horizon of each read live in distributed RAM. Entries
   // and horizons are kept per bank, so both banks can answer or grant in one cycle, and a
@@ -132,7 +132,7 @@ module wcd_update_walk import wcd_pkg::*; #(
   assign used_next = used + {{SW{1'b0}}, in_valid && in_ready} - {{SW{1'b0}}, head_pop};
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) at_head[s] = head_hot[s] || next_hot[s];
+    for (int s = 0; s < SLOTS; s++) at_head[s] = head_hot[s] || (next_hot[s] && same_as_ahead[s]);
   end
 
   // start limit per slot
@@ -164,7 +164,7 @@ module wcd_update_walk import wcd_pkg::*; #(
       head_depth_m1 |= {2{head_hot[s]}} & slot[s].depth_m1;
       head_walked   |= head_hot[s] && slot[s].walked;
       head_late     |= head_hot[s] && slot_late[s];
-      next_done     |= next_hot[s] && slot[s].state == W_DONE;
+      next_done     |= next_hot[s] && slot[s].state == W_DONE && !(restart_pending[s] && !same_as_ahead[s]);
       next_late     |= next_hot[s] && slot_late[s];
     end
     next_done = next_done && used > 1;
@@ -431,10 +431,23 @@ module wcd_update_walk import wcd_pkg::*; #(
   end
 
   // Walks that read the entry just rewritten, or have its read in flight, read again from
-  // there once they are finished, but not at the head or right behind it, since the loop
-  // may already take them. Leaving out the slot behind the head, rather than every slot in
-  // the cycle of a pop, keeps the pop off the restart logic. The loop's own check at the
-  // head catches those walks. A second entry keeps the higher of the two levels.
+  // there once they are finished, but not at the head, since the loop may already take it;
+  // the loop's own check at the head catches that walk. The slot behind the head restarts
+  // too, unless it names the head's segment in the same tree. The head's commit then hands
+  // its path over directly, and a restart would only make the loop wait for the read. In
+  // the cycle of a pop the loop takes the done flag of the slot behind for the next cycle,
+  // so next_done leaves out a slot that restarts in that cycle. The pop thus stays off the
+  // restart logic. A second entry keeps the higher of the two levels.
+
+  // segment and root against the slot ahead, registered
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [SW-1:0] ahead;
+      ahead = SW'(s) - 1'b1;
+      same_as_ahead[s] <= slot[s].seg == slot[ahead].seg && slot[s].depth_m1 == slot[ahead].depth_m1 &&
+                          slot[s].node[slot[s].depth_m1] == slot[ahead].node[slot[ahead].depth_m1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin

@@ -1321,16 +1321,21 @@ class Mix {
   unsigned writes_ = 0, clears_ = 0, count_ = 0, clones_ = 0;
 };
 
-// ------------------------------------------------------------------------------------------
-// Loop throughput with a fixed SRAM latency and no back-pressure
-
-bool run_perf(std::string& summary) {
+// fixed SRAM latency, no back-pressure
+Options steady_options() {
   Options options;
   options.ready_percent = 100;
   options.latency_min = 24;
   options.latency_max = 24;
   options.write_extra = 1;
-  Bench bench(0, options);
+  return options;
+}
+
+// ------------------------------------------------------------------------------------------
+// Loop throughput with a fixed SRAM latency and no back-pressure
+
+bool run_perf(std::string& summary) {
+  Bench bench(0, steady_options());
   std::ostringstream text;
   uint8_t tag = 0;
   auto make = [&](Op op, unsigned vol, uint32_t seg) {
@@ -1431,18 +1436,91 @@ bool run_perf(std::string& summary) {
 }
 
 // ------------------------------------------------------------------------------------------
+// A commit's rewrite reaches the walks in the cycle its update leaves the head, so the
+// walk right behind the head is then the one two behind the commit. SETs alternate between
+// two entries of one leaf of a depth-4 volume, so that every walk has read its entry before
+// the update two ahead rewrites it. That walk must read the entry again behind the head,
+// or the loop finds it stale and re-walks it there. Repeats of one segment are the
+// exception. The head's commit hands its path to the update behind it directly, so a read
+// there would only hold the loop. Host updates, and in D partner records, with a fixed
+// SRAM latency and no back-pressure.
+
+bool run_restart_behind_head(std::string& summary) {
+  Bench bench(0, steady_options());
+  constexpr unsigned kCount = 128;
+  constexpr unsigned kPartnerVolume = 8;
+  constexpr uint32_t kLeaf = 5 << 14 | 3 << 7;
+  // Fresh walks take 24 cycles an update, and a head re-walked in the loop more than twice
+  // that, so a few re-walks and 6 cycles of margin are allowed. A repeat of one segment
+  // takes 25.1 cycles when the forward serves it and 33.3 when the loop also waits for a
+  // read behind the head, and the bound of 28 lies between.
+  constexpr unsigned kMostRewalks = kCount / 32;
+  constexpr double kMostCycles = 30;
+  constexpr double kMostRepeatCycles = 28;
+  if (kVariant == Variant::D) bench.owner(kPartnerVolume, 1);
+  uint8_t tag = 0;
+  auto make = [&](Op op, unsigned vol, uint32_t seg, uint32_t mask, unsigned i) {
+    Request r;
+    r.op = op;
+    r.tag = tag++;
+    r.vol = uint16_t(vol);
+    r.seg = seg;
+    r.mask = mask;
+    r.slot = i;
+    r.depth = 4;
+    return r;
+  };
+  std::ostringstream text;
+  auto measure = [&](const std::string& name, double most_cycles, const std::function<void(unsigned)>& send) {
+    bench.wait();
+    uint32_t before = bench.audit(false, 0x1034);
+    uint32_t forwarded = bench.audit(false, 0x1035);
+    uint64_t start = bench.cycles();
+    for (unsigned i = 0; i < kCount; i++) send(i);
+    bench.wait();
+    double per = double(bench.cycles() - start - 64) / kCount;
+    uint32_t rewalks = bench.audit(false, 0x1034) - before;
+    uint32_t forwards = bench.audit(false, 0x1035) - forwarded;
+    std::ostringstream result;
+    result << name << " " << per << " cycles, " << rewalks << " re-walks, " << forwards << " forwarded";
+    if (rewalks > kMostRewalks || per > most_cycles)
+      bench.error(result.str() + " for " + std::to_string(kCount) + " updates");
+    text << (text.tellp() > 0 ? "; " : "") << result.str();
+  };
+
+  // Four entries of one leaf, with bit 0 set for good. Every commit below rewrites its
+  // entry, since a SET always writes a new slot number and a CLEAR takes back the bit that
+  // the SET before it added.
+  auto run = [&](const std::string& name, const std::function<void(const Request&)>& send) {
+    unsigned vol = name == "host" ? 0 : kPartnerVolume;
+    send(make(Op::CREATE, vol, 0, 0, 0));
+    for (unsigned i = 0; i < 4; i++) send(make(Op::SET, vol, kLeaf | i * 8, 1, i));
+
+    measure(name + " alternating", kMostCycles,
+            [&](unsigned i) { send(make(Op::SET, vol, kLeaf | (i % 2) * 8, 1u << (i / 2 % 32), i)); });
+    measure(name + " repeated SET", kMostRepeatCycles,
+            [&](unsigned i) { send(make(Op::SET, vol, kLeaf | 16, 1u << (i % 31 + 1), i)); });
+    measure(name + " SET and CLEAR", kMostRepeatCycles, [&](unsigned i) {
+      send(make(i % 2 ? Op::CLEAR : Op::SET, vol, kLeaf | 24, 1u << (i / 2 % 31 + 1), i));
+    });
+  };
+
+  run("host", [&](const Request& r) { bench.update(r); });
+  if (kVariant == Variant::D) run("partner", [&](const Request& r) { bench.partner_update(r, false); });
+  bench.compare("restart behind head");
+  for (const std::string& e : bench.errors()) std::printf("  %s\n", e.c_str());
+  summary = text.str();
+  return !bench.failed();
+}
+
+// ------------------------------------------------------------------------------------------
 // D: partner records must be applied as fast as the owner commits the same updates, or the
 // backlog grows under a steady load and every held answer waits behind it. SETs of existing
 // entries in depth-4 volumes, with a fixed SRAM latency and no back-pressure, first as host
 // updates and then as partner records.
 
 bool run_record_rate(std::string& summary) {
-  Options options;
-  options.ready_percent = 100;
-  options.latency_min = 24;
-  options.latency_max = 24;
-  options.write_extra = 1;
-  Bench bench(0, options);
+  Bench bench(0, steady_options());
   constexpr unsigned kCount = 128;
   constexpr unsigned kPartnerVolume = 8;
   bench.owner(kPartnerVolume, 1);
@@ -1762,6 +1840,10 @@ int main(int argc, char** argv) {
     std::string summary;
     bool ok = run_start_limit(summary);
     std::printf("%s start limit: %s\n", ok ? "PASS" : "FAIL", summary.c_str());
+    std::fflush(stdout);
+    (ok ? passed : failed)++;
+    ok = run_restart_behind_head(summary);
+    std::printf("%s restart behind head: %s\n", ok ? "PASS" : "FAIL", summary.c_str());
     std::fflush(stdout);
     (ok ? passed : failed)++;
   }
