@@ -96,7 +96,7 @@ module wcd_update_walk import wcd_pkg::*; #(
   slot_t slot [SLOTS];
   logic [SLOTS-1:0]       extend_hit, restart_pending;
   logic [SLOTS-1:0][1:0]  restart_level;
-  logic [SLOTS-1:0]       at_head, same_as_ahead;
+  logic [SLOTS-1:0]       at_head;
 
   // Requests, entries read and the horizon of each read live in distributed RAM. Entries
   // and horizons are kept per bank, so both banks can answer or grant in one cycle, and a
@@ -131,10 +131,6 @@ module wcd_update_walk import wcd_pkg::*; #(
 
   assign used_next = used + {{SW{1'b0}}, in_valid && in_ready} - {{SW{1'b0}}, head_pop};
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) at_head[s] = head_hot[s] || (next_hot[s] && same_as_ahead[s]);
-  end
-
   // start limit per slot
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -164,7 +160,7 @@ module wcd_update_walk import wcd_pkg::*; #(
       head_depth_m1 |= {2{head_hot[s]}} & slot[s].depth_m1;
       head_walked   |= head_hot[s] && slot[s].walked;
       head_late     |= head_hot[s] && slot_late[s];
-      next_done     |= next_hot[s] && slot[s].state == W_DONE && !(restart_pending[s] && !same_as_ahead[s]);
+      next_done     |= next_hot[s] && slot[s].state == W_DONE && !(restart_pending[s] && !at_head[s]);
       next_late     |= next_hot[s] && slot_late[s];
     end
     next_done = next_done && used > 1;
@@ -436,16 +432,23 @@ module wcd_update_walk import wcd_pkg::*; #(
   // too, unless it names the head's segment in the same tree. The head's commit then hands
   // its path over directly, and a restart would only make the loop wait for the read. In
   // the cycle of a pop the loop takes the done flag of the slot behind for the next cycle,
-  // so next_done leaves out a slot that restarts in that cycle. The pop thus stays off the
-  // restart logic. A second entry keeps the higher of the two levels.
-
-  // segment and root against the slot ahead, registered
+  // so next_done leaves out a slot that restarts in that cycle. A second entry keeps the
+  // higher of the two levels.
+  //
+  // The slots kept from restarts are registered from the next cycle's head, so the pop,
+  // the head register and the segment compare all stay off the paths into the slot
+  // enables. The compare sees the slots a cycle early, which can only move a restart.
   always_ff @(posedge clk) begin
+    logic [SLOTS-1:0] head_after, next_after;
+    head_after = head_pop ? next_hot : head_hot;
+    next_after = {head_after[SLOTS-2:0], head_after[SLOTS-1]};
     for (int s = 0; s < SLOTS; s++) begin
       logic [SW-1:0] ahead;
+      logic          same;
       ahead = SW'(s) - 1'b1;
-      same_as_ahead[s] <= slot[s].seg == slot[ahead].seg && slot[s].depth_m1 == slot[ahead].depth_m1 &&
-                          slot[s].node[slot[s].depth_m1] == slot[ahead].node[slot[ahead].depth_m1];
+      same  = slot[s].seg == slot[ahead].seg && slot[s].depth_m1 == slot[ahead].depth_m1 &&
+              slot[s].node[slot[s].depth_m1] == slot[ahead].node[slot[ahead].depth_m1];
+      at_head[s] <= rst ? s == 0 : head_after[s] || (next_after[s] && same);
     end
   end
 
