@@ -15,7 +15,9 @@ specification alone. Rows 46 to 49 are the cases that the commit-loop model foun
 one rule of the reworked walk tables removed, and rows 50 and 51 faults that the rate
 runs of the update mix showed. Rows 52 to 58 come from a review of the reworked walk
 tables, the generation rule and the budgets, worked from the documents alone. Row 59
-comes from a failing relock rate run of D, and row 60 from the SRAM relock run. Severity
+comes from a failing relock rate run of D, and row 60 from the SRAM relock run. Rows 61
+and 62 come from a cycle trace of the slow cache hits in D's mirror run of the update
+mix. Severity
 is *serious* when a response, the directory or a stated target would be wrong, and
 *minor* when only a rate margin is lost.
 
@@ -639,3 +641,24 @@ is listed in the README.
        it now follows, or hold later writes to an address until every earlier read of
        it is answered.
      - planned: ``sim-sram-relock`` over several Verilator seeds
+   * - 61
+     - A lookup's walker read waits at the SRAM arbiter for as long as the engine has a
+       request for that bank, with no bound. In D's mirror run of the update mix four
+       cache hits missed the walk cache while a 128-entry node check of the reclaim
+       prefetch or a copy staging ran in bank 1, and took 1.86 to 6.06 µs (081c0cc).
+       The mix-paced runs have the same bursts and miss only by timing.
+     - serious
+     - Open. Proposed: give walker reads priority over the reclaim prefetch and copy
+       staging reads, or an age limit, and keep the engine's order of its own reads.
+     - rate run mirror-mix (D), which fails its 1.5 µs cache-hit check
+   * - 62
+     - The walk cache takes a bank's completion at most every other core cycle, since
+       the bank just popped is left out of the next pick. A busy bank then retires 45 M
+       entries/s, 90 M words/s or 67.5 % of its 133.33 M words/s, below the 70 % that
+       the answer-time budget counts. With all-miss lookups at 30 M words/s the loop
+       gets about 60 M words/s, and the worst update holds it for 67.6 µs instead of
+       64.4 µs, which takes the longest answer to about 100.9 µs in S and 101.6 µs in D.
+     - serious
+     - Open. Proposed: let the walk cache take completions of one bank on consecutive
+       cycles, or count the bank at the rate it can retire and shorten the worst update.
+     - planned: worst update with all-miss lookups at the rated load
