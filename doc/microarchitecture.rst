@@ -236,7 +236,9 @@ the row's stamp is, unless the commit just before left the path it needs, which 
 loop then takes directly. That case is common when a host writes and then clears the
 same segment, or writes it twice. A SET or CLEAR also passes the topmost entry it
 rewrote to both tables when it is pushed, and every walk behind the heads that read
-that entry, or has its read in flight, reads again from it once it is finished. This
+that entry, or has its read in flight, reads again from it once it is finished. Only the
+head is left to the loop's own check, and the slot behind it when it names the head's
+segment in the same tree, because the head's commit then forwards its path to it. This
 keeps the walks of a sequential writer valid: the SETs behind the one that allocates a
 leaf walked before the leaf existed, and read the new pointer and the leaf while the
 loop commits the updates ahead of them. From the entry's write until the push, walk

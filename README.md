@@ -122,57 +122,53 @@ when the content of their inputs changes.
 
 ## Status
 
-Release 1.0 is not tagged. `make release` ran as a whole at ab9d384 from a clean checkout
-(runs/2026-12-22-release-ab9d384.md) and failed two steps: the clock check, and the rate
-step, whose testbench build stopped with a compiler crash because two chains built the
-same testbench at once (47cf899 locks the build). The rate runs then ran again in the
-same tree, and the paced ones once more with the rate check as committed now (4d67035),
-on the RTL of ab9d384. Figures come from ab9d384 unless the line names another commit.
-Later commits change no RTL.
+Release 1.0 is not tagged. `make release` ran as a whole at d50b7a7 from a clean checkout
+(runs/2026-12-23-release-d50b7a7.md) and failed two steps: the clock check (D) and the
+rate runs (the targets below). Figures come from d50b7a7 unless the line names another
+commit. Later commits change no RTL.
 
 | Target | Status |
 |---|---|
 | Both variants from one source, one pinout | met. S and D build from `rtl/` with `VARIANT`, one LPF, 186 of 259 pins, checked against the Trellis database |
 | D's mirror link | built: four-lane link from the host link's source, records, hold until written through on the partner, down mode, partner restart, RESYNC with the out-of-sync source rule, out-of-sync flags, registers. Two D controllers mirror each other through their pins in the testbench; all seven pair streams pass in the release. Gaps in known issue 5 |
-| Near 50,000 LUTs | S 42,758 LUT4 and 1,687 CCU2C, D 51,827 LUT4 and 2,267 CCU2C (49,938 and 61,591 packed logic cells of 83,640), the shell 5,741 LUT4 of them. Neither is padded or cut |
+| Near 50,000 LUTs | S 43,351 LUT4 and 1,690 CCU2C, D 53,055 LUT4 and 2,266 CCU2C (50,564 and 62,801 packed logic cells of 83,640), the shell 5,741 LUT4 of them. Neither is padded or cut |
 | Block RAMs | S 119, D 129 (estimates 132 and 138) |
-| Every clock met with real I/O, committed seed and one of three others | *not met*. S meets every clock on seeds 2, 3 and 4 (core 90.8, 93.4 and 94.6 MHz) and misses the core clock on its committed seed 1 (85.8 MHz). D meets every clock on its committed seed 1 (core 95.1, mirror transmit 143.9 MHz) and misses on seeds 2 to 4: the core clock on seeds 2 and 3 (87.4 and 89.4 MHz) and the mirror receive word clock on seeds 2 and 4 (124.5 and 124.6 MHz). Known issue 1 |
+| Every clock met with real I/O, committed seed and one of three others | met in S, *not met* in D. S meets every clock on all four seeds (core 96.1, 91.3, 91.9 and 92.6 MHz). D meets every clock on seed 2 (core 90.2, mirror transmit 141.1 MHz) and misses the mirror transmit word clock on its committed seed 1 (102.7 MHz) and on seeds 3 and 4 (121.3 and 114.6 MHz), and the core clock on seed 4 (83.4 MHz). Known issue 1 |
 | Shell placed once, identical in both variants | met: one shell netlist (14,035 cells identical in S and D), placed once (core clock 106.8 MHz in its own run), and all 15,230 placed shell cells on the same sites in S and D on each of seeds 1 to 4 (`make check-shell-sites`, which fails on a moved cell). The shell's routing is not locked (known issue 2) |
 | Hold | nextpnr's same-clock hold check reports no violation in any run. It does not check between unrelated clocks |
 | Clock crossings listed and bounded | met on the committed seed 1: S 1,084 paths in 83 groups, D 1,322 paths in 110 groups; the self-test fails on changed handover routes. The SRAM pad-to-capture spread stays within its 2.54 ns bound |
 | I/O budgets | written in doc/io_budgets.rst with every assumed figure marked: link receive 0.27 ns either side, transmit 0.74 ns, SRAM read 0.67 / 0.53 ns with one phase step of centring error, SPI tens of ns. The SRAM capture phase is set at run time. `sim-sram-spread` finds the window with 2.54 ns of bit spread; `sim-sram-relock` answers every read right across a PLL_SRAM relock on the default seed, and its planted early release fails, but not every seed passes (known issue 7). Board bring-up in doc/bring_up.rst |
 | Bit-exact against the reference model | met on every stream of the release: the CI lists (S 11, D 11 with the model partner, one pair stream), the release lists (PLL drops, full-credit ranges), all seven pair streams, the 112 coverage runs and every rate run compare each answer with the model and end with a passing audit. A refused update or range is taken out of the model's sequence; every other answer is compared bit for bit |
-| 10 M lookups per second | met in S and D on the paced all-miss, cache-hit and mixed runs and D's mirror run (every lookup sent on time and accepted, 4d67035), peaks 15.9 (S) and 13.8 M/s (D). *Not met* in the churn runs (4,498 lookups sent over 527.7 and 521.8 µs, about 8.5 M/s), on the update mix, where lookups leave late behind tags that slow updates hold (S 18,450 against 18,459, D 18,451 against 18,466), and in D's mirror run of the mix (9.8 M/s) (known issue 3) |
-| 2 M updates per second | met in the mixed runs of simple updates (S and D, every update accepted) and in D's mirror run with both hosts' simple updates (own 1.995, partner 2.003 M records/s). *Not met* on the update mix of the specification: S accepts 3,668 of 3,689 updates sent (1.99 M/s, 21 refused), D 3,673 of 3,690 (17 refused), and D's mirror run of the mix 3,461 of 3,715 (1.84 M/s) (known issue 3) |
-| Cache-hit lookup within 1.5 µs | met in the paced hit, miss, mixed and mirror runs (at most 1.14 µs). *Not met* for restarted hits (2.46 µs S, 2.51 µs D in the restart runs, 2.45 µs in churn), for one hit of 18,444 in each mix-paced run (1.77 µs S, 2.22 µs D) and in D's mirror run of the mix (4.27 µs) (known issue 4) |
-| Host's 100 µs time-out | met by the budget and in every run: the budget gives 97.7 µs (S) and 98.4 µs (D); in the release the full-credit streams with back-to-back worst updates and with ranges ahead of updates answered within their 100 µs check, and no rate run answered an update later than 29.2 µs. Four budget gaps from the review stay open (known issue 8) |
+| 10 M lookups per second | met in S and D on the paced all-miss, cache-hit and mixed runs and D's mirror run (every lookup sent on time and accepted), peaks 15.9 (S) and 13.8 M/s (D). *Not met* in the churn runs (4,498 and 4,499 lookups sent over 521.4 and 535.1 µs, 8.6 and 8.4 M/s), on the update mix, where lookups leave late behind tags that slow updates hold (S 18,450 against 18,459, D 18,451 against 18,465), and in D's mirror run of the mix (18,440 sent over 1,870.2 µs, 9.86 M/s) (known issue 3) |
+| 2 M updates per second | met in the mixed runs of simple updates (S and D, every update accepted) and in D's mirror run with both hosts' simple updates (own 1.995, partner 2.003 M records/s). *Not met* on the update mix of the specification: S accepts 3,671 of 3,689 updates sent (1.99 M/s, 18 refused), D 3,674 of 3,690 (16 refused), and D's mirror run of the mix 3,556 of 3,699 (own 1.901, partner 1.914 M records/s) (known issue 3) |
+| Cache-hit lookup within 1.5 µs | met in the paced hit, miss, mixed, mix and mirror runs (at most 1.25 µs on the mix). *Not met* for restarted hits (2.60 µs S, 2.53 µs D in the restart runs), in churn (2.86 µs S, 2.92 µs D) and in D's mirror run of the mix, where four hits that missed the walk cache took 1.86 to 6.06 µs (known issue 4) |
+| Host's 100 µs time-out | met in every run: in the release the full-credit streams with back-to-back worst updates and with ranges ahead of updates answered within their 100 µs check, and no rate run answered an update later than 30.7 µs. *Not shown* by the budget: it gives 97.7 µs (S) and 98.4 µs (D) at the bank share that it assumes, but a bank retires only 90 M words/s, which makes about 100.9 and 101.6 µs, and four gaps from the review stay open (known issue 8) |
 | Service within 100 µs of relock | met: host link relocks 1.1 µs, mirror retrain 47.2 µs to the first mirrored answer, and the PLL_SRAM, PLL_HTX and PLL_MTX drops under traffic pass their 100 µs check with clean audits |
 | Protocol models | `make model` passes at 0f16871 (models unchanged since): 5 models pass and all 44 fix-removed variants fail (runs/2026-12-21-protocol-models-3.md) |
 | Line coverage of 90% | met: 96.6 % of rtl/ lines over both variants (S 94.1 %, D 94.9 %), no file below 90 % in the merged figure |
 | Four-state run of the whole design | met for S and D, and its self-test fails on the planted fault |
-| Planted faults in CI | met: three live rows, one in the LPF, each caught (local CI runs at ff8b9b5 and ab9d384) |
+| Planted faults in CI | met: three live rows, one in the LPF, each caught (local CI runs at 081c0cc and d50b7a7) |
 | Netlist smoke test | met: `lookup_order_window` (S) and `d_ownership` (D) through the synthesized netlists |
-| Release target | ran as a whole at ab9d384 (1 h 25 min) and failed the clock check and the rate step (above) |
+| Release target | ran as a whole at d50b7a7 (2 h 7 min, beside a CI run) and failed the clock check and the rate step (above) |
 
 ## Known issues
 
 Each item names its cause. Items marked *open* are targets or parts not built.
 
-1. *Open.* Clocks at full size with the shell locked. At ab9d384 S misses the core
-   clock on its committed seed 1 (85.8 MHz) and D on seeds 2 and 3 (87.4 and 89.4
-   MHz). The worst path of S seed 1 and D seed 2 starts at the walk table's one-hot head
-   register, which synthesis shares with the update engine's pointer into its late and
-   reserved bits (`admit_next`), so it sits by the engine and its first hop takes 3.4 to
-   4.0 ns of routing into the walk table. Keeping the late bit with the walk slot would
-   drop that pointer. D seed 3 misses on the update engine's `record_pop` into the
-   record walk table across the die (4.4 ns of routing). The mirror receive word clock
-   of D misses on seeds 2 and 4 by 0.5 ns, on the receiver's frame decision (CRC match
-   to the lost flag) spread over 40 columns. The one-hot head and the transmitter's
-   idle body cleared the earlier misses (the walk table's `head_index`, D's mirror
-   transmit clock, runs/2026-12-22-release-ab9d384.md).
+1. *Open.* Clocks at full size with the shell locked. At d50b7a7 S meets every clock on
+   seeds 1 to 4, and D only on seed 2. D's committed seed 1 and seeds 3 and 4 miss the
+   mirror transmit word clock (102.7, 121.3 and 114.6 MHz) on the transmitter's path from
+   `going_up` or `ack_ok` through the acknowledge compare and the DATA-ready carry chains
+   into `next_seq`, 8.3 to 9.7 ns with the cells spread over up to 50 columns. The same
+   clock met on every seed at ab9d384 and on seeds 1 and 4 at 081c0cc, so it follows the
+   placement of the core region that the mirror link shares (item 2). D seed 4 misses
+   the core clock (83.4 MHz) on the engine's `records_sent` into the hold unit's
+   `mirror_room` carry chains. Registering the walk tables' restart blocking cleared the
+   core misses of S seed 1 and D seed 1 that ran from the one-hot head register and the
+   segment compare into the slot enables (runs/2026-12-23-release-d50b7a7.md).
 2. nextpnr cannot carry the shell's routing into a run, so only the shell's placement
    is locked, and about half of the internal shell nets are routed differently in S
-   and D (7,377 to 7,492 of 15,740 the same at ab9d384, doc/floorplan.rst). The mirror link of D
+   and D (7,399 to 7,449 of 15,740 the same at d50b7a7, doc/floorplan.rst). The mirror link of D
    shares the core region, because a region of its own next to bank 2 stretched the
    paths between the update engine and the hold unit.
 3. *Open.* Update throughput on the update mix, 2 M updates/s not met in S or D. The
@@ -180,22 +176,26 @@ Each item names its cause. Items marked *open* are targets or parts not built.
    from both hosts in the unit testbench, against the 22.5 that D needs with both hosts
    at the rated load. But the copies of shared leaves after a CLONE hold the loop for
    most of the next 100 µs, the backlog outgrows the update queue and the walk slots,
-   and some updates are refused (review row 51). On the paced mix S accepts 3,668 of
-   3,689 updates (17 refused at 4ac885b), D 3,673 of 3,690, and
-   D's mirror run of the mix 3,461 of 3,715 with 9.8 M lookups/s. The slow updates hold
+   and some updates are refused (review row 51). On the paced mix S accepts 3,671 of
+   3,689 updates, D 3,674 of 3,690, and D's mirror run of the mix 3,556 of 3,699
+   (1.901 M/s) with 9.86 M lookups/s. The slow updates hold
    host tags, so lookups leave late too. Two attempts: the rework of the walk tables and
    the loop, and a queue of 32, which lost more updates to the start limit (47 refused
    against 17). The churn runs, in which every fourth update is a step of a clone, path
    copy, leaf allocation and free, and drop sequence, keep only about 8.5 M lookups/s.
-4. *Open.* A restarted cache hit misses 1.5 µs: 2.46 µs (S) and 2.51 µs (D) in the
-   restart runs, 2.45 µs in churn, 4.27 µs in D's mirror run of the mix. A freeing CLEAR
+4. *Open.* A restarted cache hit misses 1.5 µs: 2.60 µs (S) and 2.53 µs (D) in the
+   restart runs, 1.98 µs (S) and 2.92 µs (D) in churn. A freeing CLEAR
    keeps the generation odd for 42 to 44 cycles, the restarted lookup waits it out and
    walks again, and all restarted lookups of the volume share the walk cache's single
    probe port. One attempt: the pipe decides a restart at its last read's result and
    skips steps (runs/2026-12-21-cache-hit-latency.md). Shortening the odd window needs
-   the update engine and the Murphi models first. In each mix-paced run one hit of
-   18,444, not restarted, took 1.77 µs (S) and 2.22 µs (D) at ab9d384, where the same
-   runs at 4ac885b kept every hit within 1.23 µs; the cause is not traced.
+   the update engine and the Murphi models first. A hit that misses the walk cache can
+   wait at the SRAM arbiter behind a 128-read node check or copy staging of the update
+   engine in its bank, because walker reads go only when the engine has nothing to
+   issue (review row 61). In D's mirror run of the mix four such hits took 1.86 to
+   6.06 µs. The mix-paced runs have the same bursts and keep every hit within 1.25 µs
+   only because no walk-cache miss fell into one. S's churn run has a hit that was not
+   restarted at 2.86 µs, which was not traced.
 5. *Open.* Mirror gaps (review rows 27 to 29, 38 and 43, specification, Open points):
    after a restart of the owner the partner keeps its copy of the owner's pool; a
    record that the partner cannot apply as the owner did is logged only in the
@@ -221,7 +221,11 @@ Each item names its cause. Items marked *open* are targets or parts not built.
    (about 7.5 µs more), the loop's share of a bank is assumed rather than enforced,
    responses queued on the link have no stated bound and the 64 held responses that down
    mode releases can hold a cache hit 2.6 µs, and a forced reclaim of many plain steps at
-   about ten loop cycles each outlasts the budget. None has shown in a run. The 16-bit
+   about ten loop cycles each outlasts the budget. None has shown in a run. A cycle
+   trace of the rate runs found a fifth (row 62): the walk cache retires a busy bank's
+   answers only every other core cycle, 90 M words/s, below the 70 % of the bank that
+   the budget counts, which takes the longest answer to about 100.9 µs (S) and 101.6 µs
+   (D) on paper. The 16-bit
    stamp wraps after 65.5 ms, so an update held that long could start. Under load the
    start limit refuses many updates in back-to-back streams at full credit, so the
    EXPECT lines of the directed streams after a refusal become notes.
