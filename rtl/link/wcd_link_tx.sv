@@ -58,19 +58,23 @@ module wcd_link_tx #(
   // The peer then kept its numbering over a board reset of ours (or lost its own),
   // and every frame not yet acknowledged is renumbered to follow the peer's ack.
   // acked_wire is acked plus the offset, kept as a register to shorten the ack check.
-  wcd_link_pkg::rx_report_t report_q;
+  wcd_link_pkg::rx_report_t report_in, report_q;
   logic [11:0] seq_offset, acked_wire, peer_ack_q;
   logic [11:0] acked, acked_next, sent_max, next_seq;
-  logic        ack_ok, ack_taken, going_up, renumber, restart;
+  logic        active_in, ack_ok, ack_taken, going_up, renumber, restart;
   logic [2:0]  renumbered;
 
+  // The snapshot is registered once on arrival, next to the logic that reads it, so
+  // the ack check below starts from a local flop and not from the crossing.
   // Acknowledges are accepted only between the last one and the highest sequence
   // sent, so a stale or corrupt value never frees a frame. The check is registered
   // together with the snapshot. Everything here survives a transmit reset.
   always_ff @(posedge clk) begin
-    report_q   <= report;
-    peer_ack_q <= report.peer_ack - seq_offset;
-    ack_ok     <= rx_active && 12'(report.peer_ack - acked_wire) <= 12'(sent_max - acked);
+    report_in  <= report;
+    active_in  <= rx_active;
+    report_q   <= report_in;
+    peer_ack_q <= report_in.peer_ack - seq_offset;
+    ack_ok     <= active_in && 12'(report_in.peer_ack - acked_wire) <= 12'(sent_max - acked);
   end
 
   // The check in the cycle after a renumbering was made with the old offset
@@ -106,7 +110,7 @@ module wcd_link_tx #(
     logic        toggle = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
-    always_ff @(posedge clk) fresh_rise <= report.peer_fresh && !report_q.peer_fresh;
+    always_ff @(posedge clk) fresh_rise <= report_in.peer_fresh && !report_q.peer_fresh;
 
     always_ff @(posedge clk)
       if (rst_all) begin
@@ -153,11 +157,11 @@ module wcd_link_tx #(
   logic init_event, alive_event, peer_nak_event, nak_event, dup_event;
 
   always_ff @(posedge clk) begin
-    init_event     <= report.init_count != report_q.init_count;
-    alive_event    <= report.alive_count != report_q.alive_count;
-    peer_nak_event <= report.peer_nak_count != report_q.peer_nak_count;
-    nak_event      <= report.nak_count != report_q.nak_count;
-    dup_event      <= report.dup_count != report_q.dup_count;
+    init_event     <= report_in.init_count != report_q.init_count;
+    alive_event    <= report_in.alive_count != report_q.alive_count;
+    peer_nak_event <= report_in.peer_nak_count != report_q.peer_nak_count;
+    nak_event      <= report_in.nak_count != report_q.nak_count;
+    dup_event      <= report_in.dup_count != report_q.dup_count;
   end
 
   // training and link-up
@@ -179,7 +183,7 @@ module wcd_link_tx #(
       peer_up_seen  <= 1'b0;
       going_up      <= 1'b0;
     end else begin
-      // one-cycle pulse; the link is up from the next cycle and the transmitter rewinds in this one
+      // one-cycle pulse; the link is up from the next cycle and the transmitter rewinds from this one
       going_up <= !up && !going_up && !training && report_q.seen_init && armed &&
                   (init_after || alive_after || init_event || alive_event);
 
@@ -214,14 +218,17 @@ module wcd_link_tx #(
       end
     end
 
-  // replay timer, with the expiry registered
+  // Replay timer, with the expiry registered. An ack that moves acked restarts it a
+  // cycle later, through ack_moved, which keeps ack_ok off the timer's reset.
   logic [REPLAY_BITS-1:0] replay_timer;
-  logic                   timer_expired, rewind;
+  logic                   timer_expired, rewind, rewind_q, ack_moved;
 
   assign rewind = going_up || (up && (peer_nak_event || timer_expired));
 
+  always_ff @(posedge clk) ack_moved <= ack_taken && peer_ack_q != acked;
+
   always_ff @(posedge clk)
-    if (rst || !up || sent_max == acked || (ack_taken && peer_ack_q != acked) || timer_expired) begin
+    if (rst || !up || sent_max == acked || ack_moved || timer_expired) begin
       replay_timer  <= '0;
       timer_expired <= 1'b0;
     end else begin
@@ -271,10 +278,11 @@ module wcd_link_tx #(
     staged_header_crc <= crc32_word(CRC_SEED, fetch_header);
   end
 
-  // registered; the cycle after a rewind or a DATA start it is low, so a stale stage is never sent
+  // registered; the cycle after a rewind, its reload of next_seq, or a DATA start it is low,
+  // so a stale stage is never sent
   always_ff @(posedge clk)
-    data_ready <= up && staged_available && staged_seq == next_seq && !rewind && !starting_data &&
-                  !renumber && renumbered == '0;
+    data_ready <= up && staged_available && staged_seq == next_seq && !rewind && !rewind_q &&
+                  !starting_data && !renumber && renumbered == '0;
 
   // frame assembly
   typedef enum logic [1:0] {FRAME_IDLE, FRAME_BODY, FRAME_CRC} frame_e;
@@ -292,6 +300,14 @@ module wcd_link_tx #(
                             init_due;
   assign starting_data    = word_ready && frame_state == FRAME_IDLE && !training && !control_due &&
                             !init_due && data_ready && !rewind;
+
+  // sent_before is sent_max as it was in the rewind cycle, which a restart may have moved
+  logic [11:0] sent_before;
+
+  always_ff @(posedge clk) begin
+    rewind_q    <= rewind && !rst;
+    sent_before <= sent_max;
+  end
 
   always_ff @(posedge clk) begin
     nak_sent <= 1'b0;
@@ -318,9 +334,12 @@ module wcd_link_tx #(
         control_timer <= control_timer + 1'b1;
       if (word_ready && init_words != 7'(INIT_INTERVAL - 1)) init_words <= init_words + 7'd1;
 
-      if (rewind) begin
-        next_seq <= acked_next + 12'd1;
-        if (sent_max != acked_next) replayed <= 1'b1;
+      // A rewind moves next_seq back to the frame after acked in the following cycle, from
+      // acked itself, so the ack path ends at acked. No DATA frame starts in that cycle,
+      // because data_ready was cleared by the rewind.
+      if (rewind_q) begin
+        next_seq <= acked + 12'd1;
+        if (sent_before != acked) replayed <= 1'b1;
       end
 
       if (word_ready) begin

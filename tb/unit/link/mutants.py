@@ -20,10 +20,10 @@ MUTANTS = [
     ("no-flush", "wcd_link_endpoint.sv", ".rd_flush(rx_state != RX_RUN)", ".rd_flush(1'b0)", "tb_link"),
     ("unknown-up", "wcd_link_endpoint.sv", ".in({restart_toggle, up_held})", ".in({restart_toggle, up})",
      "tb_link_xcheck"),
-    ("init-while-zeroing", "wcd_link_endpoint.sv", "hold <= rst_core || !core_ready || !decoder_seen",
-     "hold <= rst_core || !decoder_seen", "tb_link"),
-    ("init-before-decoder", "wcd_link_endpoint.sv", "hold <= rst_core || !core_ready || !decoder_seen",
-     "hold <= rst_core || !core_ready", "tb_link"),
+    ("init-while-zeroing", "wcd_link_endpoint.sv", "hold <= rst_core_local || !core_ready || !decoder_seen",
+     "hold <= rst_core_local || !decoder_seen", "tb_link"),
+    ("init-before-decoder", "wcd_link_endpoint.sv", "hold <= rst_core_local || !core_ready || !decoder_seen",
+     "hold <= rst_core_local || !core_ready", "tb_link"),
     ("reset-needs-edge", "wcd_link_reset_sync.sv", "logic [1:0] stages = 2'b11;", "logic [1:0] stages;",
      "tb_link_powerup"),
     ("no-renumber", "wcd_link_tx.sv", "if (renumber) seq_offset <= report_q.peer_ack - acked;", "", "tb_link"),
@@ -37,6 +37,7 @@ MUTANTS = [
      "tb_mirror_link"),
     ("restart-on-every-up", "wcd_link_tx.sv", "peer_lost <= fresh_seen", "peer_lost <= 1'b1 || fresh_seen",
      "tb_mirror_link"),
+    ("send-during-reload", "wcd_link_tx.sv", "!rewind && !rewind_q &&", "!rewind &&", "tb_link"),
 ]
 
 # bench: top module, testbench files, extra Verilator flags, whether it needs the gearing

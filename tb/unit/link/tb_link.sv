@@ -128,6 +128,32 @@ module tb_link #(
   always @(posedge b_tx_clk)
     if ((b_rst_core || !b_core_ready) && b.transmitter.starting_init) held_inits++;
 
+  // DATA starts off the stage that next_seq names, or out of sequence
+  // After a rewind the sequence starts again at acked + 1, read in the reload cycle (rewind_q).
+  // A start under transmit reset is dropped by the transmitter and is not counted.
+  int          unordered_starts = 0;
+  logic [11:0] a_start_next = '0, b_start_next = '0;
+
+  always @(posedge a_tx_clk)
+    if (!a.transmitter.rst) begin
+      if (a.transmitter.rewind_q) a_start_next = a.transmitter.acked + 12'd1;
+      if (a.transmitter.starting_data) begin
+        if (a.transmitter.staged_seq != a.transmitter.next_seq || a.transmitter.staged_seq != a_start_next)
+          unordered_starts++;
+        a_start_next = a.transmitter.staged_seq + 12'd1;
+      end
+    end
+
+  always @(posedge b_tx_clk)
+    if (!b.transmitter.rst) begin
+      if (b.transmitter.rewind_q) b_start_next = b.transmitter.acked + 12'd1;
+      if (b.transmitter.starting_data) begin
+        if (b.transmitter.staged_seq != b.transmitter.next_seq || b.transmitter.staged_seq != b_start_next)
+          unordered_starts++;
+        b_start_next = b.transmitter.staged_seq + 12'd1;
+      end
+    end
+
   // checks
   int passed = 0, failed = 0;
 
@@ -343,6 +369,7 @@ module tb_link #(
     check("traffic both ways after a board reset of one side", a_received > a_progress + 200 &&
           b_received > b_progress + 200 && data_clean());
     check("every frame delivered exactly once across it", a_sent == b_received && b_sent == a_received);
+    check("DATA frames sent in sequence from the current stage", unordered_starts == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "link checks failed");

@@ -146,6 +146,32 @@ module tb_mirror_link;
   always @(posedge b_core_clk)
     if (12'(b.endpoint.taken - b.endpoint.done) > b_credit_peak) b_credit_peak <= b.endpoint.taken - b.endpoint.done;
 
+  // DATA starts off the stage that next_seq names, or out of sequence
+  // After a rewind the sequence starts again at acked + 1, read in the reload cycle (rewind_q).
+  // A start under transmit reset is dropped by the transmitter and is not counted.
+  int          unordered_starts = 0;
+  logic [11:0] a_start_next = '0, b_start_next = '0;
+
+  always @(posedge a.endpoint.tx_clk)
+    if (!a.endpoint.transmitter.rst) begin
+      if (a.endpoint.transmitter.rewind_q) a_start_next = a.endpoint.transmitter.acked + 12'd1;
+      if (a.endpoint.transmitter.starting_data) begin
+        if (a.endpoint.transmitter.staged_seq != a.endpoint.transmitter.next_seq ||
+            a.endpoint.transmitter.staged_seq != a_start_next) unordered_starts++;
+        a_start_next = a.endpoint.transmitter.staged_seq + 12'd1;
+      end
+    end
+
+  always @(posedge b.endpoint.tx_clk)
+    if (!b.endpoint.transmitter.rst) begin
+      if (b.endpoint.transmitter.rewind_q) b_start_next = b.endpoint.transmitter.acked + 12'd1;
+      if (b.endpoint.transmitter.starting_data) begin
+        if (b.endpoint.transmitter.staged_seq != b.endpoint.transmitter.next_seq ||
+            b.endpoint.transmitter.staged_seq != b_start_next) unordered_starts++;
+        b_start_next = b.endpoint.transmitter.staged_seq + 12'd1;
+      end
+    end
+
   // peer restart pulses, and any that comes after the link is already up
   int   a_restarts = 0, b_restarts = 0, late_restarts = 0;
   logic a_up_last = 1'b0, b_up_last = 1'b0;
@@ -344,6 +370,7 @@ module tb_mirror_link;
     check("acknowledges never ahead of the written-through count", ack_ahead == 0);
     check("never more than 64 records taken past the acknowledge", over_credit == 0);
     check("no late peer restart", late_restarts == 0);
+    check("DATA frames sent in sequence from the current stage", unordered_starts == 0);
     check("frame counters", a_stat[5] == 16'(a_sent) && b_stat[5] == 16'(b_sent) &&
           a_stat[4] == 16'(a_received) && b_stat[4] == 16'(b_received));
     for (int i = 0; i < 6; i++) $display("  stat %0d: A %0d, B %0d", i, a_stat[i], b_stat[i]);
