@@ -30,8 +30,10 @@ module wcd_core_skid #(
         out_valid <= in_valid;
         out_data  <= in_data;
       end
-    end else if (in_valid && in_ready) begin
-      spare_valid <= 1'b1;
+    end else if (in_ready) begin
+      // The spare takes the input whether it is valid or not, which keeps in_valid off the
+      // enable of the whole width. Only spare_valid says that it holds an entry.
+      spare_valid <= in_valid;
       spare_data  <= in_data;
     end
   end

@@ -98,13 +98,17 @@ module wcd_mirror_hold #(
 
   // The room counts records still in the slice. It is formed from pushed_next, so the
   // engine sees a push as soon as its own reservation count drops, and never admits
-  // past DEPTH.
-  logic [11:0] outstanding_next;
+  // past DEPTH. Both values, with and without a push in this cycle, come from the
+  // local flops, and the engine's handshake only picks one, so it reaches no carry chain.
+  logic [11:0] outstanding, outstanding_push;
+  logic [8:0]  room_hold, room_push;
 
-  assign outstanding_next = pushed_next - released;
+  assign outstanding      = pushed - released;
+  assign outstanding_push = pushed + 12'd1 - released;
+  assign room_hold        = (outstanding > 12'(DEPTH)) ? 9'd0 : 9'(12'(DEPTH) - outstanding);
+  assign room_push        = (outstanding_push > 12'(DEPTH)) ? 9'd0 : 9'(12'(DEPTH) - outstanding_push);
 
-  always_ff @(posedge clk)
-    mirror_room <= (outstanding_next > 12'(DEPTH)) ? 9'd0 : 9'(12'(DEPTH) - outstanding_next);
+  always_ff @(posedge clk) mirror_room <= record_take ? room_push : room_hold;
 
   // partner records toward the engine
   wcd_core_skid #(.WIDTH(192)) partner_slice (

@@ -3456,7 +3456,7 @@ module wcd_update_engine import wcd_pkg::*; #(
   logic [NODE_BITS-1:0] prefetch_node;
   logic [7:0]           prefetch_index, prefetch_returned, prefetch_issued;
   logic [7:0]           prefetch_groups;
-  logic                 prefetch_injected;
+  logic                 prefetch_marked, prefetch_injected;
   logic                 prefetch_map_asked, prefetch_map_ready;
   logic                 prefetch_idle, head_start, head_pool, next_start, next_pool;
   logic [POOLS-1:0]     peek_request;
@@ -3498,8 +3498,8 @@ module wcd_update_engine import wcd_pkg::*; #(
     peek_request = '0;
     if (prefetch_idle && !head_start && next_start) peek_request[next_pool & IS_D] = 1'b1;
     for (int b = 0; b < 2; b++)
-      prefetch_want[b] = prefetch_active && prefetch_map_ready && !prefetch_index[7] &&
-                         prefetch_groups[prefetch_index[6:4]] && prefetch_node[0] == 1'(b);
+      prefetch_want[b] = prefetch_active && prefetch_map_ready && !prefetch_index[7] && prefetch_marked &&
+                         prefetch_node[0] == 1'(b);
     prefetch_map_want = prefetch_active && !prefetch_map_asked;
     prefetch_map_node = prefetch_node;
     prefetch_req = read_req(prefetch_node, prefetch_index[6:0],
@@ -3557,20 +3557,25 @@ module wcd_update_engine import wcd_pkg::*; #(
         slot_ready[head_pool & IS_D][slot_ready[head_pool & IS_D][0]] <= 1'b0;
       end
 
-      // the map first, then the marked groups, an unmarked one passed over in a cycle
+      // The map first, then the marked groups, an unmarked one passed over in a cycle.
+      // prefetch_marked holds the mark of the group that prefetch_index is in, so the bank
+      // requests start from flops. The index is still 0 when the map arrives.
       if (prefetch_active) begin
         if (prefetch_map_want && !filling && !fsm_map_op.valid) prefetch_map_asked <= 1'b1;
         if (map_res_valid && map_res_tag[3:2] == TAG_RECLAIM) begin
           prefetch_groups    <= map_res[7:0];
+          prefetch_marked    <= map_res[0];
           prefetch_injected  <= map_res[8];
           prefetch_map_ready <= 1'b1;
         end
         if (prefetch_map_ready && !prefetch_index[7]) begin
-          if (!prefetch_groups[prefetch_index[6:4]]) begin
-            prefetch_index <= prefetch_index + 8'd16;
+          if (!prefetch_marked) begin
+            prefetch_index  <= prefetch_index + 8'd16;
+            prefetch_marked <= prefetch_groups[prefetch_index[6:4] + 3'd1];
           end else if (prefetch_grant != '0) begin
             prefetch_index  <= prefetch_index + 1'b1;
             prefetch_issued <= prefetch_issued + 1'b1;
+            if (prefetch_index[3:0] == 4'hF) prefetch_marked <= prefetch_groups[prefetch_index[6:4] + 3'd1];
           end
         end
         if (rc_fill) prefetch_returned <= prefetch_returned + 1'b1;
