@@ -107,6 +107,11 @@ module wcd_update_engine import wcd_pkg::*; #(
   localparam logic [1:0] TAG_AUDIT = 2'd2;
   localparam logic [1:0] TAG_RECLAIM = 2'd3;
 
+  // The strap comes from the shell through a gate, so the engine works from its own copy
+  logic own_id;
+
+  always_ff @(posedge clk) own_id <= controller_id;
+
   typedef struct packed {
     logic                 valid;
     logic [1:0]           depth_m1;
@@ -1288,7 +1293,7 @@ module wcd_update_engine import wcd_pkg::*; #(
   always_ff @(posedge clk)
     for (int v = 0; v < VOLUMES; v++)
       marks[v] <= !rst && IS_D && ((sync_mark_valid && sync_mark_vol == 8'(v)) ||
-                                   (sync_mark_all && owner[v] == controller_id) ||
+                                   (sync_mark_all && owner[v] == own_id) ||
                                    (loop_mark && loop_mark_vol == 8'(v)));
 
   always_ff @(posedge clk) begin
@@ -2111,7 +2116,7 @@ module wcd_update_engine import wcd_pkg::*; #(
         case (req.op)
           OP_CREATE: begin
             depth = req.depth_m1;
-            pool  = controller_id;
+            pool  = own_id;
           end
           OP_SET: begin
             segment_word = {req.flags, req.seg};
@@ -2128,7 +2133,7 @@ module wcd_update_engine import wcd_pkg::*; #(
           OP_DRAIN: begin
             vol   = '0;
             depth = '0;
-            pool  = controller_id;
+            pool  = own_id;
           end
           OP_RESYNC: begin
             if (req.mode == 2'd1) begin
@@ -2145,7 +2150,7 @@ module wcd_update_engine import wcd_pkg::*; #(
         endcase
       end
     endcase
-    record_words[0] = {op, vol, vol2, depth, pool, controller_id, 8'd0};
+    record_words[0] = {op, vol, vol2, depth, pool, own_id, 8'd0};
     record_words[1] = segment_word;
     record_words[2] = mask_word;
     record_words[3] = slot_word;
@@ -2494,15 +2499,15 @@ module wcd_update_engine import wcd_pkg::*; #(
             source_depth <= row2.depth_m1;
             source_pool  <= row2.pool;
             if (IS_D && !from_record && req.op != OP_DRAIN &&
-                (row_owner != controller_id ||
+                (row_owner != own_id ||
                  ((req.op == OP_CLONE || (req.op == OP_RESYNC && req.mode == 2'd2)) &&
-                  row2_owner != controller_id))) begin
+                  row2_owner != own_id))) begin
               status <= ST_NOT_OWNER;
               state  <= S_RESPOND;
             end else begin
               case (req.op)
                 OP_CREATE: begin
-                  rsp_pool <= IS_D ? (from_record ? req.tag[1] : controller_id) : 1'b0;
+                  rsp_pool <= IS_D ? (from_record ? req.tag[1] : own_id) : 1'b0;
                   if (row.valid) begin
                     status <= ST_CONFLICT;
                     state  <= S_RESPOND;
@@ -2526,7 +2531,7 @@ module wcd_update_engine import wcd_pkg::*; #(
                   end
                 end
                 OP_DRAIN: begin
-                  rsp_pool <= IS_D ? (from_record ? req.tag[1] : controller_id) : 1'b0;
+                  rsp_pool <= IS_D ? (from_record ? req.tag[1] : own_id) : 1'b0;
                   state    <= S_DRAIN_LOOP;
                 end
                 // a partner's RESTART drops the volume if it is valid, then creates it
@@ -2612,7 +2617,7 @@ module wcd_update_engine import wcd_pkg::*; #(
               check_rewalk <= !second_walk && (!walk_walked || path_d1 != row.depth_m1 ||
                                                walk_node[row.depth_m1] != row.root);
               check_fault  <= 1'b1;
-              if (IS_D && !from_record && row_owner != controller_id) check_status <= ST_NOT_OWNER;
+              if (IS_D && !from_record && row_owner != own_id) check_status <= ST_NOT_OWNER;
               else if (!row.valid) check_status <= ST_INVALID;
               else if (out_of_range(req.seg, row.depth_m1)) check_status <= ST_RANGE;
               else check_fault <= 1'b0;
