@@ -122,53 +122,52 @@ when the content of their inputs changes.
 
 ## Status
 
-Release 1.0 is not tagged. `make release` ran as a whole at d50b7a7 from a clean checkout
-(runs/2026-12-23-release-d50b7a7.md) and failed two steps: the clock check (D) and the
-rate runs (the targets below). Figures come from d50b7a7 unless the line names another
-commit. Later commits change no RTL.
+Release 1.0 is not tagged. `make release` ran as a whole at eb905fd from a clean checkout
+(runs/2026-12-23-release-eb905fd.md) and failed one step, the rate runs (the targets below).
+Figures come from eb905fd unless the line names another commit. Later commits change no RTL.
 
 | Target | Status |
 |---|---|
 | Both variants from one source, one pinout | met. S and D build from `rtl/` with `VARIANT`, one LPF, 186 of 259 pins, checked against the Trellis database |
 | D's mirror link | built: four-lane link from the host link's source, records, hold until written through on the partner, down mode, partner restart, RESYNC with the out-of-sync source rule, out-of-sync flags, registers. Two D controllers mirror each other through their pins in the testbench; all seven pair streams pass in the release. Gaps in known issue 5 |
-| Near 50,000 LUTs | S 43,351 LUT4 and 1,690 CCU2C, D 53,055 LUT4 and 2,266 CCU2C (50,564 and 62,801 packed logic cells of 83,640), the shell 5,741 LUT4 of them. Neither is padded or cut |
+| Near 50,000 LUTs | S 43,196 LUT4 and 1,688 CCU2C, D 52,808 LUT4 and 2,263 CCU2C (50,289 and 62,662 packed logic cells of 83,640), the shell 5,698 LUT4 of them. Neither is padded or cut |
 | Block RAMs | S 119, D 129 (estimates 132 and 138) |
-| Every clock met with real I/O, committed seed and one of three others | met in S, *not met* in D. S meets every clock on all four seeds (core 96.1, 91.3, 91.9 and 92.6 MHz). D meets every clock on seed 2 (core 90.2, mirror transmit 141.1 MHz) and misses the mirror transmit word clock on its committed seed 1 (102.7 MHz) and on seeds 3 and 4 (121.3 and 114.6 MHz), and the core clock on seed 4 (83.4 MHz). Known issue 1 |
-| Shell placed once, identical in both variants | met: one shell netlist (14,035 cells identical in S and D), placed once (core clock 106.8 MHz in its own run), and all 15,230 placed shell cells on the same sites in S and D on each of seeds 1 to 4 (`make check-shell-sites`, which fails on a moved cell). The shell's routing is not locked (known issue 2) |
+| Every clock met with real I/O, committed seed and one of three others | met in S and D. S meets every clock on all four seeds (core 93.1, 99.9, 100.7 and 99.4 MHz). D meets every clock on its committed seed 1 (core 95.9, mirror transmit 161.0 MHz) and on seeds 2 and 4 (core 95.0 and 93.3 MHz), and misses the core clock on seed 3 (88.6 MHz). The mirror transmit word clock makes 157.2 to 176.9 MHz on all four seeds. Known issue 1 |
+| Shell placed once, identical in both variants | met: one shell netlist (14,045 cells identical in S and D), placed once (core clock 117.1 MHz in its own run), and all 15,223 placed shell cells on the same sites in S and D on each of seeds 1 to 4 (`make check-shell-sites`, which fails on a moved cell). The shell's routing is not locked (known issue 2) |
 | Hold | nextpnr's same-clock hold check reports no violation in any run. It does not check between unrelated clocks |
 | Clock crossings listed and bounded | met on the committed seed 1: S 1,084 paths in 83 groups, D 1,322 paths in 110 groups; the self-test fails on changed handover routes. The SRAM pad-to-capture spread stays within its 2.54 ns bound |
 | I/O budgets | written in doc/io_budgets.rst with every assumed figure marked: link receive 0.27 ns either side, transmit 0.74 ns, SRAM read 0.67 / 0.53 ns with one phase step of centring error, SPI tens of ns. The SRAM capture phase is set at run time. `sim-sram-spread` finds the window with 2.54 ns of bit spread; `sim-sram-relock` answers every read right across a PLL_SRAM relock on the default seed, and its planted early release fails, but not every seed passes (known issue 7). Board bring-up in doc/bring_up.rst |
 | Bit-exact against the reference model | met on every stream of the release: the CI lists (S 11, D 11 with the model partner, one pair stream), the release lists (PLL drops, full-credit ranges), all seven pair streams, the 112 coverage runs and every rate run compare each answer with the model and end with a passing audit. A refused update or range is taken out of the model's sequence; every other answer is compared bit for bit |
-| 10 M lookups per second | met in S and D on the paced all-miss, cache-hit and mixed runs and D's mirror run (every lookup sent on time and accepted), peaks 15.9 (S) and 13.8 M/s (D). *Not met* in the churn runs (4,498 and 4,499 lookups sent over 521.4 and 535.1 µs, 8.6 and 8.4 M/s), on the update mix, where lookups leave late behind tags that slow updates hold (S 18,450 against 18,459, D 18,451 against 18,465), and in D's mirror run of the mix (18,440 sent over 1,870.2 µs, 9.86 M/s) (known issue 3) |
-| 2 M updates per second | met in the mixed runs of simple updates (S and D, every update accepted) and in D's mirror run with both hosts' simple updates (own 1.995, partner 2.003 M records/s). *Not met* on the update mix of the specification: S accepts 3,671 of 3,689 updates sent (1.99 M/s, 18 refused), D 3,674 of 3,690 (16 refused), and D's mirror run of the mix 3,556 of 3,699 (own 1.901, partner 1.914 M records/s) (known issue 3) |
-| Cache-hit lookup within 1.5 µs | met in the paced hit, miss, mixed, mix and mirror runs (at most 1.25 µs on the mix). *Not met* for restarted hits (2.60 µs S, 2.53 µs D in the restart runs), in churn (2.86 µs S, 2.92 µs D) and in D's mirror run of the mix, where four hits that missed the walk cache took 1.86 to 6.06 µs (known issue 4) |
-| Host's 100 µs time-out | met in every run: in the release the full-credit streams with back-to-back worst updates and with ranges ahead of updates answered within their 100 µs check, and no rate run answered an update later than 30.7 µs. *Not shown* by the budget: it gives 97.7 µs (S) and 98.4 µs (D) at the bank share that it assumes, but a bank retires only 90 M words/s, which makes about 100.9 and 101.6 µs, and four gaps from the review stay open (known issue 8) |
-| Service within 100 µs of relock | met: host link relocks 1.1 µs, mirror retrain 47.2 µs to the first mirrored answer, and the PLL_SRAM, PLL_HTX and PLL_MTX drops under traffic pass their 100 µs check with clean audits |
+| 10 M lookups per second | met in S and D on the paced all-miss, cache-hit and mixed runs and D's mirror run (every lookup sent on time and accepted), peaks 15.9 (S) and 13.7 M/s (D). *Not met* in the churn runs (4,494 and 4,499 lookups sent over 526.2 and 531.7 µs, 8.5 M/s each), on the update mix, where lookups leave late behind tags that slow updates hold (S 18,450 against 18,459, D 18,451 against 18,466), and in D's mirror run of the mix (18,441 sent over 1,870.5 µs, 9.86 M/s) (known issue 3) |
+| 2 M updates per second | met in the mixed runs of simple updates (S and D, every update accepted) and in D's mirror run with both hosts' simple updates (own and partner 2.003 M records/s). *Not met* on the update mix of the specification: S and D each accept 3,673 of 3,690 updates sent (1.99 M/s, 17 refused), and D's mirror run of the mix 3,553 of 3,698 (own 1.899, partner 1.913 M records/s) (known issue 3) |
+| Cache-hit lookup within 1.5 µs | met in the paced hit, miss, mixed, mix and mirror runs (at most 1.27 µs on the mix). *Not met* for restarted hits (2.60 µs S, 2.54 µs D in the restart runs, 3.03 µs S and 2.42 µs D in churn) and in D's mirror run of the mix, where five hits took over 1.5 µs and the longest 6.10 µs (known issue 4) |
+| Host's 100 µs time-out | met in every run: in the release the full-credit streams with back-to-back worst updates and with ranges ahead of updates answered within their 100 µs check, and the longest update answer checked in a rate run was 29.1 µs (the mirror relock run, which has no answer check, answered within 51.3 µs across the retrain). *Not shown* by the budget: it gives 97.7 µs (S) and 98.4 µs (D) at the bank share that it assumes, but a bank retires only 90 M words/s, which makes about 100.9 and 101.6 µs, and four gaps from the review stay open (known issue 8) |
+| Service within 100 µs of relock | met: host link relocks 1.1 µs, mirror retrain 47.3 µs to the first mirrored answer, and the PLL_SRAM, PLL_HTX and PLL_MTX drops under traffic pass their 100 µs check with clean audits |
 | Protocol models | `make model` passes at 0f16871 (models unchanged since): 5 models pass and all 44 fix-removed variants fail (runs/2026-12-21-protocol-models-3.md) |
-| Line coverage of 90% | met: 96.6 % of rtl/ lines over both variants (S 94.1 %, D 94.9 %), no file below 90 % in the merged figure |
+| Line coverage of 90% | met: 96.6 % of rtl/ lines over both variants (S 94.2 %, D 94.9 %), no file below 90 % in the merged figure |
 | Four-state run of the whole design | met for S and D, and its self-test fails on the planted fault |
-| Planted faults in CI | met: three live rows, one in the LPF, each caught (local CI runs at 081c0cc and d50b7a7) |
+| Planted faults in CI | met: three live rows, one in the LPF, each caught (local CI run at eb905fd) |
 | Netlist smoke test | met: `lookup_order_window` (S) and `d_ownership` (D) through the synthesized netlists |
-| Release target | ran as a whole at d50b7a7 (2 h 7 min, beside a CI run) and failed the clock check and the rate step (above) |
+| Release target | ran as a whole at eb905fd (2 h 17 min, beside a CI run for part of it) and failed only the rate step (above) |
 
 ## Known issues
 
 Each item names its cause. Items marked *open* are targets or parts not built.
 
-1. *Open.* Clocks at full size with the shell locked. At d50b7a7 S meets every clock on
-   seeds 1 to 4, and D only on seed 2. D's committed seed 1 and seeds 3 and 4 miss the
-   mirror transmit word clock (102.7, 121.3 and 114.6 MHz) on the transmitter's path from
-   `going_up` or `ack_ok` through the acknowledge compare and the DATA-ready carry chains
-   into `next_seq`, 8.3 to 9.7 ns with the cells spread over up to 50 columns. The same
-   clock met on every seed at ab9d384 and on seeds 1 and 4 at 081c0cc, so it follows the
-   placement of the core region that the mirror link shares (item 2). D seed 4 misses
-   the core clock (83.4 MHz) on the engine's `records_sent` into the hold unit's
-   `mirror_room` carry chains. Registering the walk tables' restart blocking cleared the
-   core misses of S seed 1 and D seed 1 that ran from the one-hot head register and the
-   segment compare into the slot enables (runs/2026-12-23-release-d50b7a7.md).
+1. Clocks at full size with the shell locked. At eb905fd S meets every clock on seeds 1
+   to 4, and D on seeds 1, 2 and 4. D seed 3 misses the core clock at 88.6 MHz, on a
+   lookup pipe's table pick (11.28 ns, 8.98 ns of it routing). D's mirror transmit word
+   clock makes 157.2 to 176.9 MHz, against 102.7 MHz on the committed seed at d50b7a7.
+   Its rewind now reloads `next_seq` a cycle later from `acked`, and the receive report
+   is registered beside the transmitter, so the ack path reaches no carry chain. The
+   core's handshakes and requests between units were cut off carry chains and wide
+   enables in the same way (`mirror_room`, the register slice's spare enable, the
+   reclaim prefetch's group mark, the engine's controller strap). The core clock meets
+   with 3 to 12 % to spare on the seeds that meet, and the worst core paths are still
+   mostly routing (runs/2026-12-23-release-eb905fd.md).
 2. nextpnr cannot carry the shell's routing into a run, so only the shell's placement
    is locked, and about half of the internal shell nets are routed differently in S
-   and D (7,399 to 7,449 of 15,740 the same at d50b7a7, doc/floorplan.rst). The mirror link of D
+   and D (7,306 to 7,341 of 15,731 the same at eb905fd, doc/floorplan.rst). The mirror link of D
    shares the core region, because a region of its own next to bank 2 stretched the
    paths between the update engine and the hold unit.
 3. *Open.* Update throughput on the update mix, 2 M updates/s not met in S or D. The
@@ -176,15 +175,15 @@ Each item names its cause. Items marked *open* are targets or parts not built.
    from both hosts in the unit testbench, against the 22.5 that D needs with both hosts
    at the rated load. But the copies of shared leaves after a CLONE hold the loop for
    most of the next 100 µs, the backlog outgrows the update queue and the walk slots,
-   and some updates are refused (review row 51). On the paced mix S accepts 3,671 of
-   3,689 updates, D 3,674 of 3,690, and D's mirror run of the mix 3,556 of 3,699
-   (1.901 M/s) with 9.86 M lookups/s. The slow updates hold
+   and some updates are refused (review row 51). On the paced mix S and D each accept 3,673
+   of 3,690 updates, and D's mirror run of the mix 3,553 of 3,698 (1.899 M/s) with
+   9.86 M lookups/s. The slow updates hold
    host tags, so lookups leave late too. Two attempts: the rework of the walk tables and
    the loop, and a queue of 32, which lost more updates to the start limit (47 refused
    against 17). The churn runs, in which every fourth update is a step of a clone, path
    copy, leaf allocation and free, and drop sequence, keep only about 8.5 M lookups/s.
-4. *Open.* A restarted cache hit misses 1.5 µs: 2.60 µs (S) and 2.53 µs (D) in the
-   restart runs, 1.98 µs (S) and 2.92 µs (D) in churn. A freeing CLEAR
+4. *Open.* A restarted cache hit misses 1.5 µs: 2.60 µs (S) and 2.54 µs (D) in the
+   restart runs, 3.03 µs (S) and 2.42 µs (D) in churn. A freeing CLEAR
    keeps the generation odd for 42 to 44 cycles, the restarted lookup waits it out and
    walks again, and all restarted lookups of the volume share the walk cache's single
    probe port. One attempt: the pipe decides a restart at its last read's result and
@@ -192,10 +191,10 @@ Each item names its cause. Items marked *open* are targets or parts not built.
    the update engine and the Murphi models first. A hit that misses the walk cache can
    wait at the SRAM arbiter behind a 128-read node check or copy staging of the update
    engine in its bank, because walker reads go only when the engine has nothing to
-   issue (review row 61). In D's mirror run of the mix four such hits took 1.86 to
-   6.06 µs. The mix-paced runs have the same bursts and keep every hit within 1.25 µs
-   only because no walk-cache miss fell into one. S's churn run has a hit that was not
-   restarted at 2.86 µs, which was not traced.
+   issue (review row 61). A cycle trace of D's mirror run of the mix at d50b7a7 found four
+   such hits of 1.86 to 6.06 µs. At eb905fd the same run has five hits over 1.5 µs, the
+   longest 6.10 µs, which were not traced. The mix-paced runs have the same bursts and
+   keep every hit within 1.27 µs only because no walk-cache miss fell into one.
 5. *Open.* Mirror gaps (review rows 27 to 29, 38 and 43, specification, Open points):
    after a restart of the owner the partner keeps its copy of the owner's pool; a
    record that the partner cannot apply as the owner did is logged only in the
@@ -239,10 +238,11 @@ Each item names its cause. Items marked *open* are targets or parts not built.
 11. Units out of context miss their 120 MHz target: the whole core reaches 95.7 to 103.3
     MHz (S) and 87.1 to 93.5 MHz (D) on single seeds, the update engine 119.9 to 121.1
     (S) and 105.0 MHz (D) before the late-update repair, and D's engine 110.6 MHz after
-    it, with its worst path from the walk table's head. The mirror endpoint's transmit
-    clock fell from about 169 to 158 MHz (mean of eight seeds) with the fresh-flag and
-    report-reset repair, all in routing. At full size the core clock meets with up to
-    5 % to spare on the seeds that meet (known issue 1).
+    it, with its worst path from the walk table's head. The link endpoints meet their
+    167 MHz targets on seed 1 since the transmitter's rewind change (fdd148f): mirror
+    transmit 168.9 MHz and host transmit 169.3 MHz, with only 1 % to spare. Other seeds
+    were not run. At full size the core clock meets with 3 to 12 % to spare on the seeds
+    that meet (known issue 1).
 12. The core marks a register access that it refused during its initialization by
     holding its read data at 0xDEAD_0000 for one cycle after the answer, and the
     register crossing counts that mark in REG_CORE_BUSY. A dedicated signal would be
