@@ -6,7 +6,7 @@ FAULTS_JOBS ?= 4
 FAULTS_MAKE_JOBS ?= 3
 FAULTS_FLAGS ?= --require-committed
 
-.PHONY: test-faults faults-build-update faults-build-link faults-build-core faults-build-flow
+.PHONY: test-faults faults-build-update faults-build-link faults-build-core faults-build-sram faults-build-flow
 
 test-faults:
 	python3 scripts/plant_faults.py --table $(FAULTS_TABLE) --scratch $(FAULTS_OUT) \
@@ -27,6 +27,9 @@ faults-build-link:
 faults-build-core: core-engine-check
 	$(foreach v,$(VARIANTS),verilator --lint-only -Wno-fatal --timing --top-module wcd_core -GVARIANT='"$(v)"' \
 	    $(CORE_SOURCES) $(CORE_ENGINE) &&) true
+
+faults-build-sram:
+	verilator --lint-only -Wno-fatal --timing --top-module wcd_sram_ctrl $(SHELL_PRIMS) $(SHELL_RTL)
 
 faults-build-flow:
 	$(MAKE) --no-print-directory -n $(addprefix pack-,$(VARIANTS)) > /dev/null

@@ -43,9 +43,10 @@ $(addprefix tb-,$(VARIANTS)): tb-%: refmodel
 $(addprefix tb-long-,$(VARIANTS)): tb-long-%: refmodel
 	$(call tb_build,$*,long,$(TB_LONG_ZERO_WORDS))
 
-# CI set: the streams of tb/top/ci-<variant>.list, each with its own fault options
+# CI set: the streams of tb/top/ci-<variant>.list, each with its own fault options.
+# SIM_LIST names another list instead, as the planted-fault checks do.
 $(addprefix sim-,$(VARIANTS)): sim-%: tb-%
-	python3 $(TB_RUNNER) --sim $(TB_OUT)/$*/short/tb_$* --variant $* --list $(TB_DIR)/ci-$*.list \
+	python3 $(TB_RUNNER) --sim $(TB_OUT)/$*/short/tb_$* --variant $* --list $(or $(SIM_LIST),$(TB_DIR)/ci-$*.list) \
 	    --known $(TB_DIR)/known-failures-$*.list --logs $(TB_OUT)/$*/short/logs --jobs $(TB_JOBS)
 
 # D's CI set also runs the short pair streams

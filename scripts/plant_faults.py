@@ -29,6 +29,7 @@ UNITS = [
     ("rtl/update/*.sv", "rtl", "make test-update UPDATE_RANDOM=4 UPDATE_TIMEOUT=600", "faults-build-update"),
     ("rtl/link/*.sv", "rtl", "make test-link", "faults-build-link"),
     ("rtl/core/*.sv", "rtl", "make test-core", "faults-build-core"),
+    ("rtl/shell/wcd_sram_ctrl.sv", "rtl", "make sim-S SIM_LIST=tb/top/faults-S.list", "faults-build-sram"),
     ("constraints/wcd.lpf", "settings", "make check-pins", None),
     ("mk/flow.mk", "settings", "make pack-S", "faults-build-flow"),
 ]

@@ -226,7 +226,9 @@ class Bench {
   void spi_done(uint64_t now, uint32_t rdata, uint32_t stray);
   uint64_t sram_read(unsigned bank, uint32_t addr) {
     sram_reads_[bank & 1]++;
-    return store_[bank & 1][addr & (kBankWords - 1)];
+    uint64_t value = store_[bank & 1][addr & (kBankWords - 1)];
+    tally_read(bank & 1, addr & (kBankWords - 1), value);
+    return value;
   }
   void sram_write(unsigned bank, uint32_t addr, uint64_t data) {
     sram_writes_[bank & 1]++;
@@ -496,6 +498,26 @@ class Bench {
 
   // induced events, by the number of requests sent before them
   std::multimap<unsigned, std::string> events_;
+
+  // Codewords read at the SRAM pins since the last core reset, for the SRAM
+  // counters. A reset may cut a read off from its response, and the read is then
+  // sent again, so each reset of a bank's SRAM domain or of the core lets the
+  // counters fall short of the pins by up to 64 reads, the requests a bank can have
+  // outstanding.
+  struct PinTally {
+    bool even_valid = false;
+    uint32_t even_addr = 0;
+    uint64_t even = 0;
+    bool xor_armed = false;        // the next codeword read at xor_word is an injection's XOR
+    uint32_t xor_word = 0;
+    uint32_t count[2] = {0, 0};    // corrected, uncorrectable; 16 bits, saturating
+    uint32_t slack = 0;            // reads that resets may have cut off since the last core reset
+  };
+  static constexpr uint32_t kOutstandingPerBank = 64;
+  PinTally pin_tally_[2];
+  void tally_read(unsigned bank, uint32_t addr, uint64_t value);
+  void tally_reset(unsigned bank) { pin_tally_[bank].slack += kOutstandingPerBank; }
+  void stage_sram_counts(const std::string& where);
 
   // SRAM-domain reset timed from a read command at the SRAM pins
   bool reset_armed_ = false;
@@ -1292,6 +1314,11 @@ void Bench::core_reset_bookkeeping(bool board) {
     if (!settled_before(entry.second)) sent_[entry.second].unsure = true;
   unsettled_.clear();
   log_.clear();
+  for (PinTally& tally : pin_tally_) {
+    tally.count[0] = tally.count[1] = 0;
+    tally.slack = kOutstandingPerBank;
+    tally.xor_armed = false;
+  }
   model_->core_reset();
   shadow_.reset(new wcd::Model(*model_));
   reset_serial_ = sent_.size();
@@ -1465,7 +1492,59 @@ int Bench::sram_command(unsigned bank, uint32_t addr, bool write) {
   if (!reset_armed_ || write || bank != reset_bank_ || addr != reset_word_) return -1;
   reset_armed_ = false;
   reset_fired_ = true;
+  tally_reset(bank & 1);
   return reset_delay_ps_;
+}
+
+// Reads at the SRAM pins, paired into codewords. Every READ and XOR request reads
+// its even word and then its odd word on the next command.
+void Bench::tally_read(unsigned bank, uint32_t addr, uint64_t value) {
+  PinTally& tally = pin_tally_[bank];
+  if (!(addr & 1)) {
+    tally.even_valid = true;
+    tally.even_addr = addr;
+    tally.even = value;
+    return;
+  }
+  bool pair = tally.even_valid && tally.even_addr + 1 == addr;
+  tally.even_valid = false;
+  if (!pair) return;
+  if (tally.xor_armed && tally.xor_word == tally.even_addr) {
+    tally.xor_armed = false;
+    return;
+  }
+  uint64_t data = tally.even | ((value & 0xfffffff) << 36), corrected;
+  wcd::EccResult result = wcd::secded_decode(data, uint8_t(value >> 28), corrected);
+  unsigned kind = result == wcd::EccResult::CORRECTED ? 0 : result == wcd::EccResult::UNCORRECTABLE ? 1 : 2;
+  if (kind < 2 && tally.count[kind] < 0xffff) tally.count[kind]++;
+}
+
+// SRAM A and B corrected and uncorrectable counters (Registers) against the
+// codewords read at the pins since the last core reset, the XORs of INJECT lines
+// left out. With no reset since the last core reset they must match exactly.
+// Each reset since lowers the floor by the reads it may have cut off. A read at the
+// pins while the counter is read raises the ceiling.
+void Bench::stage_sram_counts(const std::string& where) {
+  static const char* const kKinds[2] = {"corrected", "uncorrectable"};
+  auto shown = std::make_shared<std::string>();
+  for (unsigned bank = 0; bank < 2; bank++)
+    for (unsigned kind = 0; kind < 2; kind++) {
+      uint32_t before = pin_tally_[bank].count[kind];
+      spi_read(kRegSram + 4 * bank + kind, [this, where, bank, kind, before, shown](uint32_t value, uint32_t) {
+        const PinTally& tally = pin_tally_[bank];
+        uint32_t most = tally.count[kind];
+        uint32_t least = before > tally.slack ? before - tally.slack : 0;
+        std::string what = where + ": SRAM " + (bank ? "B " : "A ") + kKinds[kind] + " count reads " +
+                           std::to_string(value) + "; " + kKinds[kind] + " codewords read at the pins since the " +
+                           "last core reset: " + std::to_string(before);
+        if (most != before) what += " (" + std::to_string(most) + " by the register read)";
+        if (least != before) what += ", of which resets may have cut off up to " + std::to_string(before - least);
+        if (value < least || value > most) error(what);
+        *shown += std::string(bank || kind ? ", " : "") + (bank ? "B " : "A ") + kKinds[kind] + " " +
+                  std::to_string(value) + " (pins " + std::to_string(before) + ")";
+        if (bank && kind) note(where + ": SRAM counters " + *shown);
+      });
+    }
 }
 
 // Reads ERROR_LOG until it answers zero, each read popping one entry
@@ -1501,6 +1580,8 @@ void Bench::stage_inject_reset(const StreamLine& line) {
   auto reissues = std::make_shared<uint32_t>(0);
   spi_read(reissue_register, [reissues](uint32_t value, uint32_t) { *reissues = value; });
   call([this, bank, even, delay_ps] {
+    pin_tally_[bank & 1].xor_armed = true;
+    pin_tally_[bank & 1].xor_word = even;
     reset_armed_ = true;
     reset_fired_ = false;
     reset_bank_ = bank;
@@ -1944,6 +2025,10 @@ bool Bench::advance_stream() {
       uint32_t address = (uint32_t(bank) << 27) | word;
       wait_until([this] { return quiescent() && orphans_.empty(); }, "quiescence before INJECT",
                  response_timeout_ps_ + zeroing_ps());
+      call([this, bank, word] {
+        pin_tally_[bank & 1].xor_armed = true;
+        pin_tally_[bank & 1].xor_word = word & ~1u;
+      });
       spi_write(kRegInjectAddr, address);
       spi_write(kRegInjectMask, uint32_t(mask));
       spi_write(kRegInjectMaskHi, uint32_t(mask >> 32));
@@ -2546,6 +2631,7 @@ void Bench::stage_audit(const std::string& where) {
       if (value != quarantined)
         error(where + ": QUARANTINE reads " + std::to_string(value) + ", model " + std::to_string(quarantined));
     });
+    stage_sram_counts(where);
 
     // volume table
     auto rows = std::make_shared<std::vector<uint32_t>>(volumes_, 0);
@@ -3485,6 +3571,10 @@ int Bench::control(uint64_t now, uint32_t& addr, uint32_t& data) {
         spi_busy_ = true;
         addr = spi_step_.addr;
         data = spi_step_.data;
+        if (spi_step_.kind == Step::SPI_WRITE && addr == kRegSoftReset) {
+          if (data & kResetSramA) tally_reset(0);
+          if (data & kResetSramB) tally_reset(1);
+        }
         spi_transfers_++;
         if (spi_step_.kind == Step::SPI_READ) return kSpiRead;
         return spi_step_.forked ? kSpiWriteForked : kSpiWrite;
@@ -3498,6 +3588,14 @@ int Bench::control(uint64_t now, uint32_t& addr, uint32_t& data) {
                                                   : kPllUnlock;
         addr = step.addr;
         data = step.data;
+        if (step.kind == Step::HOLD) {
+          if (addr & kHoldSramA) tally_reset(0);
+          if (addr & kHoldSramB) tally_reset(1);
+        }
+        if (step.kind == Step::PLL_UNLOCK && addr == 1) {
+          tally_reset(0);
+          tally_reset(1);
+        }
         steps_.pop_front();
         return action;
       }

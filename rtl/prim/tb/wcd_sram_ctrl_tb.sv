@@ -258,6 +258,26 @@ module wcd_sram_ctrl_tb;
     while (outstanding != 0 || req_valid) @(posedge clk_core);
   endtask
 
+  // The corrected and uncorrectable counters against the read responses seen
+  // since the last core reset, on an idle bank
+  task automatic check_counts(input string where, input int corrected_base, input int uncorrectable_base);
+    int corrected_want;
+    int uncorrectable_want;
+    corrected_want     = corrected_seen - corrected_base;
+    uncorrectable_want = uncorrectable_seen - uncorrectable_base;
+    if (corrected_want > 16'hffff) corrected_want = 16'hffff;
+    if (uncorrectable_want > 16'hffff) uncorrectable_want = 16'hffff;
+    repeat (4) @(posedge clk_core);
+    if (int'(corrected_count) != corrected_want || int'(uncorrectable_count) != uncorrectable_want) begin
+      $display("FAIL %s: counters read %0d corrected, %0d uncorrectable; the responses had %0d and %0d",
+               where, corrected_count, uncorrectable_count, corrected_want, uncorrectable_want);
+      errors++;
+    end else begin
+      $display("ok   %s: counters %0d corrected, %0d uncorrectable, as the responses", where,
+               corrected_count, uncorrectable_count);
+    end
+  endtask
+
   task automatic pulse_soft(input int which);
     @(posedge clk_reg);
     if (which == 0) soft_core <= 1'b1; else soft_sram_a <= 1'b1;
@@ -269,6 +289,8 @@ module wcd_sram_ctrl_tb;
   initial begin
     int sent_before;
     int reissue_before;
+    int corrected_base;
+    int uncorrectable_base;
 
     rst_n       = 1'b0;
     soft_core   = 1'b0;
@@ -320,6 +342,7 @@ module wcd_sram_ctrl_tb;
     end else begin
       $display("ok   SRAM reset in traffic, %0d reissue events", reissue_count - 16'(reissue_before));
     end
+    check_counts("before the core reset", 0, 0);
 
     // Core reset in mid-traffic: the log empties, the bank is zeroed again
     // and the boot epoch steps.
@@ -328,6 +351,8 @@ module wcd_sram_ctrl_tb;
     pulse_soft(0);
     wait (rst_core === 1'b1);
     wait (rst_core === 1'b0);
+    corrected_base     = corrected_seen;
+    uncorrectable_base = uncorrectable_seen;
     if (zero_done !== 1'b0) begin
       $display("FAIL zero_done high right after a core reset");
       errors++;
@@ -362,6 +387,8 @@ module wcd_sram_ctrl_tb;
       wait (received == received_before + 1);
       $display("     idle read latency %0.0f ns", ($realtime - accepted_at) / 1000.0);
     end
+
+    check_counts("at the end", corrected_base, uncorrectable_base);
 
     if (u_sram.hold_errors != 0) begin
       $display("FAIL the SRAM saw unknown write data %0d times", u_sram.hold_errors);

@@ -44,8 +44,9 @@ variants.
 `make test-faults` plants each live row of `tests/faults/table.csv` in its own copy of
 the repository and requires the row's check to fail, after checking that the same
 check passes on an unchanged copy. `scripts/plant_faults.py draw --seed N` adds rows,
-each a line drawn from the update engine, the link, the core, the LPF or the flow
-settings with a fault from a fixed list of operators. A row leaves the table only
+each a line drawn from the update engine, the link, the core, the SRAM controller, the
+LPF or the flow settings with a fault from a fixed list of operators. A row may also be
+entered by hand, with no seed, for a fault found outside the draw. A row leaves the table only
 through `prune`, when its line is gone or the mutant does not build, and an
 equivalent row stays, marked with its reason. At least three live rows are required,
 one of them in the constraints or flow settings. The run refuses an uncommitted table.
