@@ -147,7 +147,7 @@ Figures come from eb905fd unless the line names another commit. Later commits ch
 | Protocol models | `make model` passes at 0f16871 (models unchanged since): 5 models pass and all 44 fix-removed variants fail (runs/2026-12-21-protocol-models-3.md) |
 | Line coverage of 90% | met: 96.6 % of rtl/ lines over both variants (S 94.2 %, D 94.9 %), no file below 90 % in the merged figure |
 | Four-state run of the whole design | met for S and D, and its self-test fails on the planted fault |
-| Planted faults in CI | met: three live rows, one in the LPF, each caught (local CI run at eb905fd) |
+| Planted faults in CI | met: four live rows, one in the LPF and one in the SRAM controller, each caught (local CI run at 86ddaf9) |
 | Netlist smoke test | met: `lookup_order_window` (S) and `d_ownership` (D) through the synthesized netlists |
 | Release target | ran as a whole at eb905fd (2 h 17 min, beside a CI run for part of it) and failed only the rate step (above) |
 
